@@ -188,7 +188,7 @@ at the foot) gets ``strip_id`` = k and owns screen pixels 320k to 320k + 319.
      - scan, as at the top
 
 At the top, P3's ``stall_in`` is tied to 0, its ``ready_in`` to 1 and its
-``drain_in_valid`` to 0. Every output of ``sre_strip`` comes from a register.
+``drain_in_valid`` and ``drain_in_data`` to 0. Every output of ``sre_strip`` comes from a register.
 
 Display list
 ------------
@@ -259,7 +259,7 @@ Fields of each kind:
    * - image
      - ``[106:96]``
      - width
-     - width in pixels, 1 to 1280 (0 draws nothing)
+     - width in pixels, 1 to 1280; 0 draws nothing and values above 1280 are taken as 1280
    * - image
      - ``[127:112]``
      - stride
@@ -349,11 +349,12 @@ scheduler does the following, in this order:
 3. It takes the candidates in order: first the held list, oldest first, then
    the listed objects whose first line is N, in ascending index order. A held
    candidate whose last line is below N is discarded and counts one in
-   ``DISCARD_COUNT``. Each other candidate is admitted while C + 4 cost <=
-   ``LINE_BUDGET`` and the active list holds fewer than 128 entries. C then
-   grows by 4 cost. At the first candidate that fails either test, that
-   candidate and every later one are held: they form the new held list, in
-   the same order, and each counts one in ``HELD_COUNT``.
+   ``DISCARD_COUNT``, wherever it stands in the order. Each other
+   candidate is admitted while C + 4 cost <= ``LINE_BUDGET`` and the active
+   list holds fewer than 128 entries. C then grows by 4 cost. At the first
+   candidate that fails either test, that candidate and every later one that
+   is not discarded are held: they form the new held list, in the same order,
+   and each counts one in ``HELD_COUNT``.
 
 The active list is kept in ascending index order whatever the order of
 admission, so holds never change the paint order. An object that is already
@@ -371,7 +372,14 @@ rendered the loader reads the list for frame f + 1 into the other bank.
 starts a frame's list, so the host can change them for a later frame at any
 time. A frame's rendering starts once its list has been read and the previous
 frame's last line has been issued. Clearing ``ENABLE`` lets the frame being
-rendered finish, and no later frame is started.
+rendered finish, and no later frame is started. Setting ``ENABLE`` again
+once the engine has stopped starts afresh from frame 0 and bank 0, with a new
+read of the list. ``disp_sof`` marks the first beat of every frame.
+
+``LINE_BUDGET`` and ``BACKGROUND`` are read for each line as it is admitted
+and filled. A write to them, or to ``LIST_BASE``, ``LIST_COUNT`` or
+``FRAME_LINES``, takes effect from a line or frame that starts after the
+write has completed; for one that starts in the same cycle the order is free.
 
 The display stream carries each frame in full: ``FRAME_LINES`` lines of 640
 beats, in order, with ``disp_sof`` on the first beat of the frame and
@@ -415,7 +423,8 @@ A request that reaches the node while it has an access open is answered BUSY
 in its own slot at once. The node performs one access at a time.
 
 Registers sit in the core domain and are addressed by ``addr[7:2]``. Counters
-are 16 bits, stop at 0xFFFF, and are cleared by a write of any value.
+are 16 bits, stop at 0xFFFF, and are cleared by a write of any value. An
+event in the cycle of the clearing write is lost.
 
 .. list-table::
    :header-rows: 1
@@ -508,7 +517,8 @@ register. After the reset the core performs no access until it has seen the
 node's request low, so an access that was open across the reset is never
 performed again.
 
-A ring reset (``ring_rst_n`` low) clears the ring node alone. Rendering and
+A ring reset (``ring_rst_n`` low) clears the ring node alone, and
+``ring_out_valid`` is 0 while it lasts. Rendering and
 the core registers are untouched. An access that had left the node before
 the reset is performed at most once, with its own address and data, and is not
 answered. After the reset the node answers BUSY until the core has finished
@@ -636,5 +646,5 @@ Two latencies are fixed and checked by assertions in the RTL of ``sre_top``:
 
 * a span beat leaves the issue register in cycle t and is in P3's input
   register (P3's ``span_out``) in cycle t + 4, at most 5 cycles after issue;
-* a stall that P3 registers in cycle t (P3's ``stall_out``) holds the issue
-  register from cycle t + 4, within 5 cycles.
+* a stall that P3's FIFO raises in cycle t shows on P3's ``stall_out`` in
+  cycle t + 1 and holds the issue register from cycle t + 5 at the latest.

@@ -1,0 +1,135 @@
+Design review
+=============
+
+Before design work began, the plan was reviewed against the statement of
+work by reviewers who had no part in it. They worked concrete cases through
+ordinary operation, limits and resets, and the budgets, and reported only
+faults they could show. Rows 1 to 10 are their findings. Rows 11 and 12 were
+found later by reading the plan. Each fix went into the plan or the
+specification. Bench runs are named by the testbench's ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - A drain answer from strip k takes 2k + 2 + d cycles. When a line that
+       ends in P3's pixels is followed by one that starts in P0's, the last
+       six answers from P3 and the first six from P0 need P0's drain register
+       in the same cycles, and pixels are lost or swapped.
+     - serious
+     - The top leaves 12 cycles without drain requests at each line turn,
+       and the credits cover P3's latency.
+     - ``+test=turns``, with ``disp_ready`` high over many line turns,
+       different content in each strip and an assertion that P0's drain
+       register never takes two answers at once
+   * - 2
+     - Line-ready reaches the top about 9 cycles after P3's last drain
+       request of a line. If the top reads it at once, it drains line N + 1
+       while P3 is still blending it.
+     - serious
+     - Line-ready is read only after the 12-cycle gap of row 1.
+     - ``+test=turns``, with the last objects of each line only in P3's
+       strip
+   * - 3
+     - The drain request rode in the issue register, which the stall holds.
+       On a line of 40 to 45 full-width layers that register moves about 10
+       times in 800 cycles, so the display starves on a line the scheduler
+       had admitted.
+     - serious
+     - The drain request has its own valid, and the stall does not hold it.
+     - ``+test=backpressure``, with a line of about 45 translucent
+       full-width layers and the display pulling at panel rate, and no
+       underflow of the display FIFO
+   * - 4
+     - With single-port image staging, fetch writes and issue reads share a
+       port. Four full-width images need 5,120 port cycles in a 3,960-cycle
+       line, and a full-width row (640 pairs) is longer than the 512-pair
+       ring.
+     - serious
+     - Staging uses two 2P_512x32 macros. The fetcher writes one port, the
+       issue reads the other, and the fetch streams at most 512 pairs ahead.
+     - ``+test=images``, with four full-width image layers on one line,
+       checking pixels and cycles per line against the cost
+   * - 5
+     - A 16-bit link word cannot hold an 8-bit link and a cost of up to 640
+       cycles, so wide images were under-costed by 385 to 640 cycles.
+     - serious
+     - Costs count in units of 4 cycles, rounded up (8 bits reach 1,020),
+       and a list ends with a link to itself.
+     - ``+test=budget``, with a 1280-wide image and the model and RTL
+       agreeing on each hold
+   * - 6
+     - A ring reset in mid-access clears the request and the address and
+       data flops while the core's synchronizer already holds the request,
+       so the core writes 0 to register 0. A toggle handshake is also left
+       unbalanced by an odd number of accesses before a ring reset.
+     - serious
+     - A four-phase level handshake with an unreset address and data
+       bundle. An access that has left the ring node completes with its own
+       data, and accesses during a core reset are answered BUSY.
+     - ``+test=ring_reset`` with a reset in each handshake phase, and
+       ``+test=core_reset``, each with an access in the first cycle after
+       the reset ends
+   * - 7
+     - A one-line object held past its only line was admitted on the next
+       line and never dropped, because removal matched "last line equals
+       N - 1". A 129th object on one line fitted the budget and overflowed
+       the active list.
+     - serious
+     - Every entry whose last line is below N is dropped, held objects whose
+       last line has passed are discarded and counted, and new objects are
+       held while the list holds 128.
+     - ``+test=budget``, with 129 and 256 objects starting on one line and a
+       held one-line object, and ``+test=random`` with seeds 1 and 2
+   * - 8
+     - The first outline, 1,680 by 4,200 um, is 7.056 mm2 and over the
+       7 mm2 cap, and the partition height followed from no area figure.
+     - serious
+     - The outline is set from the first synthesis at 62%, with utilization
+       defined as cell area over the core less macros and halos. The first
+       estimate is 6.7 mm2.
+     - floorplan of both levels on each run, which reports die area,
+       aspect and utilization
+   * - 9
+     - Hold into the SRAMs is 0.85 to 1.03 ns and enable setup up to
+       0.97 ns at the slow corner. An early SRAM clock therefore costs setup,
+       and about 1,400 macro inputs need delay cells that the area left out.
+     - serious
+     - The SRAMs are clocked about 0.5 ns early, enable paths are budgeted
+       at 5.8 ns, and the hold cells are counted in the area.
+     - placement and routing at both corners on both levels, with hold
+       checked at the slow corner too
+   * - 10
+     - The cost divided by four whatever LANES was, and the floorplan fits
+       exactly four 702.83 um macros.
+     - minor
+     - Costs divide by LANES. Another lane count needs its own macro
+       arrangement.
+     - trial synthesis record, which states the chosen LANES
+   * - 11
+     - Active and held objects outlive the frame and are drawn again in the
+       next one. The drop rule compares the last line with N, and after line
+       479 N is 0 again, so an object reaching the last line is never
+       dropped.
+     - serious
+     - At the frame turn the active list is emptied and held objects are
+       discarded and counted (the specification, section Cost and
+       admission).
+     - ``+test=frames``, several frames with translucent objects reaching
+       the last line
+   * - 12
+     - A short core reset lets an old register write run again. The core
+       comes out of reset, sees the ring node's request still high and
+       performs the access a second time.
+     - serious
+     - After a reset the core performs no access until it has seen the
+       request low, and the ring node keeps a flag, set by the core reset,
+       until the open access has been answered BUSY (the specification,
+       section Resets).
+     - ``+test=core_reset``, with short core resets during an access
