@@ -1,0 +1,20 @@
+# Partition views for the top: an abstract and a timing model of one corner
+
+source $::env(FLOW_DIR)/common/kit.tcl
+source $::env(FLOW_DIR)/common/procs.tcl
+source $::env(FLOW_DIR)/strip/settings.tcl
+
+# Only the named corner is loaded, because a session with several corners
+# writes the slow clock-to-output into the fast model too.
+set corner $::env(CORNER)
+read_libraries $lefs $libs($corner)
+read_db $::env(RESULTS)/place.odb
+read_sdc $::env(SDC_FILE)
+source $rc_file
+estimate_parasitics -placement
+
+set views $::env(RESULTS)/views
+write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef $views/$design.lef
+}

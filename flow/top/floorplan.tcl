@@ -1,0 +1,105 @@
+# Top floorplan: partition column, SRAM columns of the shared strip, pins, scan flops
+
+source $::env(FLOW_DIR)/common/kit.tcl
+source $::env(FLOW_DIR)/common/procs.tcl
+source $::env(FLOW_DIR)/common/scan.tcl
+source $::env(FLOW_DIR)/top/settings.tcl
+
+read_libraries $lefs $libs(slow)
+read_verilog $::env(NETLIST)
+link_design $design
+read_sdc $::env(SDC_FILE)
+set_dont_use $dont_use
+remove_buffers
+
+proc master_size {inst} {
+  set master [$inst getMaster]
+  return [list [microns [$master getWidth]] [microns [$master getHeight]]]
+}
+
+set block [ord::get_db_block]
+set partitions [block_instances $partition]
+set headers [block_instances $header_macro]
+set staging [block_instances $staging_macro]
+set buckets [block_instances $bucket_macro]
+set links [block_instances $link_macro]
+lassign [master_size [lindex $partitions 0]] partition_width partition_height
+lassign [master_size [lindex $headers 0]] header_width header_height
+lassign [master_size [lindex $staging 0]] staging_width staging_height
+lassign [master_size [lindex $buckets 0]] bucket_width bucket_height
+lassign [master_size [lindex $links 0]] link_width link_height
+
+# Outline
+# The partitions stack in one column with channels between them and along
+# both sides. The shared strip on top is as tall as its east SRAM column
+# needs, or as its cells need at the target utilization, whichever is more.
+set width [snap_up [expr {$partition_width + 2 * $side_channel}] $site_width]
+set column_top [expr {$foot_channel + 4 * $partition_height + 4 * $stack_channel}]
+set east_column [expr {$io_band + 2 * $staging_height + $logic_channel + $bucket_height + $link_height + $logic_channel}]
+set sram_area 0.0
+foreach inst [concat $headers $staging $buckets $links] {
+  lassign [master_size $inst] w h
+  set sram_area [expr {$sram_area + ($w + 2 * $macro_halo) * ($h + 2 * $macro_halo)}]
+}
+set channel_area [expr {$width * $column_top - 4 * ($partition_width + 2 * $macro_halo) * ($partition_height + 2 * $macro_halo)}]
+set cell_area [standard_cell_area $scan_map]
+set strip_by_area [expr {($cell_area / $target_utilization + $sram_area - $channel_area) / $width}]
+set height [snap_up [expr {$column_top + max($east_column, $strip_by_area)}] $row_height]
+initialize_floorplan -site $site -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
+make_kit_tracks
+
+# Partitions
+# P0 sits at the head of the column under the strip and P3 at its foot, all
+# at R0, so that each copy's south pins lie straight over the next one's north
+# pins.
+set y [expr {$column_top - $stack_channel - $partition_height}]
+foreach inst $partitions {
+  place_macro -macro_name [$inst getName] -location [list $side_channel $y] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+  set y [expr {$y - $partition_height - $stack_channel}]
+}
+
+# SRAM columns
+# Every SRAM has its pins on one long edge. Header stores stand in a west
+# column and staging, bucket and link SRAMs in an east one. Pairs sit back to
+# back, and each pin edge faces a band of logic: the I/O band under the north
+# edge, a logic channel, or the strip's own rows below the columns.
+proc place_sram {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+set y [expr {$height - $io_band - $header_height}]
+place_sram [lindex $headers 0] 0 $y MX
+set y [expr {$y - $header_height}]
+place_sram [lindex $headers 1] 0 $y R0
+set y [expr {$y - $logic_channel - $header_height}]
+place_sram [lindex $headers 2] 0 $y MX
+set y [expr {$y - $header_height}]
+place_sram [lindex $headers 3] 0 $y R0
+
+set x [expr {$width - $staging_width}]
+set y [expr {$height - $io_band - $staging_height}]
+place_sram [lindex $staging 0] $x $y MX
+set y [expr {$y - $staging_height}]
+place_sram [lindex $staging 1] $x $y R0
+set y [expr {$y - $logic_channel - $bucket_height}]
+place_sram [lindex $buckets 0] [expr {$width - 2 * $bucket_width}] $y MX
+place_sram [lindex $buckets 1] [expr {$width - $bucket_width}] $y MX
+set y [expr {$y - $link_height}]
+place_sram [lindex $links 0] [expr {$width - 2 * $link_width}] $y R0
+place_sram [lindex $links 1] [expr {$width - $link_width}] $y R0
+
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Pins
+# AXI, display, ring, clocks, resets and scan all enter at the north edge.
+set_io_pin_constraint -region top:* -pin_names [lmap bterm [$block getBTerms] {$bterm getName}]
+place_pins {*}$pin_layers -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
+
+# Scan flops
+set swapped [swap_scan_flops $scan_map scan_en]
+puts "scan: $swapped flops swapped"
+
+report_floorplan_figures floorplan $macro_halo
+save_stage floorplan

@@ -1,0 +1,50 @@
+# Top power grid
+
+source $::env(FLOW_DIR)/common/kit.tcl
+source $::env(FLOW_DIR)/common/procs.tcl
+source $::env(FLOW_DIR)/top/settings.tcl
+
+read_libraries $lefs $libs(slow)
+read_db $::env(RESULTS)/floorplan.odb
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# TopMetal2 straps cross the whole die and are the top's supply pins. In the
+# strip and the channels the rails reach them through Metal4, Metal5 and
+# TopMetal1 straps, as in the partition.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer Metal4 {*}$metal4_strap
+add_pdn_stripe -grid core -layer Metal5 {*}$metal5_strap
+add_pdn_stripe -grid core -layer TopMetal1 {*}$topmetal1_strap
+add_pdn_stripe -grid core -layer TopMetal2 {*}$topmetal2_strap
+add_pdn_connect -grid core -layers {Metal1 Metal4}
+add_pdn_connect -grid core -layers {Metal4 Metal5}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# SRAM grid
+define_pdn_grid -name sram -macro -cells [join $sram_macros |] -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 {*}$sram_metal5_strap
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+# Partitions
+# Their TopMetal1 supply pins take vias from the TopMetal2 straps alone.
+define_pdn_grid -name partition -macro -cells $partition -grid_over_boundary
+add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
+
+pdngen
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+report_floorplan_figures pdn $macro_halo
+save_stage pdn
