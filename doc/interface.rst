@@ -122,8 +122,8 @@ Top ports
      - scan shift enable and test mode, both 0 in functional mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 22, 22
-     - scan chains: ``[15:0]`` pass to the partitions (four each, partition k on bits ``4k+3:4k``), ``[20:16]`` are the top's core chains, ``[21]`` the ring-domain chain
+     - 33, 33
+     - scan chains: ``[23:0]`` pass to the partitions (six each, partition k on bits ``6k+5:6k``), ``[31:24]`` are the top's core chains, ``[32]`` the ring-domain chain
 
 Every output of ``sre_top`` comes from a register, except ``scan_out`` in
 shift mode.
@@ -184,7 +184,7 @@ at the foot) gets ``strip_id`` = k and owns screen pixels 320k to 320k + 319.
      - drain answers to the north
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - in, in, in, out
-     - 1, 1, 4, 4
+     - 1, 1, 6, 6
      - scan, as at the top
 
 At the top, P3's ``stall_in`` is tied to 0, its ``ready_in`` to 1 and its
@@ -524,7 +524,11 @@ the reset is performed at most once, with its own address and data, and is not
 answered. After the reset the node answers BUSY until the core has finished
 that access.
 
-No port accepts a transfer while the logic behind it is in reset.
+No port accepts a transfer while the logic behind it is in reset. A
+partition leaves reset up to two cycles after the top's own logic, because
+it synchronizes ``rst_n`` again. The top cannot issue a beat or a drain
+request in its first cycles out of reset, since rendering starts only after
+a register write over the ring.
 
 AXI use
 -------
@@ -596,7 +600,8 @@ in ``[3:2]``:
      - none
      - every partition marks the line finished once all earlier beats are written
 
-Bits not listed are 0. A partition takes into its span FIFO only the beats
+Bits not listed are 0. In a SHAPE beat, gl, gr and the row coverage are
+each 1 to 16. A partition takes into its span FIFO only the beats
 that can touch its strip, and FILL and LINE_END always. A SHAPE beat is taken
 when the pixel range [(xl >> 4) - 8, ((xr + 15) >> 4) + 8) meets the strip.
 The stall chain holds only span beats. The bus registers advance every cycle

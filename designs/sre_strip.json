@@ -1,0 +1,97 @@
+{
+  "top": "sre_strip",
+  "files": [
+    "rtl/common/sre_pkg.sv",
+    "rtl/common/sre_clock_gate.sv",
+    "rtl/common/sre_reset_sync.sv",
+    "rtl/common/sre_sram_1p_256x16.sv",
+    "rtl/common/sre_sram_1p_256x64.sv",
+    "rtl/common/sre_sram_1p_512x16.sv",
+    "rtl/common/sre_sram_2p_256x32.sv",
+    "rtl/common/sre_sram_2p_512x32.sv",
+    "rtl/common/sre_sync.sv",
+    "rtl/strip/sre_bus_stage.sv",
+    "rtl/strip/sre_drain.sv",
+    "rtl/strip/sre_lane.sv",
+    "rtl/strip/sre_span_decode.sv",
+    "rtl/strip/sre_span_fifo.sv",
+    "rtl/strip/sre_strip.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "sre_tb",
+    "files": [
+      "rtl/common/sre_pkg.sv",
+      "rtl/common/sre_clock_gate.sv",
+      "rtl/common/sre_reset_sync.sv",
+      "rtl/common/sre_sram_1p_256x16.sv",
+      "rtl/common/sre_sram_1p_256x64.sv",
+      "rtl/common/sre_sram_1p_512x16.sv",
+      "rtl/common/sre_sram_2p_256x32.sv",
+      "rtl/common/sre_sram_2p_512x32.sv",
+      "rtl/common/sre_sync.sv",
+      "rtl/strip/sre_bus_stage.sv",
+      "rtl/strip/sre_drain.sv",
+      "rtl/strip/sre_lane.sv",
+      "rtl/strip/sre_span_decode.sv",
+      "rtl/strip/sre_span_fifo.sv",
+      "rtl/strip/sre_strip.sv",
+      "rtl/top/sre_active_list.sv",
+      "rtl/top/sre_axi_rd.sv",
+      "rtl/top/sre_disp_out.sv",
+      "rtl/top/sre_image_fetch.sv",
+      "rtl/top/sre_issue.sv",
+      "rtl/top/sre_loader.sv",
+      "rtl/top/sre_regs.sv",
+      "rtl/top/sre_ring_node.sv",
+      "rtl/top/sre_scheduler.sv",
+      "rtl/top/sre_span_gen.sv",
+      "rtl/top/sre_top.sv",
+      "tb/sre_tb_pkg.sv",
+      "model/sre_model_pkg.sv",
+      "tb/sre_axi_slave.sv",
+      "tb/sre_display_sink.sv",
+      "tb/sre_ring_host.sv",
+      "tb/sre_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_strip0",
+    "plusargs": [
+      "+test=shapes"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/sre_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/sre_strip.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

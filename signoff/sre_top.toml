@@ -1,0 +1,42 @@
+include = "signoff/sre_top.limits.toml"
+design = "designs/sre_top.json"
+
+[files]
+synth = "build/top/synth/sre_top.v"
+def = "build/top/final.def"
+gds = "build/top/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "sre_strip"
+lef = "build/strip/views/sre_strip.lef"
+gds = "build/strip/final.gds"
+lib = { slow = "build/strip/views/sre_strip_slow.lib", typical = "build/strip/views/sre_strip_typ.lib", fast = "build/strip/views/sre_strip_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sre_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sre_top.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow"
