@@ -1,14 +1,18 @@
 // Drain answers and the finished-line flag of one partition.
 // Every partition counts all 640 drain requests of a line and answers the 160
-// that fall in its strip with two pixels read from port A of two lanes. An
-// answer leaves on drain_out 4 cycles (d = 4) after its request is in the
-// partition's input register: one cycle to decode the request, two for the
-// SRAM and its capture register, and the drain chain register.
+// that fall in its strip. The first request of a lane group reads port A of
+// every lane and keeps the pixels it does not answer in a register, and the
+// later requests of the group are answered from that register, so a line costs
+// 80 drain reads at four lanes. Every answer leaves on drain_out 4 cycles
+// (d = 4) after its request is in the partition's input register: one cycle to
+// decode the request, two for the SRAM and its capture register, and the drain
+// chain register.
 module sre_drain
   import sre_pkg::*;
 #(
-  localparam int LANE_BITS = $clog2(LANES),
-  localparam int PAIR_BITS = LANE_BITS > 1 ? LANE_BITS - 1 : 1,
+  localparam int GROUP_PAIRS = LANES / 2,
+  localparam int PAIR_BITS = GROUP_PAIRS > 1 ? $clog2(GROUP_PAIRS) : 1,
+  localparam int KEPT_PAIRS = GROUP_PAIRS > 1 ? GROUP_PAIRS - 1 : 1,
   localparam int ADDR_BITS = $clog2(3 * LANE_PIXELS)
 ) (
   input  logic                  clk,
@@ -23,6 +27,9 @@ module sre_drain
   output logic [ADDR_BITS-1:0]  read_addr,
   input  logic [LANES-1:0][31:0] lane_data,
 
+  input  logic                  render_valid,
+  input  logic [1:0]            render_slot,
+
   output logic                  answer_valid,
   output logic [47:0]           answer_data,
   output logic                  line_pending
@@ -36,16 +43,19 @@ module sre_drain
   logic [9:0]           own_first;
   logic [9:0]           own_index;
   logic                 own;
-  logic [8:0]           own_pixel;
+  logic [PAIR_BITS-1:0] own_pair;
+  logic [ADDR_BITS-1:0] own_group;
 
   logic                 read_valid;
-  logic [PAIR_BITS-1:0] read_pair;
+  logic                 step_valid;
+  logic [PAIR_BITS-1:0] step_pair;
   logic                 wait_valid;
   logic [PAIR_BITS-1:0] wait_pair;
   logic [PAIR_BITS-1:0] answer_pair;
-  logic [LANE_BITS-1:0] read_lane;
-  logic [LANE_BITS-1:0] answer_lane;
-  logic [LANE_BITS-1:0] answer_lane_next;
+
+  logic [KEPT_PAIRS-1:0][47:0] kept_pairs;
+  logic                 kept_waiting;
+  logic [1:0]           drain_slot;
 
   logic [1:0]           lines_finished;
 
@@ -63,46 +73,51 @@ module sre_drain
   assign own_first = 10'(strip_id) * 10'(STRIP_REQUESTS);
   assign own_index = request_count - own_first;
   assign own = request_count >= own_first && own_index < 10'(STRIP_REQUESTS);
-  assign own_pixel = {own_index[7:0], 1'b0};
+  assign own_pair = PAIR_BITS'(own_index % 10'(GROUP_PAIRS));
+  assign own_group = ADDR_BITS'(own_index / 10'(GROUP_PAIRS));
 
-  // The first pixel of a pair always sits in an even lane, so only the pair
-  // index is kept.
-  function automatic logic [LANE_BITS-1:0] pair_lane(input logic [PAIR_BITS-1:0] pair);
-    pair_lane = LANE_BITS'({pair, 1'b0});
-  endfunction
-
-  // Read request to the two lanes of the pixel pair
+  // Group read on the first pair, then three stages to the answer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
+      step_valid <= 1'b0;
       wait_valid <= 1'b0;
       answer_valid <= 1'b0;
     end else begin
-      read_valid <= request_valid && own;
-      wait_valid <= read_valid;
+      read_valid <= request_valid && own && own_pair == '0;
+      step_valid <= request_valid && own;
+      wait_valid <= step_valid;
       answer_valid <= wait_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_addr <= ADDR_BITS'(request_slot) * ADDR_BITS'(LANE_PIXELS) + ADDR_BITS'(own_pixel[8:LANE_BITS]);
-    read_pair <= PAIR_BITS'(own_pixel[LANE_BITS-1:0] >> 1);
-    wait_pair <= read_pair;
+    read_addr <= ADDR_BITS'(request_slot) * ADDR_BITS'(LANE_PIXELS) + own_group;
+    step_pair <= own_pair;
+    wait_pair <= step_pair;
     answer_pair <= wait_pair;
   end
 
-  assign read_lane = pair_lane(read_pair);
-  assign answer_lane = pair_lane(answer_pair);
+  assign read_lanes = {LANES{read_valid}};
 
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      read_lanes[lane] = read_valid && (LANE_BITS'(lane) == read_lane || LANE_BITS'(lane) == read_lane + 1'b1);
+  // Answer from the SRAM capture registers or the kept pairs. The capture
+  // registers hold the group read only in the answer cycle of its first pair,
+  // because a blend read may follow, so the other pairs are copied then.
+  always_ff @(posedge clk) begin
+    if (answer_valid && answer_pair == '0) begin
+      for (int pair = 1; pair < GROUP_PAIRS; pair++) begin
+        kept_pairs[pair-1] <= {lane_data[2*pair+1][23:0], lane_data[2*pair][23:0]};
+      end
     end
   end
 
-  // Answer from the SRAM capture registers
-  assign answer_lane_next = answer_lane + 1'b1;
-  assign answer_data = {lane_data[answer_lane_next][23:0], lane_data[answer_lane][23:0]};
+  always_comb begin
+    if (answer_pair == '0) begin
+      answer_data = {lane_data[1][23:0], lane_data[0][23:0]};
+    end else begin
+      answer_data = kept_pairs[answer_pair - 1'b1];
+    end
+  end
 
   // Lines written but not yet drained
   always_ff @(posedge clk or negedge rst_n) begin
@@ -120,5 +135,27 @@ module sre_drain
 
   assert property (@(posedge clk) disable iff (!rst_n) !(request_valid && request_last && !line_done && lines_finished == 2'd0))
   else $error("line drained before it was finished");
+
+  // Kept pairs and their slot, for the check below
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kept_waiting <= 1'b0;
+    end else if (answer_valid) begin
+      kept_waiting <= answer_pair != PAIR_BITS'(GROUP_PAIRS - 1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_valid && own) begin
+      drain_slot <= request_slot;
+    end
+  end
+
+  // The kept pairs are not refreshed, so the slot being drained must not be
+  // rendered until its last own request has been answered. The top issues the
+  // fill of line L + 3 only after the last drain request of line L.
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !((kept_waiting || step_valid || wait_valid || answer_valid) && render_valid && render_slot == drain_slot))
+  else $error("slot %0d rendered while its drain is in progress", drain_slot);
 
 endmodule

@@ -203,6 +203,8 @@ module sre_strip
     .read_lanes    (drain_read),
     .read_addr     (drain_addr),
     .lane_data     (lane_data),
+    .render_valid  (op_valid),
+    .render_slot   (op_slot),
     .answer_valid  (answer_valid),
     .answer_data   (answer_data),
     .line_pending  (line_pending)
