@@ -347,14 +347,16 @@ scheduler does the following, in this order:
    4 times the cost of every object still active. If C > ``LINE_BUDGET``,
    ``OVERRUN_COUNT`` counts one.
 3. It takes the candidates in order: first the held list, oldest first, then
-   the listed objects whose first line is N, in ascending index order. A held
-   candidate whose last line is below N is discarded and counts one in
-   ``DISCARD_COUNT``, wherever it stands in the order. Each other
-   candidate is admitted while C + 4 cost <= ``LINE_BUDGET`` and the active
-   list holds fewer than 128 entries. C then grows by 4 cost. At the first
-   candidate that fails either test, that candidate and every later one that
-   is not discarded are held: they form the new held list, in the same order,
-   and each counts one in ``HELD_COUNT``.
+   the listed objects whose first line is N, in ascending index order. Until
+   one candidate fails, each is taken in turn. A held candidate whose last
+   line is below N is discarded and counts one in ``DISCARD_COUNT``. Each
+   other candidate is admitted while C + 4 cost <= ``LINE_BUDGET`` and the
+   active list holds fewer than 128 entries, and C then grows by 4 cost. At
+   the first candidate that fails either test, that candidate and every later
+   one are held, whatever their last line: they form the new held list, in
+   the same order, and each counts one in ``HELD_COUNT``. A held object whose
+   last line has passed is therefore discarded only when a later line reaches
+   it as a candidate, or at the end of the frame.
 
 The active list is kept in ascending index order whatever the order of
 admission, so holds never change the paint order. An object that is already
