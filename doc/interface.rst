@@ -259,7 +259,7 @@ Fields of each kind:
    * - image
      - ``[106:96]``
      - width
-     - width in pixels, 1 to 1280; 0 draws nothing and values above 1280 are taken as 1280
+     - width in pixels, 0 to 2047; 0 draws nothing. Every pixel of the row is fetched and costed, and those beyond screen pixel 1279 are dropped
    * - image
      - ``[127:112]``
      - stride
@@ -597,7 +597,7 @@ in ``[3:2]``:
      - a rectangle or gradient span on one line, coverage as above; a rectangle has all steps 0
    * - 2 IMAGE
      - ``[14:4]`` x, ``[16:15]`` mask, ``[48:17]`` pixel at x, ``[80:49]`` pixel at x + 1
-     - two image pixels; mask bit 0 enables x, bit 1 enables x + 1
+     - two image pixels; mask bit 0 enables x, bit 1 enables x + 1, and a disabled pixel's field is 0
    * - 3 LINE_END
      - none
      - every partition marks the line finished once all earlier beats are written
