@@ -1,0 +1,115 @@
+# Semnan-SRE: sre_strip and sre_top from RTL to layout
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := all
+
+BUILD := build
+LEVELS := strip top
+
+# Kit views, as sign-off takes them: the flow's platform first, then the kit
+KIT_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TECH_LEF := $(KIT_DIR)/lef/sg13g2_tech.lef
+CELL_LEF := $(KIT_DIR)/lef/sg13g2_stdcell.lef
+CELL_LIB_slow := $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+sram_view = $(firstword $(wildcard $(KIT_DIR)/$(2)/$(1)$(3) $(SRAM_DIR)/$(2)/$(1)$(3)))
+macro_lefs = $(foreach macro,$(MACROS_$(1)),$(call sram_view,$(macro),lef,.lef))
+macro_libs = $(foreach macro,$(MACROS_$(1)),$(call sram_view,$(macro),lib,_$(2).lib))
+
+# Synthesis maps to plain cells only. Clock gates are instantiated in the
+# RTL, scan flops come with the layout, and delay cells are left for hold.
+DONT_USE := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
+	sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_dlygate* \
+	sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp
+SDC_INCLUDE_DIR := /opt/signoff
+
+# RTL
+RTL_common := rtl/common/sre_pkg.sv $(filter-out %/sre_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+RTL_strip := $(RTL_common) $(sort $(wildcard rtl/strip/*.sv))
+RTL_top := $(RTL_strip) $(sort $(wildcard rtl/top/*.sv))
+
+# Partition
+DESIGN_strip := sre_strip
+SDC_strip := constraints/sre_strip.sdc
+MACROS_strip := RM_IHPSG13_2P_256x32_c2_bm_bist
+RESETS_strip := rst_n
+BLOCKS_strip :=
+
+# Top, with the partition as a hardened block
+DESIGN_top := sre_top
+SDC_top := constraints/sre_top.sdc
+MACROS_top := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist \
+	RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+RESETS_top := rst_n ring_rst_n
+BLOCKS_top := sre_strip
+
+# Synthesis of the top reads the partition's slow view from its placed
+# layout. Without the layout rules the partition stays a black box, whose
+# pins synthesis times by a guess.
+ifneq ($(wildcard flow/layout.mk),)
+BLOCK_LIBS_top := $(BUILD)/strip/views/sre_strip_slow.lib
+endif
+
+include tools/tools.mk
+
+SYNTH_LIBS_strip = $(CELL_LIB_slow) $(call macro_libs,strip,slow_1p08V_125C)
+SYNTH_LEFS_strip = $(TECH_LEF) $(CELL_LEF) $(call macro_lefs,strip)
+SYNTH_LIBS_top = $(CELL_LIB_slow) $(call macro_libs,top,slow_1p08V_125C) $(BLOCK_LIBS_top)
+SYNTH_LEFS_top = $(TECH_LEF) $(CELL_LEF) $(call macro_lefs,top)
+
+# Stage stamps
+# A stage depends on a stamp that holds the hash of its inputs' content and
+# settings. The stamp is rewritten only when that hash changes, so a stage
+# is redone when its inputs change and not when they are merely touched.
+# $(call content_stamp,FILES,SETTINGS)
+define content_stamp
+@mkdir -p $(@D)
+@{ printf '%s\n' $(2); sha256sum $(1); } | sha256sum > $@.next
+@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; echo "$@: inputs changed"; fi
+endef
+
+# Synthesis of one level
+define synthesis_rules
+$(BUILD)/$(1)/synth/inputs.sha256: FORCE $$(BLOCK_LIBS_$(1))
+	$$(call content_stamp,$$(RTL_$(1)) $$(SDC_$(1)) $$(SDC_INCLUDE_DIR)/sdc.tcl tools/synth.tcl $$(SYNTH_LIBS_$(1)) $$(SYNTH_LEFS_$(1)),\
+		'$$(SYNTH_OPTIONS)' '$$(DONT_USE)' '$$(BLOCKS_$(1))' '$$(RESETS_$(1))')
+
+$(BUILD)/$(1)/synth/$(DESIGN_$(1)).v: $(BUILD)/$(1)/synth/inputs.sha256
+	$$(call synthesize,$(1))
+
+.PHONY: $(1)-synth
+$(1)-synth: $(BUILD)/$(1)/synth/$(DESIGN_$(1)).v
+endef
+$(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
+
+# Layout stages, each level from its synthesized netlist
+-include flow/layout.mk
+ifneq ($(wildcard flow/layout.mk),)
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/floorplan.sum: $(BUILD)/$(level)/synth/$(DESIGN_$(level)).v))
+endif
+
+# Early sign-off of the constraints, on the placed layout where the layout
+# rules are present and on the synthesized netlist otherwise
+EARLY_INPUT = $(if $(wildcard flow/layout.mk),$(BUILD)/%/place.def,$(BUILD)/%/synth/sre_%.v)
+.PHONY: $(addprefix early-,$(LEVELS))
+$(addprefix early-,$(LEVELS)): early-%: $(EARLY_INPUT)
+	signoff run signoff/sre_$*.toml --early $<
+
+# Sign-off groups that need only the sources
+.PHONY: $(addprefix functional-,$(LEVELS))
+$(addprefix functional-,$(LEVELS)): functional-%:
+	signoff run signoff/sre_$*.toml --only lock,design,bench
+
+# Each level goes as far as its layout stages go.
+.PHONY: all synth strip top early functional ci FORCE
+all: strip top
+synth: $(addsuffix -synth,$(LEVELS))
+strip: strip-synth $(if $(wildcard flow/layout.mk),strip-place)
+top: top-synth $(if $(wildcard flow/layout.mk),top-place)
+early: $(addprefix early-,$(LEVELS))
+functional: $(addprefix functional-,$(LEVELS))
+ci: functional strip top early $(if $(wildcard flow/layout.mk),$(addsuffix -check-floorplan,$(LEVELS)))
+FORCE:
