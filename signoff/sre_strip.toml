@@ -22,3 +22,25 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow"
+
+# Port budgets from the bus plan: one register at each partition edge
+[[timing.port]]
+name = ["span_in_*", "stall_in", "ready_in", "drain_in_*", "strip_id*"]
+input_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = ["span_out_*", "stall_out", "ready_out", "drain_out_*"]
+output_ns = [0.0, 6.35]
+
+[[timing.port]]
+name = ["scan_in*"]
+input_ns = [0.0, 15.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 15.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10

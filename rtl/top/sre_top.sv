@@ -50,8 +50,8 @@ module sre_top
   // scan
   input  logic        scan_en,
   input  logic        test_mode,
-  input  logic [21:0] scan_in,
-  output logic [21:0] scan_out
+  input  logic [32:0] scan_in,
+  output logic [32:0] scan_out
 );
 
   // core reset
@@ -479,13 +479,13 @@ module sre_top
       .drain_out_data      (drain_data[k]),
       .scan_en             (scan_en),
       .test_mode           (test_mode),
-      .scan_in             (scan_in[4*k+3:4*k]),
-      .scan_out            (scan_out[4*k+3:4*k])
+      .scan_in             (scan_in[6*k+5:6*k]),
+      .scan_out            (scan_out[6*k+5:6*k])
     );
   end
 
   // the top's own chains are not stitched yet
-  assign scan_out[21:16] = '0;
+  assign scan_out[32:24] = '0;
 
   // span bus latency: a beat issued in cycle t is P3's span_out in cycle t + 4
   property span_reaches_foot;
