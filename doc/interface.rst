@@ -426,7 +426,9 @@ in its own slot at once. The node performs one access at a time.
 
 Registers sit in the core domain and are addressed by ``addr[7:2]``. Counters
 are 16 bits, stop at 0xFFFF, and are cleared by a write of any value. An
-event in the cycle of the clearing write is lost.
+event in the cycle of the clearing write leaves the counter at 1. Registers
+read back what was written, and the limits on ``LIST_COUNT`` and
+``FRAME_LINES`` apply where the value is used.
 
 .. list-table::
    :header-rows: 1
