@@ -113,3 +113,5 @@ early: $(addprefix early-,$(LEVELS))
 functional: $(addprefix functional-,$(LEVELS))
 ci: functional strip top early $(if $(wildcard flow/layout.mk),$(addsuffix -check-floorplan,$(LEVELS)))
 FORCE:
+
+include scripts/checks.mk

@@ -12,6 +12,7 @@ set start_utilization 62.0
 set utilization_tolerance 1.0
 set max_channel 30.0
 set max_chain 1000
+set own_chains [dict get {strip 6 top 9} $level]
 set legal_orientations {R0 MX MY R180}
 set top_layer [dict get {strip Metal5 top TopMetal2} $level]
 set pin_sides [dict get {
@@ -57,7 +58,8 @@ set chains 0
 foreach domain $scan_domains {
   incr chains [llength [lindex $domain 1]]
 }
-verdict settings:chains [expr {$chains > 0}] "$chains chains"
+verdict settings:chains [expr {$chains == $own_chains}] "$chains chains, $own_chains specified"
+verdict settings:chain_length [expr {$max_chain_length <= $max_chain}] "at most $max_chain_length flops a chain"
 
 # Blocks
 set blocks {}
@@ -257,7 +259,12 @@ if {$stage ne "floorplan"} {
   set stitched 0
   foreach domain $scan_domains {
     foreach input [lindex $domain 1] output [lindex $domain 2] {
-      set net [[$block findBTerm $input] getNet]
+      set port [$block findBTerm $input]
+      if {$port eq "NULL"} {
+        verdict chain:$input 0 "no such port"
+        continue
+      }
+      set net [$port getNet]
       set length 0
       set end ""
       set last ""
