@@ -59,11 +59,11 @@
       "rtl/top/sre_scheduler.sv",
       "rtl/top/sre_span_gen.sv",
       "rtl/top/sre_top.sv",
-      "tb/sre_tb_pkg.sv",
       "model/sre_model_pkg.sv",
+      "tb/sre_tb_pkg.sv",
       "tb/sre_axi_slave.sv",
-      "tb/sre_display_sink.sv",
       "tb/sre_ring_host.sv",
+      "tb/sre_display_sink.sv",
       "tb/sre_tb.sv"
     ],
     "inc": [],
@@ -71,8 +71,20 @@
     "seconds": 40,
     "instance": "dut.u_strip0",
     "plusargs": [
-      "+test=shapes"
-    ]
+      "+test=shapes +seed=1",
+      "+test=axi +seed=2",
+      "+test=turns +seed=3",
+      "+test=panel +seed=4",
+      "+test=images +seed=5",
+      "+test=costs +seed=6",
+      "+test=list129 +seed=7",
+      "+test=list256 +seed=8",
+      "+test=core_reset +seed=9",
+      "+test=ring_reset +seed=10",
+      "+test=workload +seed=11",
+      "+test=random +seed=12"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/sre_model_pkg.sv",

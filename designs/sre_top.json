@@ -56,19 +56,31 @@
   "bench": {
     "top": "sre_tb",
     "files": [
-      "tb/sre_tb_pkg.sv",
       "model/sre_model_pkg.sv",
+      "tb/sre_tb_pkg.sv",
       "tb/sre_axi_slave.sv",
-      "tb/sre_display_sink.sv",
       "tb/sre_ring_host.sv",
+      "tb/sre_display_sink.sv",
       "tb/sre_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=shapes"
-    ]
+      "+test=shapes +seed=1",
+      "+test=axi +seed=2",
+      "+test=turns +seed=3",
+      "+test=panel +seed=4",
+      "+test=images +seed=5",
+      "+test=costs +seed=6",
+      "+test=list129 +seed=7",
+      "+test=list256 +seed=8",
+      "+test=core_reset +seed=9",
+      "+test=ring_reset +seed=10",
+      "+test=workload +seed=11",
+      "+test=random +seed=12"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/sre_model_pkg.sv",
@@ -77,7 +89,8 @@
     "RM_IHPSG13_1P_512x16_c2_bm_bist",
     "RM_IHPSG13_1P_256x16_c2_bm_bist",
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
-    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "sre_strip"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

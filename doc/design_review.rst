@@ -26,8 +26,8 @@ specification. Bench runs are named by the testbench's ``+test=NAME``.
      - The top leaves 12 cycles without drain requests at each line turn,
        and the credits cover P3's latency.
      - ``+test=turns``, with ``disp_ready`` high over many line turns,
-       different content in each strip and an assertion that P0's drain
-       register never takes two answers at once
+       different content in each strip, and the assertion in every
+       partition's drain register that it never takes two answers at once
    * - 2
      - Line-ready reaches the top about 9 cycles after P3's last drain
        request of a line. If the top reads it at once, it drains line N + 1
@@ -43,7 +43,7 @@ specification. Bench runs are named by the testbench's ``+test=NAME``.
        had admitted.
      - serious
      - The drain request has its own valid, and the stall does not hold it.
-     - ``+test=backpressure``, with a line of about 45 translucent
+     - ``+test=panel``, with a line of about 45 translucent
        full-width layers and the display pulling at panel rate, and no
        underflow of the display FIFO
    * - 4
@@ -62,7 +62,7 @@ specification. Bench runs are named by the testbench's ``+test=NAME``.
      - serious
      - Costs count in units of 4 cycles, rounded up (8 bits reach 1,020),
        and a list ends with a link to itself.
-     - ``+test=budget``, with a 1280-wide image and the model and RTL
+     - ``+test=costs``, with a 1280-wide image and the model and RTL
        agreeing on each hold
    * - 6
      - A ring reset in mid-access clears the request and the address and
@@ -85,8 +85,8 @@ specification. Bench runs are named by the testbench's ``+test=NAME``.
      - Every entry whose last line is below N is dropped, held objects whose
        last line has passed are discarded and counted, and new objects are
        held while the list holds 128.
-     - ``+test=budget``, with 129 and 256 objects starting on one line and a
-       held one-line object, and ``+test=random`` with seeds 1 and 2
+     - ``+test=list129`` and ``+test=list256``, with 129 and 256 objects
+       starting on one line and a held one-line object that is discarded
    * - 8
      - The first outline, 1,680 by 4,200 um, is 7.056 mm2 and over the
        7 mm2 cap, and the partition height followed from no area figure.
@@ -121,8 +121,9 @@ specification. Bench runs are named by the testbench's ``+test=NAME``.
      - At the frame turn the active list is emptied and held objects are
        discarded and counted (the specification, section Cost and
        admission).
-     - ``+test=frames``, several frames with translucent objects reaching
-       the last line
+     - ``+test=shapes``, three frames with translucent objects reaching
+       the last line, and ``+test=costs``, with objects held on the last
+       line of a frame
    * - 12
      - A short core reset lets an old register write run again. The core
        comes out of reset, sees the ring node's request still high and

@@ -317,7 +317,8 @@ A.
 
 **Image on line y.** Row y - y0 of the image starts at ``address + (y - y0)
 stride``, with ``width`` ARGB8888 pixels of 4 bytes each, pixel 0 at the
-lowest address. Image pixel j is drawn at screen pixel (x0 >> 4) + j, with
+lowest address. Each pixel is a little-endian 32-bit word with alpha in
+``[31:24]`` and blue in ``[7:0]``. Image pixel j is drawn at screen pixel (x0 >> 4) + j, with
 its own alpha as a and no coverage. Screen pixels beyond 1279 are dropped.
 An image pixel whose read got an AXI error response is taken as 0, so it
 changes nothing.
@@ -453,7 +454,7 @@ read back what was written, and the limits on ``LIST_COUNT`` and
      - ``STATUS``
      - RO
      - 0
-     - ``[0]`` a frame is being rendered or loaded, ``[1]`` the loader is reading a list
+     - ``[0]`` a frame is being loaded or issued (it falls when the last line of the last frame has been issued, up to three lines before that line leaves on the display), ``[1]`` the loader is reading a list
    * - 0x03
      - ``LIST_BASE``
      - RW
