@@ -69,7 +69,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "instance": "dut.u_strip0",
+    "instance": "dut.g_strip[0].u_strip",
     "plusargs": [
       "+test=shapes +seed=1",
       "+test=axi +seed=2",
@@ -89,7 +89,11 @@
   "spec": "doc/interface.rst",
   "model": "model/sre_model_pkg.sv",
   "macros": [
-    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x16_c2_bm_bist",
+    "RM_IHPSG13_1P_256x16_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
