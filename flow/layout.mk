@@ -1,15 +1,27 @@
 # Layout stages of both levels, included by the top-level Makefile
 
 # The place-and-route command comes from the tool settings; the open tool
-# serves when they are not included. Pictures always come from the open tool.
+# serves when they are not included. Pictures and the GDS merge always come
+# from the open tools.
 LAYOUT_THREADS ?= 8
 PNR ?= openroad -exit -no_splash -threads $(LAYOUT_THREADS)
 PICTURE ?= env QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
 CHECK ?= openroad -exit -no_splash
+GDS_MERGE ?= klayout -zz -r
 
 FLOW := flow
 netlist = $(or $(NETLIST_$(1)),build/$(1)/synth/sre_$(1).v)
 COMMON_TCL := $(FLOW)/common/kit.tcl $(FLOW)/common/procs.tcl $(FLOW)/common/scan.tcl
+
+# Inputs of a stage beyond its script, the level's settings and the stage
+# before it
+STAGE_INPUTS_strip_place := $(FLOW)/strip/capacity.tcl
+STAGE_INPUTS_strip_grt := $(FLOW)/strip/capacity.tcl
+STAGE_INPUTS_top_place := $(FLOW)/top/capacity.tcl
+STAGE_INPUTS_top_grt := $(FLOW)/top/capacity.tcl
+
+# The SRAM kit's bit-cell placeholders have no layout of their own.
+GDS_ALLOW_EMPTY := RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 # A stage reruns when the content of its inputs or the command changes, not
 # their dates. Each stage keeps a checksum of its inputs, rewritten only when
@@ -20,42 +32,52 @@ define content_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# One stage of one level: $(1) level, $(2) stage, $(3) log
+# One stage of one level: $(1) level, $(2) stage
 define run_stage
 	cd $(CURDIR) && env FLOW_DIR=$(CURDIR)/$(FLOW) RESULTS=$(CURDIR)/build/$(1) LEVEL=$(1) \
 	  NETLIST=$(CURDIR)/$(call netlist,$(1)) SDC_FILE=$(CURDIR)/constraints/sre_$(1).sdc SRE_MODE=func \
 	  $(PNR) $(FLOW)/$(1)/$(2).tcl > build/$(1)/$(2).log 2>&1 || { tail -20 build/$(1)/$(2).log; exit 1; }
 endef
 
+# $(1) level, $(2) stage, $(3) the stage before it, or the netlist and
+# other inputs of the first stage
+define layout_stage
+build/$(1)/$(2).sum: $(3) FORCE
+	$$(call content_sum,$(3) constraints/sre_$(1).sdc $(COMMON_TCL) $(FLOW)/$(1)/settings.tcl \
+	  $(FLOW)/$(1)/$(2).tcl $(STAGE_INPUTS_$(1)_$(2)))
+
+build/$(1)/$(2).def: build/$(1)/$(2).sum
+	$(if $(filter floorplan,$(2)),rm -f build/$(1)/figures.csv build/$(1)/timing.csv)
+	$$(call run_stage,$(1),$(2))
+
+.PHONY: $(1)-$(2)
+$(1)-$(2): build/$(1)/$(2).def
+endef
+
 define level_stages
-build/$(1)/floorplan.sum: FORCE $(2)
-	$$(call content_sum,$(call netlist,$(1)) constraints/sre_$(1).sdc $(COMMON_TCL) $(FLOW)/$(1)/settings.tcl $(FLOW)/$(1)/floorplan.tcl $(2))
+$(eval $(call layout_stage,$(1),floorplan,$(call netlist,$(1)) $(2)))
+$(eval $(call layout_stage,$(1),pdn,build/$(1)/floorplan.def))
+$(eval $(call layout_stage,$(1),place,build/$(1)/pdn.def))
+$(eval $(call layout_stage,$(1),cts,build/$(1)/place.def))
+$(eval $(call layout_stage,$(1),grt,build/$(1)/cts.def))
+$(eval $(call layout_stage,$(1),route,build/$(1)/grt.def))
+$(eval $(call layout_stage,$(1),final,build/$(1)/route.def))
 
-build/$(1)/floorplan.def: build/$(1)/floorplan.sum
-	rm -f build/$(1)/figures.csv
-	$$(call run_stage,$(1),floorplan)
+# GDS from the routed DEF, with the LEF and GDS files that the last stage
+# lists
+build/$(1)/final.gds: build/$(1)/final.def $(FLOW)/common/gds.py
+	$(GDS_MERGE) $(FLOW)/common/gds.py -rd def=build/$(1)/final.def \
+	  -rd lefs="$$$$(cat build/$(1)/final.lefs)" -rd gds="$$$$(cat build/$(1)/final.cells)" \
+	  -rd layer_map=$$$$(cat build/$(1)/final.map) -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  -rd out=build/$(1)/final.gds > build/$(1)/gds.log 2>&1 || { tail -20 build/$(1)/gds.log; exit 1; }
 
-build/$(1)/pdn.sum: build/$(1)/floorplan.def FORCE
-	$$(call content_sum,build/$(1)/floorplan.def $(COMMON_TCL) $(FLOW)/$(1)/settings.tcl $(FLOW)/$(1)/pdn.tcl)
+build/$(1)/%.png: build/$(1)/%.def $(FLOW)/common/picture.tcl
+	env FLOW_DIR=$(CURDIR)/$(FLOW) RESULTS=$(CURDIR)/build/$(1) LEVEL=$(1) STAGE=$$* \
+	  $$(PICTURE) $(FLOW)/common/picture.tcl > build/$(1)/picture_$$*.log 2>&1
 
-build/$(1)/pdn.def: build/$(1)/pdn.sum
-	$$(call run_stage,$(1),pdn)
-
-build/$(1)/place.sum: build/$(1)/pdn.def FORCE
-	$$(call content_sum,build/$(1)/pdn.def constraints/sre_$(1).sdc $(COMMON_TCL) $(FLOW)/$(1)/settings.tcl $(FLOW)/$(1)/place.tcl)
-
-build/$(1)/place.def: build/$(1)/place.sum
-	$$(call run_stage,$(1),place)
-
-build/$(1)/place.png: build/$(1)/place.def $(FLOW)/common/picture.tcl
-	env FLOW_DIR=$(CURDIR)/$(FLOW) RESULTS=$(CURDIR)/build/$(1) LEVEL=$(1) STAGE=place \
-	  $$(PICTURE) $(FLOW)/common/picture.tcl > build/$(1)/picture.log 2>&1
-
-.PHONY: $(1)-floorplan $(1)-pdn $(1)-place $(1)-pictures $(1)-check-floorplan
-$(1)-floorplan: build/$(1)/floorplan.def
-$(1)-pdn: build/$(1)/pdn.def
-$(1)-place: build/$(1)/place.def
-$(1)-pictures: build/$(1)/place.png
+.PHONY: $(1)-gds $(1)-pictures $(1)-check-floorplan
+$(1)-gds: build/$(1)/final.gds
+$(1)-pictures: build/$(1)/place.png build/$(1)/final.png
 
 $(1)-check-floorplan: build/$(1)/place.def
 	for stage in floorplan place; do \
@@ -64,18 +86,21 @@ $(1)-check-floorplan: build/$(1)/place.def
 	done
 endef
 
-# The top reads the partition as a hardened block from its placed views.
-STRIP_VIEWS := build/strip/views/sre_strip.lef build/strip/views/sre_strip_slow.lib build/strip/views/sre_strip_fast.lib
+# The top reads the partition as a hardened block from its routed views.
+STRIP_VIEWS := build/strip/views/sre_strip.lef build/strip/views/sre_strip_slow.lib \
+  build/strip/views/sre_strip_typ.lib build/strip/views/sre_strip_fast.lib
 
 $(eval $(call level_stages,strip,))
 $(eval $(call level_stages,top,$(STRIP_VIEWS)))
+build/top/final.gds: build/strip/final.gds
 
-build/strip/views.sum: build/strip/place.def FORCE
-	$(call content_sum,build/strip/place.def constraints/sre_strip.sdc $(COMMON_TCL) $(FLOW)/strip/settings.tcl $(FLOW)/strip/views.tcl)
+build/strip/views.sum: build/strip/final.def FORCE
+	$(call content_sum,build/strip/final.def constraints/sre_strip.sdc $(COMMON_TCL) $(FLOW)/strip/settings.tcl $(FLOW)/strip/views.tcl)
 
+# Each corner's view is written in a session of its own.
 $(STRIP_VIEWS) &: build/strip/views.sum
 	mkdir -p build/strip/views
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 	  env FLOW_DIR=$(CURDIR)/$(FLOW) RESULTS=$(CURDIR)/build/strip LEVEL=strip SDC_FILE=$(CURDIR)/constraints/sre_strip.sdc \
 	    SRE_MODE=func SRE_VIEWS=1 CORNER=$$corner \
 	    $(PNR) $(FLOW)/strip/views.tcl > build/strip/views_$$corner.log 2>&1 || { tail -20 build/strip/views_$$corner.log; exit 1; }; \

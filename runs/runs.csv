@@ -1,3 +1,7 @@
 run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 layout_strip_pdn,strip,pdn,,,,,,
 layout_strip_place,strip,place,0.50,0.00,-0.55,0.149,,497441
+layout_strip_route,strip,grt,0.23,0.00,0.09,8479,,522950
+layout_strip_route,strip,final,0.34,0.00,0.08,27,0,530618
+layout_strip_signoff,strip,signoff,-2.46,-31.63,0.01,,0,528375
+layout_strip_signoff,strip,signoff,0.24,0.00,0.07,27,0,530618

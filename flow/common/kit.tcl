@@ -8,6 +8,10 @@ set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set cell_lib(slow) $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set cell_lib(fast) $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set cell_lib(typ) $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set cell_gds $platform_dir/gds/sg13g2_stdcell.gds
+set layer_map $platform_dir/sg13g2.map
+set extraction_rules $platform_dir/rcx_patterns.rules
 set rc_file $platform_dir/setRC.tcl
 
 proc kit_view {folder file} {
@@ -22,7 +26,9 @@ proc kit_view {folder file} {
 proc sram_views {macro} {
   return [list [kit_view lef $macro.lef] \
             [kit_view lib ${macro}_slow_1p08V_125C.lib] \
-            [kit_view lib ${macro}_fast_1p32V_m55C.lib]]
+            [kit_view lib ${macro}_fast_1p32V_m55C.lib] \
+            [kit_view lib ${macro}_typ_1p20V_25C.lib] \
+            [kit_view gds $macro.gds]]
 }
 
 set site CoreSite
@@ -47,4 +53,9 @@ set scan_map {
 }
 
 set tie_cells {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI}
+
+# Fill cells only: the decap cells break Metal1 spacing (M1.b) beside
+# routed wires.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set antenna_cell sg13g2_antennanp
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}

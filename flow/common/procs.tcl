@@ -150,3 +150,87 @@ proc port_net {port_name} {
 proc place_pin_at {name layer x y} {
   place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
 }
+
+# Views of several corners in one session, for repair at all of them
+proc read_corner_libraries {lefs corners} {
+  foreach lef $lefs {
+    read_lef $lef
+  }
+  define_corners {*}[dict keys $corners]
+  dict for {corner files} $corners {
+    foreach lib $files {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Worst slack and TNS of setup and hold at each corner, printed and kept in
+# timing.csv of the level
+proc report_corner_timing {stage corners} {
+  set csv $::env(RESULTS)/timing.csv
+  set new [expr {![file exists $csv]}]
+  set out [open $csv a]
+  if {$new} {
+    puts $out "stage,corner,setup_wns_ns,setup_tns_ns,hold_wns_ns,hold_tns_ns"
+  }
+  foreach corner $corners {
+    set figures {}
+    foreach side {-max -min} {
+      lappend figures [worst_slack $side -corner $corner] [total_negative_slack $side -corner $corner]
+    }
+    puts [format "%s %s: setup %.3f ns (TNS %.2f), hold %.3f ns (TNS %.2f)" $stage $corner {*}$figures]
+    puts $out [format "%s,%s,%.3f,%.3f,%.3f,%.3f" $stage $corner {*}$figures]
+  }
+  close $out
+}
+
+proc write_list {file items} {
+  set out [open $file w]
+  puts $out [join $items " "]
+  close $out
+}
+
+# Both modes of the constraints: functional in the corner scenes, scan shift
+# in a scene of its own for each corner. Repair then sees the shift paths,
+# such as the reset that bypasses its synchronizer in test mode.
+proc read_constraints {sdc} {
+  set ::env(SRE_MODE) func
+  set_mode func
+  read_sdc $sdc
+  set ::env(SRE_MODE) shift
+  read_sdc -mode shift $sdc
+  set_mode func
+  set ::env(SRE_MODE) func
+}
+
+proc add_shift_scenes {corners} {
+  foreach corner $corners {
+    define_scene ${corner}_shift -mode shift -liberty $::libs($corner)
+  }
+  set_mode func
+}
+
+# Electrical repair with the test controls switching. With several scenes
+# the timer gives a net under case analysis a default slew, so the scan
+# enable and test mode trees would never be buffered. The constraints are
+# read again afterwards.
+proc repair_design_switching {sdc test_ports args} {
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports $test_ports]
+  }
+  set_mode func
+  repair_design {*}$args
+  read_constraints $sdc
+}
+
+# Slew, load and fanout limits, with the test controls switching as above
+proc report_limits {sdc test_ports file} {
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports $test_ports]
+  }
+  set_mode func
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+  read_constraints $sdc
+}

@@ -174,7 +174,7 @@ proc connect_chain {chain input output} {
 # Cut each clock's scan flops into its chains by location, and write one line
 # per chain to the report. Every chain holds flops of one clock only, so no
 # lockup latch is needed.
-proc stitch_scan_chains {domains band sync_pattern report_file} {
+proc stitch_scan_chains {domains band sync_pattern max_length report_file} {
   set block [ord::get_db_block]
   set flops [dict create]
   foreach inst [$block getInsts] {
@@ -195,6 +195,9 @@ proc stitch_scan_chains {domains band sync_pattern report_file} {
     dict unset flops $clock
     set count [llength $inputs]
     set total [llength $ordered]
+    if {$total > $count * $max_length} {
+      error "$total scan flops on $clock need more than $count chains of $max_length"
+    }
     for {set k 0} {$k < $count} {incr k} {
       set first [expr {$k * $total / $count}]
       set last [expr {($k + 1) * $total / $count - 1}]

@@ -34,8 +34,11 @@ make_kit_tracks
 # Line-buffer SRAMs
 # Lanes 0 and 1 form the upper row, mirrored so that their pins face north,
 # and lanes 2 and 3 the lower row with pins facing south. The rows sit back
-# to back at mid-height, against the west and east edges.
-set lower [snap_down [expr {$height / 2 - $sram_height}] $row_height]
+# to back against the west and east edges. The rows south of them hold only
+# lanes 2 and 3, and the rows north of them the rest, each in proportion to
+# its cell area.
+set free_rows [expr {$height - 2 * $sram_height - 2 * $macro_halo}]
+set lower [snap_down [expr {$south_share * $free_rows + $macro_halo}] $row_height]
 set upper [expr {$lower + $sram_height}]
 set east [expr {$width - $sram_width}]
 set sites [list [list 0 $upper MX] [list $east $upper MX] [list 0 $lower R0] [list $east $lower R0]]
@@ -45,6 +48,13 @@ foreach sram $srams location $sites {
   $sram setPlacementStatus FIRM
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Corridor across the SRAM strip
+# Between the SRAM rows the corridor is the only way across the strip for
+# Metal2 and Metal4, which the SRAMs block. Cells there are held to a low
+# density so that its tracks stay free for the nets that cross.
+create_blockage -region [list $sram_width $lower $east [expr {$upper + $sram_height}]] \
+  -max_density $corridor_density
 
 # North and south pins
 # Each north pin has its partner on the south edge at the same x, so the

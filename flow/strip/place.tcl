@@ -5,12 +5,17 @@ source $::env(FLOW_DIR)/common/procs.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
 source $::env(FLOW_DIR)/strip/settings.tcl
 
-read_libraries $lefs $libs(slow)
+read_corner_libraries $lefs [dict create slow $libs(slow)]
 read_db $::env(RESULTS)/pdn.odb
-read_sdc $::env(SDC_FILE)
+read_constraints $::env(SDC_FILE)
+add_shift_scenes slow
 source $rc_file
 set_dont_use $dont_use
-set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The placer makes room for routes against the same capacity that the
+# global router will see, so that it spreads the cells at the corridor's
+# mouths.
+source $::env(FLOW_DIR)/strip/capacity.tcl
 
 foreach tie $tie_cells {
   repair_tie_fanout $tie
@@ -20,11 +25,16 @@ foreach tie $tie_cells {
 # A first placement gives the flops their places, the chains follow them,
 # and the cells are then placed again with the chains in the netlist.
 global_placement -density $place_density -skip_routability
-stitch_scan_chains $scan_domains $scan_band $sync_pattern $::env(RESULTS)/scan_chains.csv
+stitch_scan_chains $scan_domains $scan_band $sync_pattern $max_chain_length $::env(RESULTS)/scan_chains.csv
+
+# Port buffers
+# Every port that switches meets a buffer first. They go in after the chains,
+# which join the scan ports themselves.
+buffer_ports
 
 global_placement -density $place_density -timing_driven -routability_driven
 estimate_parasitics -placement
-repair_design
+repair_design_switching $::env(SDC_FILE) $test_ports
 detailed_placement
 improve_placement
 check_placement -verbose
@@ -40,10 +50,8 @@ file mkdir $reports
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 3 > $reports/place_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/place_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_limits.rpt
-report_worst_slack -max
-report_tns
-report_worst_slack -min
+report_limits $::env(SDC_FILE) $test_ports $reports/place_limits.rpt
+report_corner_timing place {slow slow_shift}
 report_design_area
 report_floorplan_figures place $macro_halo
 

@@ -2,14 +2,20 @@
 
 set design sre_strip
 set sram_macro RM_IHPSG13_2P_256x32_c2_bm_bist
-lassign [sram_views $sram_macro] sram_lef sram_lib(slow) sram_lib(fast)
+lassign [sram_views $sram_macro] sram_lef sram_lib(slow) sram_lib(fast) sram_lib(typ) sram_gds
 set lefs [list $tech_lef $cell_lef $sram_lef]
-set libs(slow) [list $cell_lib(slow) $sram_lib(slow)]
-set libs(fast) [list $cell_lib(fast) $sram_lib(fast)]
+foreach corner {slow fast typ} {
+  set libs($corner) [list $cell_lib($corner) $sram_lib($corner)]
+}
+set gds_files [list $cell_gds $sram_gds]
 
 # floorplan
 set target_utilization 0.62
-set corridor_width 204.0
+set corridor_width 264.0
+set corridor_density 20
+# Lanes 2 and 3 hold a quarter of the cell area (about 56,000 um2 each of
+# 455,000 um2, with their logic).
+set south_share 0.25
 set macro_halo 10.0
 set north_pins_layer(span) Metal4
 set north_pins_layer(chain) Metal2
@@ -27,12 +33,43 @@ set topmetal1_strap {-width 2.2 -pitch 75.6 -offset 13.6}
 
 # scan
 set scan_domains {
-  {clk {scan_in[0] scan_in[1] scan_in[2] scan_in[3]} {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}}
+  {clk {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}
+       {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}}
 }
 set scan_band 40.0
+set max_chain_length 1000
 set sync_pattern *sync*
+set test_ports {scan_en test_mode}
 
 # placement
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set place_density 0.70
+
+# clock tree
+set cts_cluster_size 8
+set cts_max_skew 0.15
+
+# timing repair
+# Hold into the SRAMs needs about 0.1 ns beyond the limit at sign-off.
+set setup_margin 0.05
+set hold_margin 0.1
+
+# global route
+# The row adjustment comes on top of the layer's own, so Metal2 keeps about
+# two thirds of its tracks free among the cells.
+set layer_adjustments {Metal2 0.15 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+set cell_row_adjustments {Metal2 0.6}
+set congestion_iterations 100
+# Sign-off read slews on long routed wires up to a fifth above the flow's
+# estimates and extraction, so repair keeps a fifth of the slew limit in hand.
+set slew_margin 20
+set antenna_margin 10
+
+# detailed route
+# Sign-off extracts the slow corner with its maximum wire values, about 11%
+# above those of the flow, so routed repair keeps a margin for that.
+set routed_setup_margin 0.15
+set routed_hold_margin 0.05
+set route_bottom_layer Metal1
+set route_top_layer Metal5

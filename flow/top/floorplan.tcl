@@ -33,6 +33,8 @@ lassign [master_size [lindex $links 0]] link_width link_height
 # The partitions stack in one column with channels between them and along
 # both sides. The shared strip on top is as tall as its east SRAM column
 # needs, or as its cells need at the target utilization, whichever is more.
+# The channels are kept for the clock trunk, resets, scan and repeaters, so
+# their rows do not count for the strip's logic.
 set width [snap_up [expr {$partition_width + 2 * $side_channel}] $site_width]
 set column_top [expr {$foot_channel + 4 * $partition_height + 4 * $stack_channel}]
 set east_column [expr {$io_band + 2 * $staging_height + $logic_channel + $bucket_height + $link_height + $logic_channel}]
@@ -41,11 +43,11 @@ foreach inst [concat $headers $staging $buckets $links] {
   lassign [master_size $inst] w h
   set sram_area [expr {$sram_area + ($w + 2 * $macro_halo) * ($h + 2 * $macro_halo)}]
 }
-set channel_area [expr {$width * $column_top - 4 * ($partition_width + 2 * $macro_halo) * ($partition_height + 2 * $macro_halo)}]
 set cell_area [standard_cell_area $scan_map]
-set strip_by_area [expr {($cell_area / $target_utilization + $sram_area - $channel_area) / $width}]
-set height [snap_up [expr {$column_top + max($east_column, $strip_by_area)}] $row_height]
-initialize_floorplan -site $site -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
+set strip_by_area [expr {($cell_area / $target_utilization + $sram_area) / $width}]
+set height [snap_up [expr {$column_top + max($east_column, $strip_by_area) + $north_margin}] $row_height]
+initialize_floorplan -site $site -die_area [list 0 0 $width $height] \
+  -core_area [list 0 0 $width [expr {$height - $north_margin}]]
 make_kit_tracks
 
 # Partitions
@@ -91,6 +93,26 @@ place_sram [lindex $links 0] [expr {$width - 2 * $link_width}] $y R0
 place_sram [lindex $links 1] [expr {$width - $link_width}] $y R0
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Rows in the stack channels
+# The row cutter leaves no rows between two stacked partitions, only in the
+# side channels. The partitions' clock drivers, the bus repeaters and the
+# antenna diodes at the partition pins need the channel rows, so they are
+# put back between the halos.
+set site_master [[lindex [$block getRows] 0] getSite]
+for {set k 1} {$k < [llength $partitions]} {incr k} {
+  set lower_box [[lindex $partitions $k] getBBox]
+  set upper_box [[lindex $partitions $k-1] getBBox]
+  set x0 [dbu [snap_up [expr {[microns [$lower_box xMin]] - $macro_halo}] $site_width]]
+  set sites [expr {([dbu [snap_down [expr {[microns [$lower_box xMax]] + $macro_halo}] $site_width]] - $x0) / [dbu $site_width]}]
+  set y [snap_up [expr {[microns [$lower_box yMax]] + $macro_halo}] $row_height]
+  while {$y + $row_height <= [microns [$upper_box yMin]] - $macro_halo + 1e-6} {
+    set index [expr {round($y / $row_height)}]
+    set orientation [expr {$index % 2 ? "MX" : "R0"}]
+    odb::dbRow_create $block channel_row_$index $site_master $x0 [dbu $y] $orientation HORIZONTAL $sites [dbu $site_width]
+    set y [expr {$y + $row_height}]
+  }
+}
 
 # Pins
 # AXI, display, ring, clocks, resets and scan all enter at the north edge.

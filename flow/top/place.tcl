@@ -5,26 +5,55 @@ source $::env(FLOW_DIR)/common/procs.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
 source $::env(FLOW_DIR)/top/settings.tcl
 
-read_libraries $lefs $libs(slow)
+read_corner_libraries $lefs [dict create slow $libs(slow)]
 read_db $::env(RESULTS)/pdn.odb
-read_sdc $::env(SDC_FILE)
+read_constraints $::env(SDC_FILE)
+add_shift_scenes slow
 source $rc_file
 set_dont_use $dont_use
-set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The placer makes room for routes against the same capacity that the
+# global router will see.
+source $::env(FLOW_DIR)/top/capacity.tcl
 
 foreach tie $tie_cells {
   repair_tie_fanout $tie
 }
 
+# Channels
+# During global placement the side and stack channels are closed to cells,
+# so that the strip's logic stays in the strip. They open again for the
+# clock drivers, repeaters and antenna diodes of the later stages.
+set partitions [block_instances $partition]
+set die [[ord::get_db_block] getDieArea]
+set width [microns [$die xMax]]
+set column_top [expr {[microns [[[lindex $partitions 0] getBBox] yMax]] + $stack_channel}]
+set channels [list [list 0 0 $side_channel $column_top] \
+  [list [expr {$width - $side_channel}] 0 $width $column_top] \
+  [list $side_channel 0 [expr {$width - $side_channel}] $foot_channel]]
+foreach inst $partitions {
+  set top_edge [microns [[$inst getBBox] yMax]]
+  lappend channels [list $side_channel $top_edge [expr {$width - $side_channel}] [expr {$top_edge + $stack_channel}]]
+}
+set channel_blockages [lmap region $channels {create_blockage -region $region}]
+
 # Scan chains
 # A first placement gives the flops their places, the chains follow them,
 # and the cells are then placed again with the chains in the netlist.
 global_placement -density $place_density -skip_routability
-stitch_scan_chains $scan_domains $scan_band $sync_pattern $::env(RESULTS)/scan_chains.csv
+stitch_scan_chains $scan_domains $scan_band $sync_pattern $max_chain_length $::env(RESULTS)/scan_chains.csv
+
+# Port buffers
+# Every port that switches meets a buffer first. They go in after the chains,
+# which join the scan ports themselves.
+buffer_ports
 
 global_placement -density $place_density -timing_driven -routability_driven
+foreach blockage $channel_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 estimate_parasitics -placement
-repair_design
+repair_design_switching $::env(SDC_FILE) $test_ports
 detailed_placement
 improve_placement
 check_placement -verbose
@@ -40,10 +69,8 @@ file mkdir $reports
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 3 > $reports/place_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/place_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_limits.rpt
-report_worst_slack -max
-report_tns
-report_worst_slack -min
+report_limits $::env(SDC_FILE) $test_ports $reports/place_limits.rpt
+report_corner_timing place {slow slow_shift}
 report_design_area
 report_floorplan_figures place $macro_halo
 

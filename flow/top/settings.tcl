@@ -10,15 +10,20 @@ set partition sre_strip
 set views $::env(RESULTS)/../strip/views
 
 set lefs [list $tech_lef $cell_lef]
-set libs(slow) [list $cell_lib(slow) $views/${partition}_slow.lib]
-set libs(fast) [list $cell_lib(fast) $views/${partition}_fast.lib]
+set gds_files [list $cell_gds]
+foreach corner {slow fast typ} {
+  set libs($corner) [list $cell_lib($corner) $views/${partition}_$corner.lib]
+}
 foreach macro $sram_macros {
-  lassign [sram_views $macro] lef slow fast
+  lassign [sram_views $macro] lef slow fast typ gds
   lappend lefs $lef
   lappend libs(slow) $slow
   lappend libs(fast) $fast
+  lappend libs(typ) $typ
+  lappend gds_files $gds
 }
 lappend lefs $views/$partition.lef
+lappend gds_files $::env(RESULTS)/../strip/final.gds
 
 # floorplan
 set target_utilization 0.62
@@ -29,6 +34,9 @@ set io_band 60.0
 set logic_channel 60.0
 set macro_halo 10.0
 set pin_layers {-hor_layers Metal3 -ver_layers {Metal2 Metal4}}
+# The core stops one row short of the north edge, so that the last rail
+# and the ends of the straps keep clear of the pins there.
+set north_margin 3.78
 
 # power grid
 set rail_width 0.44
@@ -39,14 +47,46 @@ set topmetal1_strap {-width 2.2 -pitch 75.6 -offset 13.6}
 set topmetal2_strap {-width 4.0 -pitch 60.0 -offset 20.0}
 
 # scan
+# Bits 23 to 0 pass to the partitions in the netlist. The top's own core
+# chains are bits 31 to 24 and the ring-domain chain is bit 32.
 set scan_domains {
-  {clk {scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20]} {scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20]}}
-  {ring_clk {scan_in[21]} {scan_out[21]}}
+  {clk {scan_in[24] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29] scan_in[30] scan_in[31]}
+       {scan_out[24] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29] scan_out[30] scan_out[31]}}
+  {ring_clk {scan_in[32]} {scan_out[32]}}
 }
 set scan_band 40.0
+set max_chain_length 1000
 set sync_pattern *sync*
+set test_ports {scan_en test_mode}
 
 # placement
 set signal_layers Metal2-TopMetal2
 set clock_layers Metal2-TopMetal2
 set place_density 0.70
+
+# clock tree
+set cts_cluster_size 8
+set cts_max_skew 0.15
+
+# timing repair
+set setup_margin 0.05
+set hold_margin 0.1
+
+# global route
+# Over the partitions TopMetal2 carries the top's grid and no signal, so
+# nothing crosses a partition but its own feedthroughs.
+set layer_adjustments {Metal2 0.15 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
+set cell_row_adjustments {Metal2 0.6}
+set congestion_iterations 100
+# Sign-off read slews on long routed wires up to a fifth above the flow's
+# estimates and extraction, so repair keeps a fifth of the slew limit in hand.
+set slew_margin 20
+set antenna_margin 10
+
+# detailed route
+# Sign-off extracts the slow corner with its maximum wire values, about 11%
+# above those of the flow, so routed repair keeps a margin for that.
+set routed_setup_margin 0.15
+set routed_hold_margin 0.05
+set route_bottom_layer Metal1
+set route_top_layer TopMetal2

@@ -1,0 +1,55 @@
+# Partition global route, with repair on the routed estimates
+
+source $::env(FLOW_DIR)/common/kit.tcl
+source $::env(FLOW_DIR)/common/procs.tcl
+source $::env(FLOW_DIR)/strip/settings.tcl
+
+read_corner_libraries $lefs [dict create slow $libs(slow) fast $libs(fast)]
+read_db $::env(RESULTS)/cts.odb
+source $rc_file
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+add_shift_scenes {slow fast}
+set_dont_use $dont_use
+
+source $::env(FLOW_DIR)/strip/capacity.tcl
+
+set reports $::env(RESULTS)/reports
+file mkdir $reports
+global_route -congestion_iterations $congestion_iterations -congestion_report_file $reports/grt_congestion.rpt -verbose
+
+# Repair on the routed estimates
+# The routes of the nets that repair touches are redone in place, so that
+# the last estimates come from the routes that detailed routing will follow.
+estimate_parasitics -global_routing
+report_corner_timing grt_routed {slow fast slow_shift fast_shift}
+global_route -start_incremental
+repair_design_switching $::env(SDC_FILE) $test_ports -slew_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_iterations $congestion_iterations -congestion_report_file $reports/grt_congestion.rpt
+check_placement -verbose
+
+# Antennas
+# Diodes go in on the global routes, and the detailed router mends the rest
+# with bridges.
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+check_placement -verbose
+
+# Reports
+estimate_parasitics -global_routing
+foreach scene {slow fast slow_shift fast_shift} {
+  report_checks -path_delay max -corner $scene -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 3 > $reports/grt_setup_$scene.rpt
+  report_checks -path_delay min -corner $scene -group_path_count 20 -format full_clock_expanded \
+    -digits 3 > $reports/grt_hold_$scene.rpt
+}
+report_limits $::env(SDC_FILE) $test_ports $reports/grt_limits.rpt
+report_corner_timing grt {slow fast slow_shift fast_shift}
+report_design_area
+report_floorplan_figures grt $macro_halo
+
+save_stage grt
+write_guides $::env(RESULTS)/grt.guide
