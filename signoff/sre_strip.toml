@@ -57,3 +57,9 @@ output_ns = [0.0, 15.0]
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the partition's core reset, asserted asynchronously and released through its own two-flop synchronizer"

@@ -85,3 +85,32 @@ load_ff = 10
 [[timing.port]]
 name = ["clk", "ring_clk", "rst_n", "ring_rst_n", "scan_en", "test_mode"]
 driver = "sg13g2_buf_4"
+
+# Register ring handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.access_req", "u_regs.access_ack"]
+reason = "the four-phase request and acknowledge levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.access_wdata", "u_ring_node.held_addr", "u_ring_node.held_write"]
+reason = "the access bundle is held stable from before the request rises until the acknowledge is seen, and the core samples it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.access_rdata", "u_regs.access_error"]
+reason = "read data and status are held from before the acknowledge rises until the request falls, and the ring node captures them only on the synchronized acknowledge"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through two-flop synchronizers in the core and, for the busy flag, in the ring domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "ring reset, asserted asynchronously and released through the ring node's own two-flop synchronizer"
