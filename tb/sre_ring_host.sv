@@ -61,6 +61,7 @@ module sre_ring_host (
   open_t open_requests[$];
   answer_t answers[$];
   bit traffic;
+  bit flood;
   int epoch;
   int edges_since_release;
   int next_id;
@@ -158,7 +159,7 @@ module sre_ring_host (
       drive.expect_busy = drive.settled && history[0].request && history[0].settled &&
                           history[0].epoch == epoch;
       open_requests.push_back('{drive.id, drive.packet.write, drive.packet.addr, epoch, drive.settled});
-    end else if (traffic && ring_rst_n && random.chance(30)) begin
+    end else if (ring_rst_n && (flood || (traffic && random.chance(30)))) begin
       drive.packet = random_through();
       drive.through = 1;
     end

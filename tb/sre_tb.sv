@@ -295,7 +295,7 @@ module sre_tb;
   task automatic episode(sre_settings settings, int frames, longint timeout_cycles);
     prepare(settings);
     u_ring.write_register(CTRL, 1);
-    wait_frames(frames, timeout_cycles);
+    wait_frames(frames_started + frames, timeout_cycles);
     stop_engine();
   endtask
 
@@ -342,6 +342,7 @@ module sre_tb;
   // Tests
   task automatic test_shapes();
     episode(scene_shapes(random, 8, 6, 0), 3, 200000);
+    episode(scene_corners(random), 1, 200000);
     check_counters();
     clear_counters();
   endtask
@@ -371,6 +372,7 @@ module sre_tb;
   task automatic test_turns();
     ready_mode = READY_HIGH;
     episode(scene_turns(random, 16), 2, 200000);
+    episode(scene_gradients(random, 6), 1, 200000);
     check_counters();
   endtask
 
@@ -400,6 +402,7 @@ module sre_tb;
 
   task automatic test_costs();
     episode(scene_costs(random), 2, 300000);
+    episode(scene_junction(random), 1, 200000);
     check_counters();
   endtask
 
@@ -564,6 +567,36 @@ module sre_tb;
     join
     u_ring.traffic = 1'b0;
 
+    // A response that waits for an empty slot keeps its access open, so a
+    // second request that arrives meanwhile is answered BUSY and the first
+    // answer still goes out once the ring has a gap.
+    for (int delay = 4; delay <= 24; delay += 10) begin
+      bit second_answered;
+      bit [1:0] second_status;
+      bit [31:0] second_data;
+      @(posedge ring_clk);
+      #3;
+      fork
+        u_ring.access(1'b0, 8'(ID << 2), 0, 120, answered, status, read_data);
+        begin
+          @(posedge ring_clk);
+          @(posedge ring_clk);
+          u_ring.flood = 1'b1;
+          wait_ring(delay);
+          u_ring.access(1'b0, 8'(LINE_BUDGET << 2), 0, 6, second_answered, second_status,
+                        second_data);
+          wait_ring(4);
+          u_ring.flood = 1'b0;
+        end
+      join
+      if (!answered || status != 2'd0 || read_data != ID_VALUE)
+        fail($sformatf("read held back by a full ring: answered %0d status %0d data %08h", answered,
+                       status, read_data));
+      if (!second_answered || second_status != 2'd1)
+        fail($sformatf("request %0d slots into a full ring, behind an unsent answer: answered %0d status %0d",
+                       delay, second_answered, second_status));
+    end
+
     // ring reset at each phase of a write's handshake
     value = 32'hFFFF_FFF0;
     for (int step = 0; step < 20; step++) begin
@@ -645,8 +678,12 @@ module sre_tb;
     episode(scene_layers(random, 8, 45, 1'b1), 1, 100000);
     cycles_per_line = real'(eol_cycles[7] - eol_cycles[3]) / 4.0;
     pixels_per_line = 1280 * (1 + model.line_layers[6]);
-    for (int line = 4; line <= 7; line++)
+    for (int line = 4; line <= 7; line++) begin
       $display("[%0t] line %0d: %0d cycles", $time, line, line_period(line));
+      if (line_period(line) * 16 > 1280 * (1 + model.line_layers[line]))
+        fail($sformatf("line %0d of %0d opaque layers took %0d cycles, below 16 pixels a cycle", line,
+                       model.line_layers[line], line_period(line)));
+    end
     $display("FIGURE px_per_cycle %.2f", pixels_per_line / cycles_per_line);
     check_counters();
   endtask

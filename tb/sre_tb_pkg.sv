@@ -285,6 +285,81 @@ package sre_tb_pkg;
     return settings;
   endfunction
 
+  // Opaque rounded rectangles side by side, their top corner rows on every line of the frame
+  function automatic sre_settings scene_corners(sre_random random);
+    sre_settings settings = default_settings();
+    int radii[16] = '{10, 12, 15, 16, 17, 19, 21, 23, 26, 41, 42, 56, 58, 59, 61, 62};
+    int left = 4;
+
+    settings.list_base = LIST_ADDRESS;
+    settings.frame_lines = 14;
+    settings.background = 32'h10_1010;
+
+    foreach (radii[index]) begin
+      int x0 = 16 * left + random.range(0, 15);
+      int x1 = x0 + 16 * (2 * radii[index] + 1) + random.range(0, 15);
+      memory.write_header(LIST_ADDRESS + 16 * index,
+                          rect_header(0, 100, x0, x1, {8'hFF, 24'(random.next())}, radii[index]));
+      left += 2 * radii[index] + 2;
+    end
+
+    settings.list_count = 16;
+    return settings;
+  endfunction
+
+  // Translucent gradients across each strip, so that drain reads meet the blend reads of a sweep
+  function automatic sre_settings scene_gradients(sre_random random, int lines);
+    sre_settings settings = default_settings();
+    int index = 0;
+
+    settings.list_base = LIST_ADDRESS;
+    settings.frame_lines = lines;
+    settings.background = 32'h30_5070;
+
+    for (int strip = 0; strip < 4; strip++)
+      for (int layer = 0; layer < 6; layer++) begin
+        bit [31:0] steps;
+        bit [31:0] color = {8'(random.range(96, 192)), 8'(random.range(64, 191)),
+                            8'(random.range(64, 191)), 8'(random.range(64, 191))};
+        for (int channel = 0; channel < 4; channel++)
+          steps[8 * channel +: 8] = 8'(random.range(-8, 8));
+        memory.write_header(LIST_ADDRESS + 16 * index++,
+                            gradient_header(0, lines, 16 * 320 * strip + random.range(0, 15),
+                                            16 * 320 * (strip + 1) - random.range(0, 15), color,
+                                            steps));
+      end
+
+    settings.list_count = index;
+    return settings;
+  endfunction
+
+  // Held lists that end in a held object while the line has new objects of its own, so that
+  // the held chain is joined to the line's bucket; the first holds run out on line 1
+  function automatic sre_settings scene_junction(sre_random random);
+    sre_settings settings = default_settings();
+    int index = 0;
+
+    settings.list_base = LIST_ADDRESS;
+    settings.frame_lines = 7;
+    settings.line_budget = 320;
+    settings.background = 32'h20_1008;
+
+    for (int count = 0; count < 2; count++)
+      memory.write_header(LIST_ADDRESS + 16 * index++,
+                          rect_header(0, 3, 0, 20480, {8'hFF, 24'(random.next())}));
+    for (int count = 0; count < 3; count++)
+      memory.write_header(LIST_ADDRESS + 16 * index++,
+                          rect_header(0, 0, 0, 20480, {8'h90, 24'(random.next())}));
+    memory.write_header(LIST_ADDRESS + 16 * index++, rect_header(0, 6, 0, 20480, 32'h70C0_3010));
+    memory.write_header(LIST_ADDRESS + 16 * index++,
+                        rect_header(1, 6, 16 * 100 + 5, 16 * 300, 32'hE030_A0F0, 4));
+    memory.write_header(LIST_ADDRESS + 16 * index++,
+                        rect_header(2, 6, 16 * 700, 16 * 790 + 9, 32'hC0F0_F020, 2));
+
+    settings.list_count = index;
+    return settings;
+  endfunction
+
   // 129 one-line objects starting on line 1; the last is held and then discarded
   function automatic sre_settings scene_list129(sre_random random);
     sre_settings settings = default_settings();
