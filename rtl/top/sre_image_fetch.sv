@@ -35,7 +35,7 @@ module sre_image_fetch
 );
 
   localparam int RING_PAIRS = 512;
-  localparam int QUEUE_DEPTH = 3;
+  localparam int QUEUE_DEPTH = 4;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -149,7 +149,7 @@ module sre_image_fetch
 
   // reads out of the ring into a short queue
   logic [1:0]  read_pipe;
-  logic [1:0]  queue_count;
+  logic [2:0]  queue_count;
   logic [1:0]  queue_write;
   logic [1:0]  queue_read;
   logic [63:0] queue_data [QUEUE_DEPTH];
@@ -159,8 +159,8 @@ module sre_image_fetch
   logic [31:0] odd_rdata;
 
   assign read_issue = (read_pointer != write_pointer)
-                   && (3'(queue_count) + 3'(read_pipe[0]) + 3'(read_pipe[1]) < 3'(QUEUE_DEPTH));
-  assign pix_valid = queue_count != 2'd0;
+                   && (queue_count + 3'(read_pipe[0]) + 3'(read_pipe[1]) < 3'(QUEUE_DEPTH));
+  assign pix_valid = queue_count != 3'd0;
   assign pix_data = queue_data[queue_read];
   assign queue_pop = pix_valid && pix_ready;
 
@@ -176,12 +176,12 @@ module sre_image_fetch
       if (read_issue) begin
         read_pointer <= read_pointer + 10'd1;
       end
-      queue_count <= queue_count + 2'(read_pipe[1]) - 2'(queue_pop);
+      queue_count <= queue_count + 3'(read_pipe[1]) - 3'(queue_pop);
       if (read_pipe[1]) begin
-        queue_write <= (queue_write == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : queue_write + 2'd1;
+        queue_write <= queue_write + 2'd1;
       end
       if (queue_pop) begin
-        queue_read <= (queue_read == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : queue_read + 2'd1;
+        queue_read <= queue_read + 2'd1;
       end
     end
   end
