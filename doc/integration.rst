@@ -2,11 +2,11 @@ Semnan-SRE integration notes
 ============================
 
 Semnan-SRE is delivered as one hard block, ``sre_top``, with the four copies
-of the partition ``sre_strip`` and all 26 SRAMs inside it. The block is a
-tall rectangle of about 1,670 by 4,000 um (6.7 mm2, an estimate until the
-first synthesis, and within the chip plan's 7 mm2). Every signal pin is on
-the north edge. The block uses all metal layers up to TopMetal2, so no chip
-wiring may cross it.
+of the partition ``sre_strip`` and all 26 SRAMs inside it. The block is
+1,729.92 um wide and 4,010.58 um tall (6.94 mm2, within the chip plan's
+7 mm2), in its latest layout. Every signal pin is on the north edge, on
+Metal2 and Metal4. The block uses all metal layers up to TopMetal2, so no
+chip wiring may cross it.
 
 The specification (Semnan-SRE interface) defines the behaviour at these
 pins. The notes below give what the chip needs around them.
@@ -27,7 +27,7 @@ Pins
      - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``
      - 4
      - north
-     - asynchronous resets, not timed to a clock
+     - resets asynchronous, bounded to 8.0 ns from the pin and not timed to a clock
    * - AXI4 read master
      - ``axi_ar*``, ``axi_r*``
      - 120
@@ -44,10 +44,10 @@ Pins
      - north
      - 20 ns input and output delay on ``ring_clk``
    * - scan
-     - ``scan_en``, ``test_mode``, ``scan_in[21:0]``, ``scan_out[21:0]``
-     - 46
+     - ``scan_en``, ``test_mode``, ``scan_in[32:0]``, ``scan_out[32:0]``
+     - 68
      - north
-     - shift mode only
+     - 10 ns input and output delay, on ``ring_clk`` for bit 32 and on ``clk`` for the rest, shift mode only
    * - supply
      - ``VDD``, ``VSS``
      -
@@ -55,8 +55,12 @@ Pins
      - see Power below
 
 The budgets assume an sg13g2_buf_4 driving each input and a load of 20 fF on
-the AXI and display pins and 10 fF on the ring pins. Each output except
-``scan_out`` comes straight from a register.
+the AXI and display pins and 10 fF on the ring and scan pins. Each output
+except ``scan_out`` comes from a register through one port buffer.
+
+The scan chains are bits 23 to 0 for the partitions (six for each, partition
+k on bits 6k + 5 to 6k), bits 31 to 24 for the top's core logic and bit 32
+for the ring domain. The longest chain holds 725 flops.
 
 Clocks and resets
 -----------------
@@ -114,36 +118,45 @@ high.
 Power
 -----
 
-The block's supply pins are its TopMetal2 straps over the whole die, which
-the chip's grid joins. The SRAMs' VDDARRAY is joined to VDD inside the block,
+The block's supply pins are its TopMetal2 straps over the whole die (4.0 um
+wide every 60 um), which the chip's grid joins. The SRAMs' VDDARRAY is joined to VDD inside the block,
 so the block has one supply pair. The static drop limit of 2.5% per rail is
 shared inside the block (1.0% in the partitions and 1.5% in the top grid)
 and is measured from the block's pins, so the chip's drop up to those
-pins comes on top of it.
+pins comes on top of it. Static IR drop has not yet been analysed inside
+the block.
 
 Hand-off views
 --------------
 
-The Makefile builds these views from the routed databases.
+The Makefile builds the views from the routed databases. The top's abstract
+and timing views are not built yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 14 66 20
 
    * - view
      - content
+     - state
    * - GDS
      - the full layout of ``sre_top``, with the partitions and the SRAMs merged in
+     - built
    * - LEF
      - the abstract of ``sre_top``: outline, signal pins on the north edge, supply pins on TopMetal2 and obstructions on all layers
+     - not yet built
    * - Liberty
      - timing views of ``sre_top`` at the slow (1.08 V, 125 C) and fast corners, in functional mode
+     - not yet built
    * - netlist
      - the Verilog netlists of ``sre_top`` and ``sre_strip`` after routing, with the SRAMs as macros
+     - built
    * - SPEF
      - extracted parasitics of ``sre_top`` and ``sre_strip``
+     - built
    * - SDC
      - the constraints of ``sre_top`` in functional and scan shift modes
+     - in the repository
 
 Until the block has signed off, the views come from the best routed
 database, and the README states its status.

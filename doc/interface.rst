@@ -618,8 +618,8 @@ raises it.
 The drain request ``span_*_drain`` travels in the same registers but is
 never held. Request n of a line (n = 0 to 639, counted by every partition)
 asks for pixels 2n and 2n + 1 of the slot in ``span_*_drain_slot``. Partition
-k answers requests 160k to 160k + 159. Its answer leaves on ``drain_out`` a
-fixed number of cycles d after the request reaches its input register, and
+k answers requests 160k to 160k + 159. Its answer leaves on ``drain_out``
+d = 4 cycles after the request reaches its input register, and
 each partition registers the drain chain once, so an answer from Pk reaches
 the top 2k + 2 + d cycles after the request left the issue register. At each
 line turn the top leaves 12 cycles without drain requests, so that answers of

@@ -11,8 +11,9 @@ partition ``sre_strip`` is placed four times in a column below it. Copy k
 320k + 319 of every line.
 
 What the ports and registers show is given in the specification (Semnan-SRE
-interface). Figures marked as estimates rest on the first plan and are
-replaced by the first synthesis and placed timing.
+interface). Where the layout replaced a first estimate, the section gives
+what was built and why, and names the run record (by its title) or the
+layout run that gave the figure.
 
 How a line is rendered
 ----------------------
@@ -120,9 +121,10 @@ Request n of a line asks for pixels 2n and 2n + 1, and partition k answers
 requests 160k to 160k + 159. An answer leaves Pk's drain register d cycles
 after the request reaches Pk's input register, and each partition registers
 the drain chain once. An answer from Pk therefore reaches the top 2k + 2 + d
-cycles after its request was in the issue register. We plan d = 4 (read
-address register, SRAM access, capture register at the macro and drain
-register), to be confirmed by the partition RTL.
+cycles after its request was in the issue register. The partition RTL has
+d = 4: one cycle decodes the request and registers the read address, two
+cover the SRAM access and its capture register at the macro, and the last is
+the drain register.
 
 .. list-table:: Drain timing with d = 4, request in the issue register in cycle t
    :header-rows: 1
@@ -183,8 +185,9 @@ A drain read takes port A of the lanes. It costs nothing where the lanes
 write without reading (fills and opaque spans with full coverage), but it
 holds the strip for one cycle where it meets a blend read. To keep that cost
 within the line overhead, a partition reads all four lanes on each even
-request (pixels 4m to 4m + 3) and answers the odd request from a register.
-A strip then makes 80 drain reads per line instead of 160.
+request (pixels 4m to 4m + 3) and answers the odd request from a register,
+as the partition RTL does. A strip then makes 80 drain reads per line
+instead of 160.
 
 Line budget and cost
 --------------------
@@ -237,6 +240,16 @@ overrun when its continuing objects alone exceed the budget. The engine
 renders up to two lines ahead of the display, so a heavy line can borrow
 time from the lighter lines around it.
 
+The cost model has one known gap, which the images run of the testbench
+found (run record Image fetch read-out queue). A line of four full-width
+images costs 160 + 4 x 640 = 2,720 cycles but takes 2,730 to 2,734. Image
+beats feed one partition at a time, so while a partition takes them its
+drain holds stall the issue. Those holds add up to about 165 cycles a line,
+against the 80 cycles of drain that the line overhead allows. The line still
+stays well within the budget of 3,960 cycles, so the model is left as it is,
+and the testbench holds such lines to ``LINE_BUDGET`` rather than to their
+cost.
+
 Line buffers
 ------------
 
@@ -279,6 +292,13 @@ taken the previous one. The ring fits each allowed lane count:
      - 2P_256x32
 
 A fourth line would not fit the 256-word macro at four lanes (320 words).
+
+LANES is 4. In the trial synthesis a partition came to 24,440 cells at four
+lanes and 16,316 at two (run record Trial synthesis and the lane count).
+Four lanes bring the whole design nearest the planned 120,000 cells, and two
+would halve the throughput below the 16 pixels per cycle that the display
+needs. The partition RTL takes only a lane count that is a power of two and
+divides the strip, so three and five lanes were not synthesized.
 
 Clocks, resets and modes
 ------------------------
@@ -327,7 +347,10 @@ The modes are functional (``scan_en`` and ``test_mode`` at 0) and scan shift
 the reset pins straight through, so the resets are controlled from the pins.
 Clock gates are ``sre_clock_gate`` around sg13g2_slgcp_1, opened by
 ``scan_en`` or ``test_mode``. The ring domain has a scan chain of its own,
-so no chain crosses between the clocks.
+so no chain crosses between the clocks. The layout stitches the chains by
+location. In the latest layouts the partition's 4,346 scan flops form six
+chains of 724 or 725, and the top's own form eight core chains of 618 or
+619 and a ring chain of 148.
 
 SRAM timing
 -----------
@@ -374,113 +397,187 @@ off. The datasheets give these read times at the slow corner (1.08 V,
 At the slow corner a cycle leaves about 7.3 ns after uncertainty and
 derate, and a read takes up to 6.6 ns of it. Each read port is therefore
 registered right at the macro, with no logic in between, and the capture
-flops are placed at the pin edge. We clock the macros about 0.5 ns ahead of
-their capture flops, which gives the slowest read (2P_512x32) about 0.9 ns of
-slack after the capture flop's setup.
+flops are placed at the pin edge.
 
-The early clock costs the macro inputs. Address, data and mask setup is
-negative, but enable setup reaches 0.97 ns in the slow Liberty tables, so an
-enable path has 7.3 - 0.5 - 0.97 = 5.8 ns from its launching clock. Hold
-works the other way. The 2P_256x32 needs 0.85 ns of address hold with a sharp
-clock, 1.02 ns with a 0.19 ns clock slew, and 1.03 ns of data hold at the
-slow corner. The launching flops change their outputs only about 0.8 ns after
-the macro's edge, so each untied macro input gets a delay cell. That is
-about 1,400 inputs and 23,000 um2 of sg13g2_dlygate4sd3_1, which the area
-estimate includes.
+The first plan clocked the macros about 0.5 ns ahead of their capture flops.
+The layout does not, because it did not need to. After the partition's clock
+tree, the line-buffer reads had 1.28 ns of slack at the slow corner with the
+macros on the same balanced tree as the flops (run record Partition routing:
+the corridor across the SRAM strip). Both levels therefore keep every SRAM
+on the balanced tree. An enable path then has the whole cycle less the
+enable setup, which is up to 0.97 ns in the slow Liberty tables.
+
+Hold into the macros is the cost that remains. The 2P_256x32 needs 0.85 ns
+of address hold with a sharp clock, 1.02 ns with a 0.19 ns clock slew, and
+1.03 ns of data hold at the slow corner, more than a launching flop and its
+wire give. In the partition, hold repair added 258 buffers after the clock
+tree and 270 more at global route, with a 0.1 ns margin (same record).
 
 Floorplan
 ---------
 
 The outline is a tall rectangle. The strip of shared logic runs along the
 north edge, and the four partitions stack below it with 30 um channels
-between them. A 30 um channel on the west and east carries the top's clock
-trunk, resets and scan. All partitions have the same pin positions, so the
-wires between copies are straight and 30 um long. Macros are placed at R0,
-MX, MY or R180 only.
+between them, along the west and east sides and under the foot. The side
+channels carry the top's clock trunk, resets and scan. All partitions have
+the same pin positions, so the wires between copies are straight and 30 um
+long. Macros are placed at R0, MX, MY or R180 only.
 
-In the partition the four line buffers form a strip across mid-height, two
-against the west edge and two against the east edge. The upper row is
-mirrored so that its pins face north, where lanes 0 and 1 sit, and the lower
-row faces south to lanes 2 and 3. The gap between the pairs is the corridor.
-The span feedthrough runs down it on Metal4, the drain, stall and ready
-chains run up it on Metal2, and the span decode sits in it. The bus input
-register, the FIFO and the drain register sit at the corridor's north end,
-under the bus pins. The bus plan gives the wiring and its tracks.
+Partition
+~~~~~~~~~
 
-In the top strip the AXI, display, ring, clock and scan pins are on the
-north edge. The four header stores form a west column and the staging,
-bucket and link macros an east column, with their pin edges facing the
-logic that uses them. The corridor continues up the middle to the issue
-register and the display FIFO.
+The four line buffers form a strip across the partition, two against the
+west edge and two against the east edge. The upper row is mirrored so that
+its pins face north, where lanes 0 and 1 sit, and the lower row faces south
+to lanes 2 and 3. The 264 um gap between the pairs is the corridor. The span
+feedthrough runs down it on Metal4 and the drain, stall and ready chains run
+up it on Metal2. The bus input register, the FIFO, the span decode and the
+drain register sit north of the SRAM strip, near the bus pins at the
+corridor's north end. The bus plan gives the wiring and its tracks.
+
+The SRAM strip is not at mid-height. Lanes 2 and 3 are the only logic that
+belongs south of it, about a quarter of the cell area, so the rows south of
+the strip take a quarter of the free row height and the rows north of it the
+rest. In the built partition the SRAM strip spans 109.62 to 383.56 um above
+the south edge. Between the SRAM rows the corridor is a routing channel, where a
+partial blockage holds cells to 20%.
+
+This arrangement replaced the first one, in which the SRAM strip sat at
+mid-height with a 204 um corridor (run record Partition routing: the
+corridor across the SRAM strip). The placer then put the FIFO and most of
+the decode south of the strip and part of lanes 2 and 3 north of it, and
+filled the corridor with cells. Between 714 and 845 wires crossed the strip,
+where the plan had counted about 470, and global routing overflowed by 8,479
+tracks. With the strip moved down and the corridor widened and kept clear,
+554 wires cross, the overflow is 23 tracks and detailed routing finishes
+clean. The partition became shorter as it became wider, so its area stayed
+the same.
+
+Top
+~~~
+
+The AXI, display, ring, clock and scan pins are on the north edge. The four
+header stores form a west column and the staging, bucket and link macros an
+east column. The macros stand in back-to-back pairs, and each pin edge faces
+a band of logic: a 60 um band under the north edge, a 60 um logic channel, or
+the strip's own rows below the columns. The corridor continues up the middle
+to the issue register and the display FIFO.
+
+The channels hold the partitions' clock drivers, the bus repeaters and the
+antenna diodes at the partition pins. The row cutter left no rows between
+stacked partitions, and in the first top run the tree reached the clock pins
+of P1 to P3 through 834 um of wire from the side channel, which failed hold
+by 0.468 ns at the fast corner (run record Top routing: channels, strip
+height and the partitions' clock). The floorplan therefore puts two rows
+back into each stack channel, between the halos. During global placement
+every channel is closed to cells, so that the strip's logic stays in the
+strip, and the channels open again for the clock tree and repair. In the
+last run of that record the four partition clock pins arrive between 1.29
+and 1.47 ns at the slow corner.
+
+The core ends one row (3.78 um) below the north edge, so that the last rail
+and the ends of the straps keep clear of the north pins.
+
+Sizes
+~~~~~
 
 Utilization is the standard-cell area over the core less the macros and
-their 10 um halos. Each outline follows from its cell area at 62%:
+their 10 um halos, with every flop counted as its scan twin. Each outline
+follows from its cell area at 62%. The built figures come from the
+synthesis and floorplan of the latest layout of each level.
 
-.. list-table:: Sizes, with cell areas estimated until the first synthesis
+.. list-table:: Sizes, first estimate and built
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 32 17 17 17 17
 
    * -
-     - partition
-     - top strip
-   * - cell area (estimate)
-     - 450,000 um2
-     - 450,000 um2
-   * - cell area / 0.62
-     - 725,800 um2
-     - 725,800 um2
-   * - macros
-     - 385,100 um2
-     - 820,900 um2
-   * - halos
-     - 34,000 um2
-     - 143,800 um2
-   * - core area needed
-     - 1,144,900 um2
-     - 1,690,500 um2
-   * - width
-     - 1,610 um
-     - 1,670 um
-   * - height from the area
-     - 711 um
-     - 1,012 um
-   * - first outline
-     - 1,610 x 750 um (57%)
-     - 1,670 x 880 um
+     - partition, estimate
+     - partition, built
+     - top strip, estimate
+     - top strip, built
+   * - synthesized cells
+     - 24,000
+     - 24,440
+     - 24,000
+     - 30,767
+   * - cell area (um2)
+     - 450,000
+     - 463,089
+     - 450,000
+     - 537,759
+   * - cell area / 0.62 (um2)
+     - 725,800
+     - 746,900
+     - 725,800
+     - 867,400
+   * - macros and halos (um2)
+     - 419,100
+     - 419,059
+     - 964,700
+     - 964,715
+   * - width (um)
+     - 1,610
+     - 1,669.92
+     - 1,670
+     - 1,729.92
+   * - height (um)
+     - 750
+     - 699.30
+     - 880
+     - 1,059.60
 
-The partition's width is fixed by two line buffers and the corridor
-(2 x 702.83 + 204 um). Its cell area is the first estimate of 24,000 cells
-with about 3,600 scan flops and the hold cells. For the top's 24,000 cells we
-assume the same area, and count a full halo ring around each of its ten
-macros. The top strip's width is set by the partitions and the side
-channels (1,610 + 2 x 30 um). Its two macro columns (784.48 and 685.49 um)
-leave exactly 200 um for the corridor in that width, with no room for halos
-at the die edge, so the top floorplan must place them to the micron.
+The four partitions and the top's own logic come to 128,527 synthesized
+cells. The top's logic is about 1.3 times its estimate, and about a third
+of its gates are the active list, whose 128 entries sit in flops (run
+record First synthesis of both levels).
 
-A partition's core is its whole outline, because its supply comes from
-above and needs no ring. The die is 1,670 um wide, and its height is the
-strip, one 30 um channel, four partitions and three more channels. With the first outlines that is
-880 + 30 + 4 x 750 + 3 x 30 = 4,000 um, or 6.7 mm2, and with the heights
-from the area above it is 1,012 + 30 + 4 x 711 + 90 = 3,976 um (6.6 mm2).
-The cap of 7 mm2 allows 4,191 um at this width, so the first synthesis can
-add about 190 um before the cap is reached. The floorplan scripts set each
+The partition's width is two line buffers and the corridor (2 x 702.83 +
+264 um, on the site grid). Its height is (746,900 + 419,059) / 1,669.92 =
+698 um, rounded up to 185 rows, which gives 61.9% at the floorplan. Port
+buffers, hold buffers and timing repair take the routed partition to
+530,538 um2 of cells, or 70.9% (run record Partition sign-off of the routed
+layout: modes and port buffers).
+
+The top's width is the partition and the two side channels (1,669.92 +
+2 x 30 um). The strip's height follows from its own cell area at 62% and
+its SRAMs with their halos, (867,400 + 964,715) / 1,729.92 = 1,059 um,
+which is taller than its east SRAM column (930 um). The first top layout
+counted the channels' area as room for the strip's logic, and the placer
+filled the side channels next to P0 until global routing failed at 613% of
+capacity (run record Top routing: channels, strip height and the
+partitions' clock). Sizing the strip from its own area added 125 um in that
+run.
+
+The die is 30 + 4 x 699.30 + 4 x 30 + 1,059.60 + 3.78 = 4,010.58 um tall
+and 1,729.92 um wide, which is 6.94 mm2 with an aspect of about 1:2.3. The
+7 mm2 cap allows 4,046 um at this width, so a larger top netlist has about
+36 um of height left. A partition's core is its whole outline, because its
+supply comes from above and needs no ring. The floorplan scripts set each
 height from the synthesized cell area and report die area, aspect and
 utilization on every run.
 
 Power
 -----
 
-In the partition, Metal1 rails feed the cells, Metal4 straps run over the
-logic, and Metal5 straps run across the whole partition, also over the SRAMs,
-whose supply pins are on Metal4.
+In the partition, Metal1 rails feed the cells, and Metal5 straps run across
+the whole partition, also over the SRAMs, whose supply pins are on Metal4.
 TopMetal1 straps over them are the partition's supply pins. Partition signals
-stay on Metal1 to Metal5. The top lays TopMetal2 straps over the whole die,
-which join the partitions' TopMetal1 pins, and has further TopMetal1 and
-Metal5 straps in the strip and the channels. The SRAMs' VDDARRAY pins are
-joined to VDD.
+stay on Metal1 to Metal5. The top lays TopMetal2 straps (4.0 um every 60 um)
+over the whole die, which join the partitions' TopMetal1 pins, and repeats
+the partition's grid in the strip and the channels. The SRAMs' VDDARRAY pins
+are joined to VDD.
+
+Both grids also have Metal4 straps (1.8 um every 75.6 um, under the
+TopMetal1 straps), which the first plan did not. Without them the grid
+builder could not join the Metal1 rails to TopMetal1 through Metal5 alone,
+and it stopped on unrepaired channels around every Metal5 strap (run record
+Partition power grid: Metal4 straps). Each layer is now joined to the next
+one up. The Metal4 straps take about 5% of the Metal4 tracks, in the
+corridor as well.
 
 The static drop in a partition adds to the drop in the top grid that feeds
 it, so the limit of 2.5% per rail is shared out. The partition gets 1.0%,
 from its TopMetal1 pins to its cells. The top gets 1.5%, from the block's
 supply pins to the partitions' pins and the strip's cells, because its
-straps carry the current of the whole column.
+straps carry the current of the whole column. Static IR drop has not yet
+been analysed at either level.
