@@ -54,6 +54,7 @@ BLOCK_LIBS_top := $(BUILD)/strip/views/sre_strip_slow.lib
 endif
 
 include tools/tools.mk
+include tools/eqcheck.mk
 
 SYNTH_LIBS_strip = $(CELL_LIB_slow) $(call macro_libs,strip,slow_1p08V_125C)
 SYNTH_LEFS_strip = $(TECH_LEF) $(CELL_LEF) $(call macro_lefs,strip)
@@ -96,22 +97,47 @@ endif
 EARLY_INPUT = $(if $(wildcard flow/layout.mk),$(BUILD)/%/place.def,$(BUILD)/%/synth/sre_%.v)
 .PHONY: $(addprefix early-,$(LEVELS))
 $(addprefix early-,$(LEVELS)): early-%: $(EARLY_INPUT)
-	signoff run signoff/sre_$*.toml --early $<
+	signoff run signoff/sre_$*.toml --early $< --out build/signoff/early_$* -j 4
 
 # Sign-off groups that need only the sources
 .PHONY: $(addprefix functional-,$(LEVELS))
 $(addprefix functional-,$(LEVELS)): functional-%:
-	signoff run signoff/sre_$*.toml --only lock,design,bench
+	signoff run signoff/sre_$*.toml --only lock,design,bench,coverage,mutants --out build/signoff/functional_$* -j 4
+
+# The CI gate on each routed level: constraints, macros, supplies, routing,
+# router violations and slack, against the pending list
+.PHONY: $(addprefix gate-,$(LEVELS))
+$(addprefix gate-,$(LEVELS)): gate-%: build/%/final.def
+	env FLOW_DIR=$(CURDIR)/flow RESULTS=$(CURDIR)/build/$* LEVEL=$* SDC_FILE=$(CURDIR)/constraints/sre_$*.sdc SRE_MODE=func \
+	  $(PNR) scripts/flow_gate.tcl > build/$*/gate.log 2>&1; status=$$?; grep "^gate: \|^FLOW GATE" build/$*/gate.log; exit $$status
+
+# The gate must fail on constraints that leave endpoints unconstrained.
+.PHONY: gate-bad
+gate-bad: build/strip/final.def
+	env FLOW_DIR=$(CURDIR)/flow RESULTS=$(CURDIR)/build/strip LEVEL=strip SDC_FILE=$(CURDIR)/tests/cases/gate_unconstrained.sdc SRE_MODE=func \
+	  $(PNR) scripts/flow_gate.tcl > build/strip/gate_bad.log 2>&1; status=$$?; grep "^gate: FAIL\|^FLOW GATE" build/strip/gate_bad.log; exit $$status
 
 # Each level goes as far as its layout stages go.
 .PHONY: all synth strip top early functional ci FORCE
 all: strip top
 synth: $(addsuffix -synth,$(LEVELS))
-strip: strip-synth $(if $(wildcard flow/layout.mk),strip-place)
-top: top-synth $(if $(wildcard flow/layout.mk),top-place)
+strip: strip-synth strip-final strip-gds strip-views strip-pictures
+top: top-synth top-final top-gds top-pictures
 early: $(addprefix early-,$(LEVELS))
 functional: $(addprefix functional-,$(LEVELS))
-ci: functional strip top early $(if $(wildcard flow/layout.mk),$(addsuffix -check-floorplan,$(LEVELS)))
+CI_STEPS := functional-strip functional-top strip top early-strip early-top \
+	strip-check-floorplan top-check-floorplan gate-strip gate-top eqcheck-strip eqcheck-top
+ci:
+	scripts/ci.sh $(CI_STEPS)
 FORCE:
+
+# Layout pictures kept in the repository
+FIGURES := $(foreach level,$(LEVELS),doc/figures/sre_$(level).png doc/figures/sre_$(level)_small.png)
+.PHONY: figures
+figures: $(FIGURES)
+doc/figures/sre_%.png: build/%/final.png
+	cp $< $@
+doc/figures/sre_%_small.png: build/%/final.png
+	cp build/$*/final_small.png $@
 
 include scripts/checks.mk

@@ -132,8 +132,10 @@ set_output_delay {*}$ring -max 10.0 [get_ports "scan_out\[$ring_bit\]"]
 set_output_delay {*}$ring -min 0.0 [get_ports "scan_out\[$ring_bit\]"]
 set scan_cells [get_cells -hierarchical -quiet -filter "ref_name =~ sg13g2_sdf* || ref_name == sre_strip" *]
 if {$mode eq "func" && [llength $scan_cells]} {
-    # scan_in reaches only scan data pins, which functional mode never selects
-    set_false_path -from [get_ports scan_in*]
+    # scan_in reaches only scan data pins, which functional mode never
+    # selects. The tester holds it low outside shift, and case analysis
+    # (not a false path) keeps the first flop of each chain constrained.
+    set_case_analysis 0 [get_ports scan_in*]
     # scan_out carries the last flop of a chain, read by the tester in shift mode alone
     set_false_path -to [get_ports scan_out*]
 }

@@ -114,3 +114,8 @@ scheme = "reset"
 from = ["ring_rst_n"]
 modes = ["func"]
 reason = "ring reset, asserted asynchronously and released through the ring node's own two-flop synchronizer"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rid[1]", "axi_rlast", "axi_rresp[0]"]
+reason = "the engine issues only IDs 0 and 1, counts each burst's beats itself, and takes RRESP 1 as OKAY, as the specification's AXI use says"

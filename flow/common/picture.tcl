@@ -11,3 +11,4 @@ set image $::env(RESULTS)/$::env(STAGE)
 
 save_image -width 1600 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} $image.png
 save_image -width 1600 -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} ${image}_congestion.png
+save_image -width 420 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} ${image}_small.png
