@@ -136,6 +136,7 @@ FIGURES := $(foreach level,$(LEVELS),doc/figures/sre_$(level).png doc/figures/sr
 .PHONY: figures
 figures: $(FIGURES)
 doc/figures/sre_%.png: build/%/final.png
+	mkdir -p doc/figures
 	cp $< $@
 doc/figures/sre_%_small.png: build/%/final.png
 	cp build/$*/final_small.png $@

@@ -39,8 +39,8 @@ We made these changes together:
 - Between the SRAM rows the corridor is a routing channel. A partial
   placement blockage holds cells there to 20%, and in practice the placer
   leaves it empty.
-- The corridor is 264 um wide instead of 204 um. About 560 wires cross in
-  the run below, which is 52% of its 1,080 Metal2 and Metal4 tracks. The
+- The corridor is 264 um wide instead of 204 um. About 550 wires cross in
+  the run below, which is 51% of its 1,080 Metal2 and Metal4 tracks. The
   partition height falls with the width, so its area stays the same.
 - Metal2 keeps two thirds of its capacity in reserve for pin access only in
   the rows beside the corridor. Over the corridor's whole height it is
@@ -63,10 +63,10 @@ We made these changes together:
      - 70.9%
    * - wires across the middle of the strip
      - 714 to 845
-     - 557
+     - 554
    * - global route overflow (tracks, gcell edges)
      - 8479, 3057
-     - 27, 26
+     - 23, 22
    * - tightest area, share of what detailed routing can fill
      - 138%
      - 113%
@@ -75,7 +75,7 @@ We made these changes together:
      - 0 (13 s)
    * - setup WNS slow, global route (ns)
      - +0.23
-     - +0.35
+     - +0.27
 
 The overflow left is one or two tracks on gcell edges at the corners of
 the SRAMs and at the corridor's south mouth, where the Metal2 derate of the
@@ -91,7 +91,7 @@ read paths. After the partition's tree the line-buffer reads had 1.28 ns of
 slack at the slow corner with the macros on the same tree as the flops
 (clock to data out 5.6 ns, capture at 9.24 ns less setup). We kept them
 balanced. Hold into the macros (0.98 ns at the slow corner) then needed 258
-hold buffers after the tree and 272 more at global route, with a 0.1 ns
+hold buffers after the tree and 270 more at global route, with a 0.1 ns
 margin.
 
 Not checked here: IR drop, and DRC and LVS of the GDS.

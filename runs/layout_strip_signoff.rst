@@ -54,5 +54,11 @@ the constraints again for timing repair.
      - 0, 0
      - 0, 0
 
+After the top showed slews that sign-off reads up to a fifth above the
+flow's extraction, both levels gained a repair round on extracted wires
+after detailed routing, with a fifth of the slew limit in hand. The
+partition's figures then became 0.154 ns of setup and 0.023 ns of hold
+slack at sign-off, with every group of the five still passing.
+
 Only these five groups were run. DRC, LVS, power, IR drop and the
 functional checks of the netlist are still to do.

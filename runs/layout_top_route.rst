@@ -73,29 +73,42 @@ come out at 1.11 ns).
    :header-rows: 1
 
    * - figure
-     - first route
+     - first runs
      - last run
    * - die (um)
      - 1729.92 x 3878.28
      - 1729.92 x 4006.80 (6.93 mm2)
    * - partition clock pins, slow (ns)
      - 1.24 to 1.92
-     - 1.27 to 1.47
+     - 1.29 to 1.47
    * - global route
      - failed (613%)
-     - 540 tracks over on 536 edges, 137% at most
+     - 663 tracks over on 651 edges, 177% at most
    * - router violations
      - not run
      - 0
    * - setup WNS slow, flow (ns)
-     - -0.47 (hold, fast)
-     - +0.456
+     - not read
+     - +0.418
    * - hold WNS fast, flow (ns)
      - -0.468
-     - +0.079
-   * - sign-off setup, slew
-     - -0.122 ns, 23 pins
-     - see below
+     - +0.072
+   * - sign-off setup and hold slack (ns)
+     - -0.122, not read
+     - +0.030, +0.051
+   * - sign-off slew violations
+     - 23
+     - 0
+
+Two more runs were needed before sign-off passed its slack, electrical,
+clocks, routing and antenna groups. The first still read 1.38 ns of slew
+at ``scan_out[8]``, the end of a 617 um wire down the west side channel that
+the flow had put at 0.75 ns, so the top's global-route repair now gives
+every wire over 400 um a repeater. The second missed setup by 0.053 ns on
+another address path to a header store, 0.42 ns below the flow's figure,
+so the top's routed repair keeps 0.4 ns of setup margin where the
+partition keeps 0.15 ns. The last run passed with 0.030 ns, which leaves
+little for a larger netlist.
 
 The die is 6.93 mm2 of the 7 mm2 cap, so a larger top netlist has little
 room left. The run still has to be repeated on the netlist with the new

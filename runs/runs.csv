@@ -5,3 +5,11 @@ layout_strip_route,strip,grt,0.23,0.00,0.09,8479,,522950
 layout_strip_route,strip,final,0.34,0.00,0.08,27,0,530618
 layout_strip_signoff,strip,signoff,-2.46,-31.63,0.01,,0,528375
 layout_strip_signoff,strip,signoff,0.24,0.00,0.07,27,0,530618
+layout_strip_signoff,strip,final,0.26,0.00,0.05,23,0,530538
+layout_strip_signoff,strip,signoff,0.15,0.00,0.02,23,0,530538
+layout_top_route,top,grt,,,,failed,,
+layout_top_route,top,final,0.42,0.00,0.07,663,0,629385
+layout_top_route,top,signoff,0.03,0.00,0.05,663,0,629385
+flat_timing,top,flat,0.259,0.000,0.052,,,
+layout_rebuild_e1dd580,strip,final,0.259,0.000,0.052,23,0,530523
+layout_rebuild_e1dd580,top,final,0.420,0.000,0.074,1559,0,634703
