@@ -1,0 +1,88 @@
+# Semnan-SRE
+
+Semnan-SRE is the scanline render engine of an industrial HMI graphics
+controller, in IHP SG13G2 at 125 MHz. It renders a display list of up to 256
+antialiased rounded rectangles, gradients and ARGB8888 images into the
+1280x480 display stream of the panel, at 16 pixels per cycle. The design has
+two levels: the partition `sre_strip`, which owns a 320-pixel strip of every
+line and is placed four times in a column, and the top `sre_top`, which holds
+the display list, the scheduler, the span generator and the chip's ports in a
+strip along the north edge.
+
+<img src="doc/figures/sre_top_small.png" alt="routed top: shared logic and its ten SRAMs in the north strip, four partitions below" width="210">
+
+**State: not signed off.** Both levels are routed, and the figures below come
+from the layouts built from commit e1dd580 (RTL of commit f6e7899), the
+sign-off runs on them, and the testbench at commit e1dd580. What is open is
+listed under "Open items" and in `signoff/pending`.
+
+## Targets and results
+
+| target | required | measured | run |
+|---|---|---|---|
+| core clock | 8.0 ns at slow, 1.08 V, 125 C, 250 ps uncertainty, 5% OCV | partition +0.259 ns, top +0.420 ns setup WNS in the flow; flat +0.259 ns in functional mode | `runs/runs.csv`, `runs/flat_timing.rst` |
+| hold, fast corner | 50 ps uncertainty | partition +0.052 ns, top +0.074 ns | `runs/runs.csv` |
+| throughput | 16 pixels per cycle (goal `bench_px_per_cycle` >= 15.9) | 16.00 | testbench `+test=workload` |
+| span latency | beat in P3 at most 5 cycles after issue | 4 cycles, every hop +5.31 ns setup, +0.73 ns hold | `runs/flat_timing.rst` |
+| stall latency | issue held within 5 cycles | 5 cycles, every hop +4.16 ns setup, +0.55 ns hold | `runs/flat_timing.rst` |
+| flat timing, scan shift | no negative slack | -0.632 ns (reset recovery in test mode) | `runs/flat_timing.rst` |
+| outline | at most 7 mm2, about 1:2.5 | 1,729.92 x 4,014.36 um, 6.94 mm2, 1:2.32 | `build/top/figures.csv` |
+| partition outline | 62% starting utilization | 1,669.92 x 699.30 um, 61.9% at floorplan, 70.9% routed | `runs/layout_strip_route.rst` |
+| channels | at most 30 um | 30 um between partitions and at the sides | `make top-check-floorplan` |
+| layers | partition Metal1 to Metal5, grid on Metal5 and TopMetal1; top up to TopMetal2 | as required | `signoff/*.limits.toml` |
+| static IR drop | partition 1.0%, top 1.5% | see sign-off runs below | `build/signoff/full_*` |
+| cells | about 120,000 | 24,440 a partition and 30,767 at the top after synthesis, 128,527 in all (LANES = 4) | `build/*/synth/summary.txt`, `runs/trial_synthesis.rst` |
+| testbench | self-checking, twelve runs | 12 of 12 pass | sign-off `bench` |
+| mutants | 26 of 30, 14 of 20 in control | top 28 and 18, partition 28 and 20 | sign-off `mutants` |
+| coverage | 90% of lines and branches | top 99.3% and 98.8%, partition 100% and 99.2% | sign-off `coverage` |
+| equivalence | last netlist equal to the RTL | both levels proved | `make eqcheck-strip eqcheck-top` |
+| scan | chains of at most 1,000 flops | partition 6 chains of 724 to 725, top 9 chains, every chain shifts its length | `make check-scan` |
+
+## What is closed and what is open
+
+Closed: the specification, the reference model and the self-checking
+testbench; the RTL of every unit at full size; synthesis, floorplan, power
+grid, scan, placement, clock tree, routing and GDS at both levels; the
+equivalence proof of both routed netlists; the scan shift and four-state
+checks; both 5-cycle bus bounds in the routed top.
+
+RTL freeze is declared at commit f6e7899. Later RTL changes need a reason
+from a report, a review or a failing test, recorded in `runs/`.
+
+Open items are listed, with their figures, in `signoff/pending`, and in the
+sign-off section below.
+
+## Sign-off
+
+Sign-off is the `signoff` command installed on this machine, configured in
+`signoff/sre_strip.toml` and `signoff/sre_top.toml` with the locked limits in
+`signoff/*.limits.toml`. Only SIGNOFF PASS counts as signed off.
+
+## Building
+
+The tools that the project needs are the sign-off command `signoff`, the
+synthesis, layout, simulation and equivalence tools named in `tools/`
+(`tools/README.rst` gives their versions and which step each runs), and the
+open tools OpenROAD, KLayout and Verilator that the sign-off command and the
+pictures use, with the IHP SG13G2 PDK in `$PDK_ROOT` and the flow scripts'
+platform in `$FLOW_HOME`.
+
+| command | what it does |
+|---|---|
+| `.ci/run` | the test command: functional sign-off groups, both levels through routing, early sign-off, floorplan checks, the flow gate and equivalence, ending on a pass and fail count |
+| `make strip`, `make top` | one level from RTL to GDS, pictures and (for the partition) its LEF and Liberty views |
+| `make checks` | scan shift simulation, four-state check and flat timing |
+| `make figures` | copies the layout pictures into `doc/figures` |
+| `signoff run signoff/sre_top.toml` | the whole sign-off of a level, after `make top` |
+
+`build/` is a link to a folder outside the checkout, so a fresh clone starts
+empty and every result rebuilds from committed files.
+
+## Documents
+
+- `doc/plan.rst`: the plan, with the floorplan, clocking and the derivation of the main sizes and margins
+- `doc/interface.rst`: the specification of every port, register, pixel rule and bus
+- `doc/bus_plan.rst`: pipeline flops, repeaters, layers, feedthrough tracks and port budgets
+- `doc/integration.rst`: notes for chip integration and the hand-off views
+- `doc/design_review.rst`: the review table
+- `runs/`: the run table and a record of each run that decided something
