@@ -210,4 +210,9 @@ module sre_strip
     .line_pending  (line_pending)
   );
 
+  // The constraints time strip_id as a multicycle path, which holds only
+  // while the pins never change after reset.
+  assert property (@(posedge clk) disable iff (!strip_rst_n) $stable(strip_id))
+  else $error("strip_id changed while the partition runs");
+
 endmodule
