@@ -94,18 +94,28 @@ $(eval $(call level_stages,strip,))
 $(eval $(call level_stages,top,$(STRIP_VIEWS)))
 build/top/final.gds: build/strip/final.gds
 
-build/strip/views.sum: build/strip/final.def FORCE
-	$(call content_sum,build/strip/final.def constraints/sre_strip.sdc $(COMMON_TCL) $(FLOW)/strip/settings.tcl $(FLOW)/strip/views.tcl)
+# Each level's views are written one corner to a session, from the SDC
+# without port drivers.
+define level_views
+build/$(1)/views.sum: build/$(1)/final.def FORCE
+	$$(call content_sum,build/$(1)/final.def constraints/sre_$(1).sdc $(COMMON_TCL) $(FLOW)/$(1)/settings.tcl $(FLOW)/common/views.tcl)
 
-# Each corner's view is written in a session of its own.
-$(STRIP_VIEWS) &: build/strip/views.sum
-	mkdir -p build/strip/views
+$(2) &: build/$(1)/views.sum
+	mkdir -p build/$(1)/views
 	for corner in slow typ fast; do \
-	  env FLOW_DIR=$(CURDIR)/$(FLOW) RESULTS=$(CURDIR)/build/strip LEVEL=strip SDC_FILE=$(CURDIR)/constraints/sre_strip.sdc \
-	    SRE_MODE=func SRE_VIEWS=1 CORNER=$$corner \
-	    $(PNR) $(FLOW)/strip/views.tcl > build/strip/views_$$corner.log 2>&1 || { tail -20 build/strip/views_$$corner.log; exit 1; }; \
+	  env FLOW_DIR=$(CURDIR)/$(FLOW) RESULTS=$(CURDIR)/build/$(1) LEVEL=$(1) SDC_FILE=$(CURDIR)/constraints/sre_$(1).sdc \
+	    SRE_MODE=func SRE_VIEWS=1 CORNER=$$$$corner \
+	    $$(PNR) $(FLOW)/common/views.tcl > build/$(1)/views_$$$$corner.log 2>&1 || { tail -20 build/$(1)/views_$$$$corner.log; exit 1; }; \
 	done
 
-.PHONY: strip-views FORCE
-strip-views: $(STRIP_VIEWS)
+.PHONY: $(1)-views
+$(1)-views: $(2)
+endef
+
+TOP_VIEWS := build/top/views/sre_top.lef build/top/views/sre_top_slow.lib \
+  build/top/views/sre_top_typ.lib build/top/views/sre_top_fast.lib
+$(eval $(call level_views,strip,$(STRIP_VIEWS)))
+$(eval $(call level_views,top,$(TOP_VIEWS)))
+
+.PHONY: FORCE
 FORCE:

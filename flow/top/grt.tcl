@@ -62,7 +62,7 @@ global_route -congestion_iterations $congestion_iterations -congestion_report_fi
 estimate_parasitics -global_routing
 report_corner_timing grt_routed {slow fast slow_shift fast_shift}
 global_route -start_incremental
-repair_design_switching $::env(SDC_FILE) $test_ports -slew_margin $slew_margin
+repair_design_switching $::env(SDC_FILE) $test_ports -slew_margin $slew_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -81,12 +81,19 @@ set congestion_iterations 100
 # Sign-off read slews on long routed wires up to a fifth above the flow's
 # estimates and extraction, so repair keeps a fifth of the slew limit in hand.
 set slew_margin 20
+# Sign-off read 1.38 ns of slew at the end of a 617 um wire down a side
+# channel that the flow took for 0.75 ns, so long wires get repeaters
+# whatever their estimate. The partition keeps none, because its repeaters
+# would crowd the corridor.
+set max_wire_length 400
 set antenna_margin 10
 
 # detailed route
 # Sign-off extracts the slow corner with its maximum wire values, about 11%
-# above those of the flow, so routed repair keeps a margin for that.
-set routed_setup_margin 0.15
+# above those of the flow, so routed repair keeps a margin for that. The
+# top's paths to the header stores cross the strip and are mostly wire, and
+# sign-off read them up to 0.42 ns slower than the flow.
+set routed_setup_margin 0.4
 set routed_hold_margin 0.05
 set route_bottom_layer Metal1
 set route_top_layer TopMetal2

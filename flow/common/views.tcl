@@ -1,9 +1,9 @@
-# Partition views for the top: an abstract and a timing model of one corner,
+# Views of a level for the level above: an abstract and a timing model of one corner,
 # from the routed database
 
 source $::env(FLOW_DIR)/common/kit.tcl
 source $::env(FLOW_DIR)/common/procs.tcl
-source $::env(FLOW_DIR)/strip/settings.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
 
 # Only the named corner is loaded, because a session with several corners
 # writes the slow clock-to-output into the fast model too.
