@@ -29,8 +29,8 @@ module sre_tb;
 
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
 
   logic        axi_arvalid;
   logic        axi_arready;
@@ -155,6 +155,14 @@ module sre_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
 
   always #(period_ns / 2.0) clk = !clk;
+
+  // Both resets fall before the first clock edge, so that every register
+  // with an asynchronous reset is cleared whatever state it starts in.
+  initial begin
+    #0.5;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+  end
 
   // The ring clock is offset so that its edges never meet the core's
   initial begin
