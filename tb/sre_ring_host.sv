@@ -118,6 +118,11 @@ module sre_ring_host (
     open_requests.delete(found);
   endfunction
 
+  logic first_edge_done = 1'b0;
+
+  always @(posedge ring_clk)
+    first_edge_done <= 1'b1;
+
   always @(posedge ring_clk) begin
     automatic packet_t seen = packet_of_ports();
     automatic slot_t sent = history[1];
@@ -125,7 +130,9 @@ module sre_ring_host (
 
     // what left the node in this slot
     if (!ring_rst_n) begin
-      if (seen.valid)
+      // From a random start the reset acts only at the first ring edge of
+      // the run, so the slot of that edge is not judged.
+      if (seen.valid && first_edge_done)
         fail("ring_out_valid during ring reset");
     end else if (sent.through && sent.epoch == epoch && sent.settled) begin
       if (seen != sent.packet)
