@@ -11,10 +11,13 @@ strip along the north edge.
 
 <img src="doc/figures/sre_top_small.png" alt="routed top: shared logic and its ten SRAMs in the north strip, four partitions below" width="210">
 
-**State: not signed off.** Both levels are routed, and the figures below come
-from the layouts built from commit e1dd580 (RTL of commit f6e7899), the
-sign-off runs on them, and the testbench at commit e1dd580. What is open is
-listed under "Open items" and in `signoff/pending`.
+**State: not signed off.** Both levels are routed and pass CI. The partition
+has been through whole sign-off runs, and the top's last whole run failed
+three items that are mended since or wait on the partition's verdict (see
+"Open items"). The figures below come from the layouts built from commit
+e1dd580 (RTL frozen at commit 3643556, whose netlists are identical), the
+sign-off runs on them recorded in `runs/signoff_full.rst`, and the testbench
+at the same commits.
 
 ## Targets and results
 
@@ -40,23 +43,42 @@ listed under "Open items" and in `signoff/pending`.
 
 ## What is closed and what is open
 
-Closed: the specification, the reference model and the self-checking
-testbench; the RTL of every unit at full size; synthesis, floorplan, power
-grid, scan, placement, clock tree, routing and GDS at both levels; the
-equivalence proof of both routed netlists; the scan shift and four-state
-checks; both 5-cycle bus bounds in the routed top.
+Closed:
+- the specification (`doc/interface.rst`), the plan, the bus plan with port
+  budgets, the integration notes and the review table;
+- the reference model and the self-checking testbench, twelve runs that pass
+  on the RTL and on both levels' netlists, with mutants and coverage above
+  their bars;
+- the RTL of every unit at full size, frozen at commit 3643556;
+- synthesis, floorplan, power grid, scan, placement, clock tree, routing,
+  antenna repair and GDS at both levels, with no router violation;
+- the equivalence proof of both routed netlists against the RTL;
+- scan shift through all 6 partition chains and 33 top chains, and the
+  four-state check of control outputs after reset;
+- both 5-cycle bus bounds in the routed top, by flat timing on extracted
+  parasitics;
+- CI from a fresh clone: 12 steps pass in about 40 minutes.
 
-RTL freeze is declared at commit f6e7899. Later RTL changes need a reason
-from a report, a review or a failing test, recorded in `runs/`.
-
-Open items are listed, with their figures, in `signoff/pending`, and in the
-sign-off section below.
+Open items (each stands in `signoff/pending` with its figure):
+- the top's whole sign-off run has to be repeated: its last run failed the
+  constant AXI outputs, now listed with their reason, and its LVS and levels
+  checks wait on a whole partition run that says PASS;
+- the top's DRC with the kit's extra rules had not finished after 100
+  minutes, so the top has no DRC verdict yet;
+- flat timing in scan shift misses by 0.632 ns on the test-mode reset into
+  P2 (`runs/flat_timing.rst`);
+- a line of four full-width images takes 2,734 cycles against its cost of
+  2,720 (row 13 of the review table); it stays within the line budget;
+- mutants that no test reaches are listed with their reasons in
+  `runs/mutants.rst`.
 
 ## Sign-off
 
 Sign-off is the `signoff` command installed on this machine, configured in
 `signoff/sre_strip.toml` and `signoff/sre_top.toml` with the locked limits in
-`signoff/*.limits.toml`. Only SIGNOFF PASS counts as signed off.
+`signoff/*.limits.toml`. Only SIGNOFF PASS counts as signed off. The
+project's own checks (`make checks`, `make gate-strip gate-top`,
+`make eqcheck-strip eqcheck-top`) cover what the command does not measure.
 
 ## Building
 
