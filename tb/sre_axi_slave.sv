@@ -131,9 +131,16 @@ module sre_axi_slave (
     end
   end
 
-  // the port is reset with the core, so nothing may be asked of it meanwhile
+  // The port is reset with the core, so nothing may be asked of it
+  // meanwhile. From a random start the reset acts only at the first clock
+  // edge of the run, so that edge is not judged.
+  logic first_edge_done = 1'b0;
+
   always @(posedge clk)
-    if (!rst_n && (arvalid || rready))
+    first_edge_done <= 1'b1;
+
+  always @(posedge clk)
+    if (!rst_n && first_edge_done && (arvalid || rready))
       fail("axi_arvalid or axi_rready asserted during core reset");
 
 endmodule

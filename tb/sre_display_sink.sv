@@ -86,10 +86,17 @@ module sre_display_sink (
     endcase
   endfunction
 
+  logic first_edge_done = 1'b0;
+
+  always @(posedge clk)
+    first_edge_done <= 1'b1;
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (!rst_n) begin
-      if (disp_valid)
+      // From a random start the reset acts only at the first clock edge of
+      // the run, so that edge is not judged.
+      if (disp_valid && first_edge_done)
         fail("disp_valid asserted during core reset");
       frame_beat = 0;
       waiting <= 1'b0;
