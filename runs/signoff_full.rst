@@ -43,6 +43,8 @@ which the third run is.
      - 530,540 um2
    * - wire length
      - 1,750,600 um
+   * - static IR drop
+     - 0.15% (fed over its 22 TopMetal1 pin shapes of each net)
    * - DRC, LVS, antennas, routing
      - pass
 
@@ -61,6 +63,12 @@ RTL comparison. It failed three items:
    ERROR lvs        error inside/sre_strip: nothing shows that this macro is
                     clean: give its SPICE as netlist, or give its gds and sign
                     that off first
+
+Its slack figures were +0.104 ns of setup (functional mode, slow corner)
+and +0.063 ns of hold (fast corner), with the partition timed by its
+views, and its static drop 0.11%, fed over every TopMetal2 pin shape of
+each net. The DRC with the kit's extra rules was still running after 100
+minutes and was stopped, so it gave no verdict.
 
 The constant outputs are the AXI4 fields that the specification fixes
 (``axi_araddr[2:0]``, ``axi_arlen[7:4]``, ``axi_arsize``, ``axi_arburst``), and

@@ -23,8 +23,8 @@ at the same commits.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock | 8.0 ns at slow, 1.08 V, 125 C, 250 ps uncertainty, 5% OCV | partition +0.259 ns, top +0.420 ns setup WNS in the flow; flat +0.259 ns in functional mode | `runs/runs.csv`, `runs/flat_timing.rst` |
-| hold, fast corner | 50 ps uncertainty | partition +0.052 ns, top +0.074 ns | `runs/runs.csv` |
+| core clock | 8.0 ns at slow, 1.08 V, 125 C, 250 ps uncertainty, 5% OCV | setup WNS at sign-off: partition +0.154 ns, top +0.104 ns (top with the partition by its views); flat +0.259 ns in functional mode | `runs/signoff_full.rst`, `runs/flat_timing.rst` |
+| hold | 50 ps uncertainty, slow and fast | at sign-off: partition +0.023 ns, top +0.063 ns; flat +0.052 ns | `runs/signoff_full.rst`, `runs/flat_timing.rst` |
 | throughput | 16 pixels per cycle (goal `bench_px_per_cycle` >= 15.9) | 16.00 | testbench `+test=workload` |
 | span latency | beat in P3 at most 5 cycles after issue | 4 cycles, every hop +5.31 ns setup, +0.73 ns hold | `runs/flat_timing.rst` |
 | stall latency | issue held within 5 cycles | 5 cycles, every hop +4.16 ns setup, +0.55 ns hold | `runs/flat_timing.rst` |
@@ -33,7 +33,7 @@ at the same commits.
 | partition outline | 62% starting utilization | 1,669.92 x 699.30 um, 61.9% at floorplan, 70.9% routed | `runs/layout_strip_route.rst` |
 | channels | at most 30 um | 30 um between partitions and at the sides | `make top-check-floorplan` |
 | layers | partition Metal1 to Metal5, grid on Metal5 and TopMetal1; top up to TopMetal2 | as required | `signoff/*.limits.toml` |
-| static IR drop | partition 1.0%, top 1.5% | see sign-off runs below | `build/signoff/full_*` |
+| static IR drop | partition 1.0%, top 1.5% | partition 0.15%, top 0.11% (estimates: each grid is fed over all its top-layer pin shapes, since the chip's bump positions are not known) | `runs/signoff_full.rst` |
 | cells | about 120,000 | 24,440 a partition and 30,767 at the top after synthesis, 128,527 in all (LANES = 4) | `build/*/synth/summary.txt`, `runs/trial_synthesis.rst` |
 | testbench | self-checking, twelve runs | 12 of 12 pass | sign-off `bench` |
 | mutants | 26 of 30, 14 of 20 in control | top 28 and 18, partition 28 and 20 | sign-off `mutants` |
