@@ -119,3 +119,8 @@ reason = "ring reset, asserted asynchronously and released through the ring node
 what = "unread_input"
 names = ["axi_rid[1]", "axi_rlast", "axi_rresp[0]"]
 reason = "the engine issues only IDs 0 and 1, counts each burst's beats itself, and takes RRESP 1 as OKAY, as the specification's AXI use says"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]", "axi_arsize[0]", "axi_arsize[1]", "axi_arsize[2]", "axi_arburst[0]", "axi_arburst[1]"]
+reason = "every read is an INCR burst of at most 16 beats of 8 bytes at an 8-byte address, as the specification's AXI use says, so these AXI4 fields never change"
