@@ -11,13 +11,15 @@ strip along the north edge.
 
 <img src="doc/figures/sre_top_small.png" alt="routed top: shared logic and its ten SRAMs in the north strip, four partitions below" width="210">
 
-**State: not signed off.** Both levels are routed and pass CI. The partition
-has been through whole sign-off runs, and the top's last whole run failed
-three items that are mended since or wait on the partition's verdict (see
-"Open items"). The figures below come from the layouts built from commit
-e1dd580 (RTL frozen at commit 3643556, whose netlists are identical), the
-sign-off runs on them recorded in `runs/signoff_full.rst`, and the testbench
-at the same commits.
+**State: not signed off.** Both levels are routed and pass CI. The
+partition's whole sign-off runs on one GDS have passed every check between
+them (DRC and LVS included), but no single run has yet ended in SIGNOFF PASS:
+the last one, with `--record`, was still in DRC at the stop. The top's last
+whole run failed three items that are mended since or wait on the
+partition's verdict (see "Open items"). The figures below come from the
+layouts built from commit e1dd580 (RTL frozen at commit 3643556, whose
+netlists are identical), the sign-off runs on them recorded in
+`runs/signoff_full.rst`, and the testbench at the same commits.
 
 ## Targets and results
 
@@ -60,6 +62,9 @@ Closed:
 - CI from a fresh clone: 12 steps pass in about 40 minutes.
 
 Open items (each stands in `signoff/pending` with its figure):
+- a whole partition run that ends in SIGNOFF PASS and writes its row of
+  `runs/signoff.csv` (the last run reached DRC with every other check
+  passed);
 - the top's whole sign-off run has to be repeated: its last run failed the
   constant AXI outputs, now listed with their reason, and its LVS and levels
   checks wait on a whole partition run that says PASS;
