@@ -95,6 +95,17 @@ set_output_delay {*}$ring -min 0.0 [get_ports ring_out_*]
 # the partitions take 4.0 ns of the bound behind them.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+# Our 4.0 ns share of rst_n's bound ends at the partitions' rst_n pins. The
+# partitions' timing views are written in functional mode, where rst_n
+# reaches only their synchronizers, so their pin arc leaves out the 2.4 ns
+# test-mode tree behind it, and without this bound the path through the
+# bypass would be given the whole 8.0 ns. The path exists in shift mode
+# only. Where the partitions are Verilog modules rather than views (flat
+# timing), their pins are no endpoints and the whole 8.0 ns bound judges.
+if {[llength [get_lib_cells -quiet */sre_strip]]} {
+    set_max_delay 4.0 -ignore_clock_latency -from [get_ports rst_n] \
+        -to [get_pins -of_objects [get_cells -filter "ref_name == sre_strip" *] -filter "direction == input && name == rst_n"]
+}
 
 # Ring node and registers
 # The two domains meet in a four-phase handshake: request and acknowledge

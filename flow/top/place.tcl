@@ -48,6 +48,18 @@ stitch_scan_chains $scan_domains $scan_band $sync_pattern $max_chain_length $::e
 # which join the scan ports themselves.
 buffer_ports
 
+# Partition resets
+# In test mode rst_n runs through the top's reset select into the
+# partitions' trees, and only 4.0 ns of its bound are ours. On the net that
+# also feeds the top's own registers, repair rebuilt the whole tree for
+# that branch and lost the functional recovery paths. The partitions'
+# pins get a net of their own behind one buffer at the select.
+set reset_pins [get_pins -of_objects [get_cells -filter "ref_name == $partition" *] -filter "name == rst_n"]
+if {[llength $reset_pins] != [llength $partitions]} {
+  error "found [llength $reset_pins] partition reset pins for [llength $partitions] partitions"
+}
+insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $reset_pins -buffer_name partition_reset -net_name partition_reset
+
 global_placement -density $place_density -timing_driven -routability_driven
 foreach blockage $channel_blockages {
   odb::dbBlockage_destroy $blockage
