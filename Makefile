@@ -131,6 +131,18 @@ ci:
 	scripts/ci.sh $(CI_STEPS)
 FORCE:
 
+# The whole sign-off: each level rebuilt to GDS, the sign-off command on the
+# partition and then on the top (whose levels check reads the partition's
+# verdict), and our own checks. Run it with -k, so that one miss does not
+# hide the rest.
+SIGNOFF_CORES ?= 12
+.PHONY: signoff signoff-strip signoff-top
+signoff: signoff-strip signoff-top checks strip-check-floorplan top-check-floorplan
+signoff-strip: strip strip-views
+	signoff run signoff/sre_strip.toml -j $(SIGNOFF_CORES)
+signoff-top: top | signoff-strip
+	signoff run signoff/sre_top.toml -j $(SIGNOFF_CORES)
+
 # Hand-off views for chip integration: GDS, LEF, Liberty at three corners,
 # netlist, parasitics and constraints of each level
 HANDOFF := build/handoff
