@@ -1,5 +1,7 @@
 include = "signoff/sre_top.limits.toml"
 design = "designs/sre_top.json"
+# DRC of the whole top with the kit's extra rules runs for well over an hour
+patience = 3
 
 [files]
 synth = "build/top/synth/sre_top.v"
