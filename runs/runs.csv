@@ -13,3 +13,7 @@ layout_top_route,top,signoff,0.03,0.00,0.05,663,0,629385
 flat_timing,top,flat,0.259,0.000,0.052,,,
 layout_rebuild_e1dd580,strip,final,0.259,0.000,0.052,23,0,530523
 layout_rebuild_e1dd580,top,final,0.420,0.000,0.074,1559,0,634703
+layout_top_reset_bound,top,grt,-0.374,-2.337,0.076,1248,,635165
+layout_top_reset,top,grt,0.014,0.000,0.101,1048,,636513
+layout_top_reset,top,final,0.462,0.000,0.061,1048,0,637480
+flat_timing_reset,top,flat,0.259,0.000,0.015,,,
