@@ -211,8 +211,10 @@ module sre_strip
   );
 
   // The constraints time strip_id as a multicycle path, which holds only
-  // while the pins never change after reset.
-  assert property (@(posedge clk) disable iff (!strip_rst_n) $stable(strip_id))
+  // while the pins never change after reset. The reset pin counts too,
+  // because the synchronized reset can start high in simulation until the
+  // first clock edge clears it.
+  assert property (@(posedge clk) disable iff (!rst_n || !strip_rst_n) $stable(strip_id))
   else $error("strip_id changed while the partition runs");
 
 endmodule
