@@ -1,0 +1,16 @@
+name,figure,value
+sre_strip,bench_px_per_cycle,16
+sre_strip,cell_area_um2,530538
+sre_strip,core_area_um2,1.16778e+06
+sre_strip,die_area_um2,1.16778e+06
+sre_strip,excepted_endpoints,444
+sre_strip,exceptions,10
+sre_strip,hold_slack_ns,0.023255
+sre_strip,max_delays_ns,4
+sre_strip,multicycles,7
+sre_strip,period_ns,8
+sre_strip,power_mw,29.995
+sre_strip,setup_slack_ns,0.154324
+sre_strip,synth_cells,24436
+sre_strip,timed_endpoints,18319
+sre_strip,wire_length_um,1.75061e+06
