@@ -61,7 +61,7 @@ $(eval $(call layout_stage,$(1),place,build/$(1)/pdn.def))
 $(eval $(call layout_stage,$(1),cts,build/$(1)/place.def))
 $(eval $(call layout_stage,$(1),grt,build/$(1)/cts.def))
 $(eval $(call layout_stage,$(1),route,build/$(1)/grt.def))
-$(eval $(call layout_stage,$(1),final,build/$(1)/route.def))
+$(eval $(call layout_stage,$(1),final,build/$(1)/$(or $(FINAL_AFTER_$(1)),route).def))
 
 # GDS from the routed DEF, with the LEF and GDS files that the last stage
 # lists
@@ -90,8 +90,11 @@ endef
 STRIP_VIEWS := build/strip/views/sre_strip.lef build/strip/views/sre_strip_slow.lib \
   build/strip/views/sre_strip_typ.lib build/strip/views/sre_strip_fast.lib
 
+# The top has a routing ECO between detailed routing and the final stage.
+FINAL_AFTER_top := eco
 $(eval $(call level_stages,strip,))
 $(eval $(call level_stages,top,$(STRIP_VIEWS)))
+$(eval $(call layout_stage,top,eco,build/top/route.def))
 build/top/final.gds: build/strip/final.gds
 
 # Each level's views are written one corner to a session, from the SDC

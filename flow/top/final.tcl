@@ -5,7 +5,7 @@ source $::env(FLOW_DIR)/common/procs.tcl
 source $::env(FLOW_DIR)/top/settings.tcl
 
 read_corner_libraries $lefs [dict create slow $libs(slow) fast $libs(fast)]
-read_db $::env(RESULTS)/route.odb
+read_db $::env(RESULTS)/eco.odb
 source $rc_file
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
