@@ -147,7 +147,12 @@ The top's scan ports have 10 ns each way, and its side channel takes up to
 5 ns more on the way down to P3, which gives the partition's 15 ns. In the
 same way the top bounds ``rst_n`` to 8.0 ns from its port and keeps 4.0 ns
 for itself, because in test mode the reset runs on through the partitions'
-``rst_n`` pins.
+``rst_n`` pins. The partitions' timing views are written in functional
+mode and show no test-mode tree behind that pin, so the top's constraints
+end its 4.0 ns share at the four pins, and the layout gives those pins a
+branch of their own behind one buffer at the top's reset select. On the
+net that also resets the top's own registers, the first layout spent
+5.96 ns on the way down to P2.
 
 The same layout meets these budgets at the head and at the foot of the
 column. At the head, P0's span inputs come from the issue register at the
