@@ -3,7 +3,8 @@ Flat timing of the routed top
 
 The flat timing check (``make check-flat-timing``) read the routed top and
 partition netlists (the partition from commit e1dd580, the top from the
-layout recorded under "Top reset into the partitions"), linked the four partition
+layout of the records "Top reset into the partitions" and "Top routing
+ECO: Metal1 beside the blocks", after the ECO), linked the four partition
 copies, and read each level's extracted parasitics, one corner and mode per
 session.
 
@@ -19,7 +20,7 @@ session.
      - 0.000
      - +0.093
    * - fast, func
-     - +3.291
+     - +3.290
      - 0.000
      - +0.015
    * - slow, shift

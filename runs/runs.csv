@@ -17,3 +17,7 @@ layout_top_reset_bound,top,grt,-0.374,-2.337,0.076,1248,,635165
 layout_top_reset,top,grt,0.014,0.000,0.101,1048,,636513
 layout_top_reset,top,final,0.462,0.000,0.061,1048,0,637480
 flat_timing_reset,top,flat,0.259,0.000,0.015,,,
+signoff_strip_record,strip,signoff,0.154,0.000,0.023,,0,530538
+signoff_top_reset,top,signoff,0.093,0.000,0.043,,2,637480
+layout_top_eco,top,final,0.461,0.000,0.045,1048,0,637497
+signoff_top_eco,top,signoff,0.096,0.000,0.032,,0,637497

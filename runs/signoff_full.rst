@@ -75,3 +75,79 @@ The constant outputs are the AXI4 fields that the specification fixes
 they are now listed with that reason. The top's LVS and levels checks need a
 whole partition run that says SIGNOFF PASS on the same GDS and RTL, so the
 partition is signed off first.
+
+Partition, signed off
+---------------------
+
+The whole run with ``--record`` on the same GDS (built from commit e1dd580)
+and the RTL of commit ecc9b4d, whose only change is the ``strip_id``
+assertion, ended in SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  drc          (DRC with the kit's extra rules, 2,467 s)
+   PASS  lvs          10 of 10 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS sre_strip: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Its figures are in ``runs/signoff.csv``: setup slack +0.154 ns, hold slack
++0.023 ns, 24,436 cells, 530,538 um2 of cells, 30.0 mW on the workload, and
+a static drop of 0.15%.
+
+Top, with the partitions' own reset branch
+------------------------------------------
+
+A run without DRC on the new layout (record "Top reset into the
+partitions") failed two items. The pending row for the constant AXI outputs
+no longer had anything under it, and gate simulation of the synthesized
+netlist failed 12 of 24 runs on the partition's ``strip_id`` assertion at
+the first clock edge (record "Partition strip_id assertion at the first
+clock edge"). Both were mended, and the whole run with ``--record`` then
+passed 29 checks, LVS and levels against the partition's PASS included,
+and failed DRC on two Metal1 spacing markers below an SRAM (record "Top
+routing ECO: Metal1 beside the blocks"). Its timing figures were +0.093 ns
+of setup (functional mode, slow corner) and +0.043 ns of hold (fast
+corner), and its static drop 0.11%.
+
+Top, signed off
+---------------
+
+After the routing ECO the whole run with ``--record`` ended in SIGNOFF
+PASS, with the partition's verdict read by the levels check:
+
+.. code-block:: text
+
+   PASS  lvs          14 of 14 items passed, 1367 s
+   PASS  drc          (DRC with the kit's extra rules, 3,057 s)
+   PASS  levels       1 of 1 items passed
+   SIGNOFF PASS sre_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition
+     - top
+   * - setup slack, slow corner (ns)
+     - +0.154
+     - +0.096 (scan shift +1.849)
+   * - hold slack, fast corner (ns)
+     - +0.023
+     - +0.032
+   * - power on the workload (mW)
+     - 30.0
+     - 157.0 (the whole design, each partition counted at 30.0)
+   * - static IR drop
+     - 0.15%
+     - 0.11%
+   * - cell area (um2)
+     - 530,538
+     - 637,497
+
+The top is timed with the partition by its views, so its slack leaves out
+the paths inside the partitions. Flat timing across both levels is in the
+record "Flat timing of the routed top". Both static drops are fed over
+every top-layer pin shape of each supply, since the chip's bump positions
+are not known, so they are estimates. Sign-off DRC treats the SRAMs and,
+at the top, the partition as black boxes, and checks no metal density.
