@@ -11,33 +11,34 @@ strip along the north edge.
 
 <img src="doc/figures/sre_top_small.png" alt="routed top: shared logic and its ten SRAMs in the north strip, four partitions below" width="210">
 
-**State: not signed off.** Both levels are routed and pass CI. The
-partition's whole sign-off runs on one GDS have passed every check between
-them (DRC and LVS included), but no single run has yet ended in SIGNOFF PASS:
-the last one, with `--record`, was still in DRC at the stop. The top's last
-whole run failed three items that are mended since or wait on the
-partition's verdict (see "Open items"). The figures below come from the
-layouts built from commit e1dd580 (RTL frozen at commit 3643556, whose
-netlists are identical), the sign-off runs on them recorded in
-`runs/signoff_full.rst`, and the testbench at the same commits.
+**State: signed off.** Both levels end in SIGNOFF PASS in whole runs of the
+sign-off command, and the project's own checks pass on the same layouts.
+The partition was signed off on the GDS built from commit e1dd580 with the
+RTL of commit ecc9b4d (netlists identical to those of the RTL freeze), and
+the top on the layout built from commit f8b3bc4, which adds a routing ECO
+stage. The figures below come from those runs (`runs/signoff.csv`,
+`runs/signoff_full.rst`) and from the flat timing and checks of the same
+layouts. `make signoff`, which chains the same steps from a clean
+checkout, had not been run end to end when these figures were written.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock | 8.0 ns at slow, 1.08 V, 125 C, 250 ps uncertainty, 5% OCV | setup WNS at sign-off: partition +0.154 ns, top +0.104 ns (top with the partition by its views); flat +0.259 ns in functional mode | `runs/signoff_full.rst`, `runs/flat_timing.rst` |
-| hold | 50 ps uncertainty, slow and fast | at sign-off: partition +0.023 ns, top +0.063 ns; flat +0.052 ns | `runs/signoff_full.rst`, `runs/flat_timing.rst` |
+| core clock | 8.0 ns at slow, 1.08 V, 125 C, 250 ps uncertainty, 5% OCV | setup slack at sign-off: partition +0.154 ns, top +0.096 ns (top with the partition by its views); flat +0.259 ns in functional mode | `runs/signoff_full.rst`, `runs/flat_timing.rst` |
+| hold | 50 ps uncertainty, slow and fast | at sign-off: partition +0.023 ns, top +0.032 ns; flat +0.015 ns | `runs/signoff_full.rst`, `runs/flat_timing.rst` |
+| scan shift mode | 20 MHz, slow and fast | top +1.849 ns at sign-off; flat +2.512 ns setup, +0.015 ns hold | `runs/signoff_full.rst`, `runs/flat_timing.rst` |
 | throughput | 16 pixels per cycle (goal `bench_px_per_cycle` >= 15.9) | 16.00 | testbench `+test=workload` |
-| span latency | beat in P3 at most 5 cycles after issue | 4 cycles, every hop +5.31 ns setup, +0.73 ns hold | `runs/flat_timing.rst` |
-| stall latency | issue held within 5 cycles | 5 cycles, every hop +4.16 ns setup, +0.55 ns hold | `runs/flat_timing.rst` |
-| flat timing, scan shift | no negative slack | -0.632 ns (reset recovery in test mode) | `runs/flat_timing.rst` |
+| span latency | beat in P3 at most 5 cycles after issue | 4 cycles, every hop at least +5.31 ns setup and +0.87 ns hold | `runs/flat_timing.rst` |
+| stall latency | issue held within 5 cycles | 5 cycles, every hop at least +4.74 ns setup and +0.48 ns hold | `runs/flat_timing.rst` |
 | outline | at most 7 mm2, about 1:2.5 | 1,729.92 x 4,014.36 um, 6.94 mm2, 1:2.32 | `build/top/figures.csv` |
 | partition outline | 62% starting utilization | 1,669.92 x 699.30 um, 61.9% at floorplan, 70.9% routed | `runs/layout_strip_route.rst` |
 | channels | at most 30 um | 30 um between partitions and at the sides | `make top-check-floorplan` |
 | layers | partition Metal1 to Metal5, grid on Metal5 and TopMetal1; top up to TopMetal2 | as required | `signoff/*.limits.toml` |
 | static IR drop | partition 1.0%, top 1.5% | partition 0.15%, top 0.11% (estimates: each grid is fed over all its top-layer pin shapes, since the chip's bump positions are not known) | `runs/signoff_full.rst` |
-| cells | about 120,000 | 24,440 a partition and 30,767 at the top after synthesis, 128,527 in all (LANES = 4) | `build/*/synth/summary.txt`, `runs/trial_synthesis.rst` |
-| testbench | self-checking, twelve runs | 12 of 12 pass | sign-off `bench` |
+| power | (no limit) | 157 mW on the workload at typical, each partition 30.0 mW of it | `runs/signoff_full.rst` |
+| cells | about 120,000 | 24,440 a partition and 30,660 at the top after synthesis, 128,420 in all (LANES = 4) | `build/*/synth/summary.txt`, `runs/trial_synthesis.rst` |
+| testbench | self-checking, twelve runs | 12 of 12 pass, on the RTL and on both levels' netlists | sign-off `bench`, `gatesim` |
 | mutants | 26 of 30, 14 of 20 in control | top 28 and 18, partition 28 and 20 | sign-off `mutants` |
 | coverage | 90% of lines and branches | top 99.3% and 98.8%, partition 100% and 99.2% | sign-off `coverage` |
 | equivalence | last netlist equal to the RTL | both levels proved | `make eqcheck-strip eqcheck-top` |
@@ -51,31 +52,38 @@ Closed:
 - the reference model and the self-checking testbench, twelve runs that pass
   on the RTL and on both levels' netlists, with mutants and coverage above
   their bars;
-- the RTL of every unit at full size, frozen at commit 3643556;
+- the RTL of every unit at full size, frozen at commit 3643556; the one
+  change since (commit ecc9b4d) is an assertion, with its reason in
+  `runs/rtl_strip_id_assertion.rst`;
 - synthesis, floorplan, power grid, scan, placement, clock tree, routing,
-  antenna repair and GDS at both levels, with no router violation;
+  antenna repair, the top's routing ECO and GDS at both levels, with no
+  router violation;
+- SIGNOFF PASS of the partition and of the top, with DRC (the kit's extra
+  rules included) and LVS clean;
 - the equivalence proof of both routed netlists against the RTL;
 - scan shift through all 6 partition chains and 33 top chains, and the
   four-state check of control outputs after reset;
-- both 5-cycle bus bounds in the routed top, by flat timing on extracted
-  parasitics;
-- CI from a fresh clone: 12 steps pass in about 40 minutes.
+- flat timing across both levels in both modes and corners, with both
+  5-cycle bus bounds held;
+- CI from a fresh clone: 12 steps passed in about 30 minutes at commit
+  029329b.
 
-Open items (each stands in `signoff/pending` with its figure):
-- a whole partition run that ends in SIGNOFF PASS and writes its row of
-  `runs/signoff.csv` (the last run reached DRC with every other check
-  passed);
-- the top's whole sign-off run has to be repeated: its last run failed the
-  constant AXI outputs, now listed with their reason, and its LVS and levels
-  checks wait on a whole partition run that says PASS;
-- the top's DRC with the kit's extra rules had not finished after 100
-  minutes, so the top has no DRC verdict yet;
-- flat timing in scan shift misses by 0.632 ns on the test-mode reset into
-  P2 (`runs/flat_timing.rst`);
+Open and unchecked:
+- `make signoff` has not yet run end to end from a clean checkout;
+- the static IR figures rest on ideal supplies at every top-layer pin
+  shape, and need the chip's bump positions to mean more;
+- sign-off checks no metal density, and treats the SRAMs (and, at the top,
+  the partition) as black boxes in DRC;
 - a line of four full-width images takes 2,734 cycles against its cost of
   2,720 (row 13 of the review table); it stays within the line budget;
 - mutants that no test reaches are listed with their reasons in
-  `runs/mutants.rst`.
+  `runs/mutants.rst`, and two partition mutants are caught only by
+  `+test=ring_reset`;
+- the least hold slack in flat timing, +0.015 ns, is on the AXI read data
+  inputs with the minimum input delay of 0 ns that their budget gives, so
+  it holds with little to spare.
+
+`signoff/pending` is empty: no item of either level fails.
 
 ## Sign-off
 
@@ -100,7 +108,8 @@ platform in `$FLOW_HOME`.
 | `make strip`, `make top` | one level from RTL to GDS, pictures and (for the partition) its LEF and Liberty views |
 | `make checks` | scan shift simulation, four-state check and flat timing |
 | `make figures` | copies the layout pictures into `doc/figures` |
-| `signoff run signoff/sre_top.toml` | the whole sign-off of a level, after `make top` |
+| `make -k signoff` | both levels to GDS, the sign-off command on the partition and then on the top, and the checks above |
+| `signoff run signoff/sre_top.toml` | the whole sign-off of one level, after `make top` |
 
 `build/` is a link to a folder outside the checkout, so a fresh clone starts
 empty and every result rebuilds from committed files.
