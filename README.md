@@ -44,6 +44,19 @@ checkout, had not been run end to end when these figures were written.
 | equivalence | last netlist equal to the RTL | both levels proved | `make eqcheck-strip eqcheck-top` |
 | scan | chains of at most 1,000 flops | partition 6 chains of 724 to 725, top 9 chains, every chain shifts its length | `make check-scan` |
 
+## RTL freeze
+
+The RTL was frozen at commit 3643556. Later changes need a reason from a
+report, a review or a failing test, recorded in `runs/`; the only one so
+far is the `strip_id` assertion of commit ecc9b4d. The outline that the
+partition's starting utilization of 62% gives, for a goal on
+`die_area_um2`:
+
+| level | die (um) | die (mm2) | core (um) | core (mm2) |
+|---|---|---|---|---|
+| `sre_strip` | 1,669.92 x 699.30 | 1.168 | 1,669.92 x 699.30 | 1.168 |
+| `sre_top` | 1,729.92 x 4,014.36 | 6.945 | 1,729.92 x 4,010.58 | 6.938 |
+
 ## What is closed and what is open
 
 Closed:
