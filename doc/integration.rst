@@ -123,14 +123,16 @@ wide every 60 um), which the chip's grid joins. The SRAMs' VDDARRAY is joined to
 so the block has one supply pair. The static drop limit of 2.5% per rail is
 shared inside the block (1.0% in the partitions and 1.5% in the top grid)
 and is measured from the block's pins, so the chip's drop up to those
-pins comes on top of it. Static IR drop has not yet been analysed inside
-the block.
+pins comes on top of it. Sign-off read 0.15% in a partition and 0.11% at
+the top, with ideal supplies on every top-layer pin shape. Those figures
+are estimates until the drop is analysed from the chip's bump positions.
 
 Hand-off views
 --------------
 
-The Makefile builds the views from the routed databases. The top's abstract
-and timing views are not built yet.
+``make handoff`` builds the views from the routed databases into
+``build/handoff``. Each timing view is written in a session with its corner
+alone, from the constraints without port drivers.
 
 .. list-table::
    :header-rows: 1
@@ -144,10 +146,10 @@ and timing views are not built yet.
      - built
    * - LEF
      - the abstract of ``sre_top``: outline, signal pins on the north edge, supply pins on TopMetal2 and obstructions on all layers
-     - not yet built
+     - built
    * - Liberty
-     - timing views of ``sre_top`` at the slow (1.08 V, 125 C) and fast corners, in functional mode
-     - not yet built
+     - timing views of ``sre_top`` at the slow (1.08 V, 125 C), typical and fast corners, in functional mode
+     - built
    * - netlist
      - the Verilog netlists of ``sre_top`` and ``sre_strip`` after routing, with the SRAMs as macros
      - built
@@ -158,5 +160,5 @@ and timing views are not built yet.
      - the constraints of ``sre_top`` in functional and scan shift modes
      - in the repository
 
-Until the block has signed off, the views come from the best routed
-database, and the README states its status.
+The views come from the layouts on which both levels ended in SIGNOFF
+PASS. The README names the commits that they were built from.
