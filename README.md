@@ -121,6 +121,7 @@ platform in `$FLOW_HOME`.
 | `make strip`, `make top` | one level from RTL to GDS, pictures and (for the partition) its LEF and Liberty views |
 | `make checks` | scan shift simulation, four-state check and flat timing |
 | `make figures` | copies the layout pictures into `doc/figures` |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and constraints of both levels in `build/handoff` |
 | `make -k signoff` | both levels to GDS, the sign-off command on the partition and then on the top, and the checks above |
 | `signoff run signoff/sre_top.toml` | the whole sign-off of one level, after `make top` |
 
