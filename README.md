@@ -79,7 +79,8 @@ Closed:
 - flat timing across both levels in both modes and corners, with both
   5-cycle bus bounds held;
 - CI from a fresh clone: 12 steps passed in about 30 minutes at commit
-  029329b.
+  c0687b5, and the clone's routed top is the signed-off one (the same
+  final DEF).
 
 Open and unchecked:
 - `make signoff` has not yet run end to end from a clean checkout;
