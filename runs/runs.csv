@@ -21,3 +21,4 @@ signoff_strip_record,strip,signoff,0.154,0.000,0.023,,0,530538
 signoff_top_reset,top,signoff,0.093,0.000,0.043,,2,637480
 layout_top_eco,top,final,0.461,0.000,0.045,1048,0,637497
 signoff_top_eco,top,signoff,0.096,0.000,0.032,,0,637497
+release_make_signoff,both,signoff,0.096,0.000,0.032,,0,637497

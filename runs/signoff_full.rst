@@ -151,3 +151,24 @@ record "Flat timing of the routed top". Both static drops are fed over
 every top-layer pin shape of each supply, since the chip's bump positions
 are not known, so they are estimates. Sign-off DRC treats the SRAMs and,
 at the top, the partition as black boxes, and checks no metal density.
+
+Release run from a clean checkout
+---------------------------------
+
+``make -k signoff`` in a fresh clone of commit c0687b5, with an empty build
+folder, rebuilt both levels from the RTL to GDS (the top with its routing
+ECO), ran the sign-off command on the partition and then on the top, and
+ran the own checks. It took about 1 hour 40 minutes beside a CI run.
+
+.. code-block:: text
+
+   SIGNOFF PASS sre_strip: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS sre_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   PASS scan shift: 33 chains of sre_top
+   PASS four-state check: sre_top
+   PASS flat timing: slow shift
+   check_floorplan: top place, 0 failed
+
+Every figure equalled that of the runs above (top setup +0.096019 ns, hold
++0.031537 ns). The lock check was not applicable in the clone, because it
+compares the limits with a copy that lies outside the repository.

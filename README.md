@@ -18,8 +18,9 @@ RTL of commit ecc9b4d (netlists identical to those of the RTL freeze), and
 the top on the layout built from commit f8b3bc4, which adds a routing ECO
 stage. The figures below come from those runs (`runs/signoff.csv`,
 `runs/signoff_full.rst`) and from the flat timing and checks of the same
-layouts. `make signoff`, which chains the same steps from a clean
-checkout, had not been run end to end when these figures were written.
+layouts. `make -k signoff` in a clean clone of commit c0687b5 rebuilt
+both levels, ended in SIGNOFF PASS at both with the same figures, and
+passed every own check.
 
 ## Targets and results
 
@@ -83,7 +84,9 @@ Closed:
   final DEF).
 
 Open and unchecked:
-- `make signoff` has not yet run end to end from a clean checkout;
+- sign-off's comparison of the top's netlist with its RTL rests on 20,000
+  random cycles for 15 of its 18,327 compare points (the image fetcher's
+  row counters); the equivalence checker proves the whole routed netlist;
 - the static IR figures rest on ideal supplies at every top-layer pin
   shape, and need the chip's bump positions to mean more;
 - sign-off checks no metal density, and treats the SRAMs (and, at the top,
