@@ -170,5 +170,6 @@ ran the own checks. It took about 1 hour 40 minutes beside a CI run.
    check_floorplan: top place, 0 failed
 
 Every figure equalled that of the runs above (top setup +0.096019 ns, hold
-+0.031537 ns). The lock check was not applicable in the clone, because it
-compares the limits with a copy that lies outside the repository.
++0.031537 ns). In the clone the sign-off command found no reference copy
+of the locked limits to compare with, so its lock check was not applicable
+there. The runs in the working checkout passed it.
