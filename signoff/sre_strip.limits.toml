@@ -20,3 +20,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.25]
+
+# Outline at RTL freeze: 1,669.92 x 699.30 um, from the 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1168000

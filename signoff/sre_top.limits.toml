@@ -66,3 +66,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_px_per_cycle"
 min = 15.9
+
+# Outline at RTL freeze: 1,729.92 x 4,014.36 um, within the 7 mm2 cap
+[[goal]]
+figure = "die_area_um2"
+max = 6945000
