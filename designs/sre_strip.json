@@ -82,7 +82,8 @@
       "+test=core_reset +seed=9",
       "+test=ring_reset +seed=10",
       "+test=workload +seed=11",
-      "+test=random +seed=12"
+      "+test=random +seed=12",
+      "+test=budget +seed=13 +watchdog_us=4000"
     ],
     "timescale": "1ns/1ps"
   },

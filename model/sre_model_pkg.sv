@@ -9,6 +9,9 @@ package sre_model_pkg;
   import sre_pkg::ACTIVE_ENTRIES;
   import sre_pkg::LINE_OVERHEAD_CYCLES;
 
+  // a line with an image pays the drain reads of three more partitions
+  localparam int IMAGE_DRAIN_CYCLES = 240;
+
   localparam int BEATS_PER_LINE = LINE_PIXELS / 2;
 
   // System memory in 8-byte words
@@ -344,6 +347,7 @@ package sre_model_pkg;
       for (int line = 0; line < lines; line++) begin
         int budget = settings.line_budget[15:0];
         int total = LINE_OVERHEAD_CYCLES;
+        bit image_line = 0;
         int candidates[$];
         bit was_held[$];
         int next_held[$];
@@ -353,8 +357,13 @@ package sre_model_pkg;
           if (int'(headers[active[slot]][19:11]) < line)
             active.delete(slot);
 
-        foreach (active[slot])
+        foreach (active[slot]) begin
           total += 4 * costs[active[slot]];
+          if (headers[active[slot]][1:0] == 2'd2)
+            image_line = 1;
+        end
+        if (image_line)
+          total += IMAGE_DRAIN_CYCLES;
         if (total > budget)
           overruns++;
 
@@ -370,16 +379,21 @@ package sre_model_pkg;
 
         foreach (candidates[slot]) begin
           int index = candidates[slot];
+          int grown = total + 4 * costs[index];
           if (was_held[slot] && !failed && int'(headers[index][19:11]) < line) begin
             discarded++;
             continue;
           end
-          if (!failed && total + 4 * costs[index] <= budget && active.size() < ACTIVE_ENTRIES) begin
+          if (headers[index][1:0] == 2'd2 && !image_line)
+            grown += IMAGE_DRAIN_CYCLES;
+          if (!failed && grown <= budget && active.size() < ACTIVE_ENTRIES) begin
             int position = 0;
             while (position < active.size() && active[position] < index)
               position++;
             active.insert(position, index);
-            total += 4 * costs[index];
+            total = grown;
+            if (headers[index][1:0] == 2'd2)
+              image_line = 1;
           end else begin
             failed = 1;
             next_held.push_back(index);

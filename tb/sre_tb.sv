@@ -402,9 +402,66 @@ module sre_tb;
     for (int line = 1; line <= 3; line++) begin
       $display("[%0t] line %0d of four images: %0d cycles, cost %0d, budget %0d", $time, line,
                line_period(line), model.line_cost[line], model.settings.line_budget);
-      if (line_period(line) > model.settings.line_budget)
-        fail($sformatf("line %0d of four images took %0d cycles", line, line_period(line)));
+      if (line_period(line) > model.line_cost[line])
+        fail($sformatf("line %0d of four images took %0d cycles, over its cost of %0d", line,
+                       line_period(line), model.line_cost[line]));
     end
+    check_counters();
+  endtask
+
+  // Lines costed within 1% below LINE_BUDGET, with the largest image share that the cost rules
+  // admit, first with disp_ready always high to measure each line period, then paced as the
+  // panel paces the display, one line every LINE_BUDGET cycles, for two frames
+  task automatic test_budget();
+    sre_settings settings;
+    int lines = 20;
+    int first;
+    int worst_cost = 0;
+    int least_cost = 1 << 30;
+    longint worst_free = 0;
+    longint worst_paced = 0;
+
+    axi_latency_min = 2;
+    axi_latency_max = 6;
+    axi_gap_percent = 0;
+    arready_percent = 100;
+    settings = scene_budget(random, lines, 1'b0);
+    panel_period = settings.line_budget;
+
+    ready_mode = READY_HIGH;
+    episode(settings, 2, 400000);
+    for (int line = 0; line < lines; line++) begin
+      if (model.line_cost[line] > worst_cost)
+        worst_cost = model.line_cost[line];
+      if (model.line_cost[line] < least_cost)
+        least_cost = model.line_cost[line];
+    end
+    if (least_cost * 100 < settings.line_budget * 99 || worst_cost > settings.line_budget)
+      fail($sformatf("line costs %0d to %0d are not within 1%% below the budget of %0d", least_cost,
+                     worst_cost, settings.line_budget));
+    // the first line of an episode has no line before it on the display
+    for (int line = 1; line < eol_cycles.size(); line++)
+      if (line_period(line) > worst_free)
+        worst_free = line_period(line);
+    $display("[%0t] display always ready: worst line period %0d cycles over %0d lines, cost %0d to %0d, budget %0d",
+             $time, worst_free, eol_cycles.size() - 1, least_cost, worst_cost, settings.line_budget);
+    if (worst_free > settings.line_budget)
+      fail($sformatf("a line costed at most %0d took %0d cycles, over the budget of %0d", worst_cost,
+                     worst_free, settings.line_budget));
+
+    // images last, where the drain reads of the paced display meet their beats
+    first = eol_cycles.size();
+    settings = scene_budget(random, lines, 1'b1);
+    ready_mode = READY_PANEL;
+    episode(settings, 2, 400000);
+    for (int line = first + 1; line < first + 2 * lines; line++)
+      if (line_period(line) > worst_paced)
+        worst_paced = line_period(line);
+    for (int line = 0; line < lines; line++)
+      if (model.line_cost[line] * 100 < settings.line_budget * 99 || model.line_cost[line] > settings.line_budget)
+        fail($sformatf("paced scene: line %0d costs %0d", line, model.line_cost[line]));
+    $display("[%0t] paced by the panel every %0d cycles: worst line period %0d cycles over %0d lines, cost %0d to %0d",
+             $time, panel_period, worst_paced, 2 * lines - 1, least_cost, worst_cost);
     check_counters();
   endtask
 
@@ -749,6 +806,7 @@ module sre_tb;
       "ring_reset": test_ring_reset();
       "workload": test_workload();
       "random": test_random();
+      "budget": test_budget();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -413,4 +413,46 @@ package sre_tb_pkg;
     return settings;
   endfunction
 
+  // Every line costed at LINE_BUDGET with the largest image share that the cost rules admit:
+  // five full-width images, then translucent shapes that fill the rest, so every line costs
+  // 160 + 240 + 5 x 640 + 4 x 80 + 40 = 3,960 cycles. The images come first in paint order or last.
+  function automatic sre_settings scene_budget(sre_random random, int lines, bit images_last);
+    sre_settings settings = default_settings();
+    bit [31:0] address = IMAGE_ADDRESS;
+    int index = images_last ? 5 : 0;
+
+    settings.list_base = LIST_ADDRESS;
+    settings.frame_lines = lines;
+    settings.background = 32'h18_2838;
+
+    for (int layer = 0; layer < 5; layer++) begin
+      int stride = image_stride(1280, layer % 3);
+      fill_image(random, address, 1280, lines, stride);
+      memory.write_header(LIST_ADDRESS + 16 * index++,
+                          image_header(0, lines - 1, layer * 5, address, 1280, stride));
+      address += 32'((lines * stride + 4095) / 4096 * 4096);
+    end
+    if (images_last)
+      index = 0;
+
+    // four full-width translucent layers, rectangles and gradients in turn
+    for (int layer = 0; layer < 4; layer++) begin
+      bit [31:0] color = {8'(random.range(40, 200)), 24'(random.next())};
+      if (layer % 2 == 0)
+        memory.write_header(LIST_ADDRESS + 16 * index++,
+                            rect_header(0, lines + 2, 0, 20480, color, random.range(0, 3)));
+      else
+        memory.write_header(LIST_ADDRESS + 16 * index++,
+                            gradient_header(0, lines - 1, random.range(0, 15), 20480, color,
+                                            random.next() & 32'h0303_0303));
+    end
+
+    // 160 pixels inside P2's strip: 10 units, 40 cycles
+    memory.write_header(LIST_ADDRESS + 16 * index++,
+                        rect_header(0, lines - 1, 16 * 700 + 3, 16 * 860, {8'h90, 24'(random.next())}));
+
+    settings.list_count = 10;
+    return settings;
+  endfunction
+
 endpackage

@@ -59,6 +59,11 @@ module sre_scheduler
   input  logic         line_pop
 );
 
+  // Image beats feed one partition at a time, so the drain reads of each
+  // partition can stall the issue in turn rather than overlap. A line with an
+  // image is charged the drain reads of the other three partitions too.
+  localparam int IMAGE_DRAIN_CYCLES = 240;
+
   localparam logic [1:0] CMD_FILL = 2'd0;
   localparam logic [1:0] CMD_OBJECT = 2'd1;
   localparam logic [1:0] CMD_LINE_END = 2'd3;
@@ -95,6 +100,8 @@ module sre_scheduler
   logic [1:0]  slot;
   logic [17:0] line_cost;
   logic [17:0] continuing_cost;
+  logic        line_image;
+  logic        continuing_image;
 
   // held list
   logic        held_valid;
@@ -181,6 +188,12 @@ module sre_scheduler
   assign line_valid = line_count != 3'd0;
   assign {line_first, line_last} = line_entry[line_read_pointer];
 
+  // cost of the objects that continue onto this line
+  logic [17:0] line_start_cost;
+
+  assign line_start_cost = 18'(LINE_OVERHEAD_CYCLES) + continuing_cost
+                         + (continuing_image ? 18'(IMAGE_DRAIN_CYCLES) : 18'd0);
+
   // candidate decision
   logic [7:0]  candidate_cost;
   logic [7:0]  candidate_next;
@@ -190,13 +203,17 @@ module sre_scheduler
   logic [17:0] candidate_grown;
   logic        candidate_fits;
   logic        candidate_held;
+  logic        candidate_image;
+  logic [17:0] candidate_drain;
 
   assign candidate_cost = link_rdata[15:8];
   assign candidate_next = link_rdata[7:0];
   assign candidate_last = hdr_rdata[19:11];
   assign candidate_end = candidate_next == current;
   assign candidate_expired = in_held && (candidate_last < line);
-  assign candidate_grown = line_cost + {8'd0, candidate_cost, 2'b00};
+  assign candidate_image = hdr_rdata[1:0] == KIND_IMAGE;
+  assign candidate_drain = (candidate_image && !line_image) ? 18'(IMAGE_DRAIN_CYCLES) : 18'd0;
+  assign candidate_grown = line_cost + {8'd0, candidate_cost, 2'b00} + candidate_drain;
   assign candidate_fits = (candidate_grown <= {2'b00, cfg_line_budget}) && !list_count[7];
   assign candidate_held = failed || (!candidate_expired && !candidate_fits);
 
@@ -288,6 +305,8 @@ module sre_scheduler
       slot <= '0;
       line_cost <= '0;
       continuing_cost <= '0;
+      line_image <= 1'b0;
+      continuing_image <= 1'b0;
       held_valid <= 1'b0;
       held_head <= '0;
       held_count <= '0;
@@ -347,6 +366,7 @@ module sre_scheduler
           frame_lines <= load_frame_lines;
           line <= '0;
           continuing_cost <= '0;
+          continuing_image <= 1'b0;
         end
 
         // drop the entries that ended on the line before
@@ -358,8 +378,9 @@ module sre_scheduler
 
         COST: begin
           state <= HEAD_WAIT;
-          line_cost <= 18'(LINE_OVERHEAD_CYCLES) + continuing_cost;
-          ev_overrun <= 18'(LINE_OVERHEAD_CYCLES) + continuing_cost > {2'b00, cfg_line_budget};
+          line_cost <= line_start_cost;
+          line_image <= continuing_image;
+          ev_overrun <= line_start_cost > {2'b00, cfg_line_budget};
         end
 
         HEAD_WAIT: begin
@@ -406,6 +427,7 @@ module sre_scheduler
           end else begin
             list_insert <= 1'b1;
             line_cost <= candidate_grown;
+            line_image <= line_image || candidate_image;
           end
 
           if (!candidate_end) begin
@@ -442,6 +464,7 @@ module sre_scheduler
             state <= WALK;
             walk_position <= '0;
             continuing_cost <= '0;
+            continuing_image <= 1'b0;
           end
         end
 
@@ -451,6 +474,9 @@ module sre_scheduler
           end
           if (walk_data && walk_last_line > line) begin
             continuing_cost <= continuing_cost + {8'd0, link_rdata[15:8], 2'b00};
+            if (walk_kind == KIND_IMAGE) begin
+              continuing_image <= 1'b1;
+            end
           end
           if (walk_position == list_count && walk_in_flight == 3'd0) begin
             state <= LINE_END;
