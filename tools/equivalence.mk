@@ -1,0 +1,67 @@
+# Equivalence of each level's last netlist with its RTL
+
+EQCHECK ?= eqcheck
+EQCHECK_THREADS ?= 4
+EQCHECK_WALL_S ?= 300
+EQCHECK_DIR := $(BUILD)/eqcheck
+
+# A level's last netlist is the routed one, else the placed one, else the
+# synthesized one. A layout netlist older than the synthesized one came from
+# an earlier synthesis and is passed over.
+eqcheck_netlist = $(or $(EQCHECK_NETLIST_$(1)),$$(for file in final.v place.v synth/$(DESIGN_$(1)).v; do \
+  test -f $(BUILD)/$(1)/$$file && ! test $(BUILD)/$(1)/synth/$(DESIGN_$(1)).v -nt $(BUILD)/$(1)/$$file && { echo $(BUILD)/$(1)/$$file; break; }; \
+  done))
+
+# Inner stages of the synthesis behind the netlist, which guide the search
+eqcheck_stages = $(or $(EQCHECK_STAGES_$(1)),$(BUILD)/$(1)/synth/stages)
+
+# Several clocks need the control rule off.
+EQCHECK_NOTE_top := crossings between clk and ring_clk, and pulses on clocks and clears, are not checked
+
+# $(call equivalence,LEVEL,NETLIST,FOLDER)
+# The checker refuses a path through a symbolic link and inputs in its own
+# folder, so it runs in the real folder with its inputs one below.
+define equivalence
+@for file in $(call eqcheck_stages,$(1))/ladder.txt $(SYNTH_LIBS_$(1)); do \
+  test -f $$file || { echo "FAIL equivalence $(DESIGN_$(1)): $$file is missing"; exit 1; }; \
+done
+rm -rf $(3)
+mkdir -p $(3)/inputs
+
+@netlist=$(2); \
+  test -f "$$netlist" || { echo "FAIL equivalence $(DESIGN_$(1)): no netlist"; exit 1; }; \
+  echo "netlist $$netlist of $$(date -r $$netlist '+%F %T')"; \
+  tclsh tools/eqcheck/remove_ports.tcl $$netlist $(3)/inputs/netlist.v $(DESIGN_$(1)) scan_out
+cp -r $(call eqcheck_stages,$(1)) $(3)/inputs/stages
+
+$(GATESYN) ref --top $(DESIGN_$(1)) $(addprefix --lib ,$(SYNTH_LIBS_$(1))) $(addprefix --blackbox ,$(BLOCKS_$(1))) \
+	--remove-port scan_out --ignore-assertions --threads $(EQCHECK_THREADS) \
+	-o $(3)/inputs/reference.v --findings $(3)/inputs/reference.findings \
+	$(RTL_$(1)) > $(3)/reference.log 2>&1 || { tail -20 $(3)/reference.log; exit 1; }
+
+@{ cat tools/eqcheck/$(DESIGN_$(1)).yaml; \
+   printf "liberty_files: [%s]\n" "$$(for lib in $(SYNTH_LIBS_$(1)); do printf "'%s'\n" "$$(readlink -f $$lib)"; done | paste -sd, | sed 's/,/, /g')"; \
+   printf 'threads: %s\nbudget_wall_s: %s\n' $(EQCHECK_THREADS) $(EQCHECK_WALL_S); } > $(3)/job.yaml
+
+cd "$$(readlink -f $(3))" && { timeout -k 30 $$(( $(EQCHECK_WALL_S) + 120 )) $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 && echo 0 || echo $$?; } > eqcheck.status
+@grep -E 'diagnosis|Verdict' $(3)/eqcheck.out | sed 's/^\[[^]]*\] \[info\] \[eqcheck\] //' || tail -20 $(3)/eqcheck.out
+$(if $(EQCHECK_NOTE_$(1)),@echo "NOTE equivalence $(DESIGN_$(1)): $(EQCHECK_NOTE_$(1))")
+@status=$$(cat $(3)/eqcheck.status); \
+  if [ "$$status" = 0 ] && grep -q 'Verdict: EQUIVALENT (exit 0)' $(3)/eqcheck.out; then \
+    echo "PASS equivalence $(DESIGN_$(1))"; \
+  else \
+    echo "FAIL equivalence $(DESIGN_$(1)): exit $$status, see $(3)/eqcheck.out"; exit 1; \
+  fi
+endef
+
+.PHONY: equivalence equivalence-bad $(addprefix equivalence-,$(LEVELS))
+equivalence: $(addprefix equivalence-,$(LEVELS))
+
+$(addprefix equivalence-,$(LEVELS)): equivalence-%:
+	$(call equivalence,$*,$(call eqcheck_netlist,$*),$(EQCHECK_DIR)/$*)
+
+# One NAND2 of the partition turned into a NOR2: must fail
+equivalence-bad:
+	mkdir -p $(EQCHECK_DIR)/cases
+	tclsh tests/cases/flip_gate.tcl $(call eqcheck_netlist,strip) $(EQCHECK_DIR)/cases/flip_gate.v
+	$(call equivalence,strip,$(EQCHECK_DIR)/cases/flip_gate.v,$(EQCHECK_DIR)/strip_bad)
