@@ -54,7 +54,7 @@ BLOCK_LIBS_top := $(BUILD)/strip/views/sre_strip_slow.lib
 endif
 
 include tools/tools.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 SYNTH_LIBS_strip = $(CELL_LIB_slow) $(call macro_libs,strip,slow_1p08V_125C)
 SYNTH_LEFS_strip = $(TECH_LEF) $(CELL_LEF) $(call macro_lefs,strip)
@@ -126,7 +126,7 @@ top: top-synth top-final top-gds top-pictures
 early: $(addprefix early-,$(LEVELS))
 functional: $(addprefix functional-,$(LEVELS))
 CI_STEPS := functional-strip functional-top strip top early-strip early-top \
-	strip-check-floorplan top-check-floorplan gate-strip gate-top eqcheck-strip eqcheck-top
+	strip-check-floorplan top-check-floorplan gate-strip gate-top equivalence-strip equivalence-top
 ci:
 	scripts/ci.sh $(CI_STEPS)
 FORCE:
@@ -143,20 +143,7 @@ signoff-strip: strip strip-views
 signoff-top: top | signoff-strip
 	signoff run signoff/sre_top.toml -j $(SIGNOFF_CORES)
 
-# Hand-off views for chip integration: GDS, LEF, Liberty at three corners,
-# netlist, parasitics and constraints of each level
-HANDOFF := build/handoff
-.PHONY: handoff
-handoff: strip top strip-views top-views
-	mkdir -p $(HANDOFF)
-	for level in $(LEVELS); do \
-	  cp build/$$level/final.gds $(HANDOFF)/sre_$$level.gds; \
-	  cp build/$$level/final.v $(HANDOFF)/sre_$$level.v; \
-	  cp build/$$level/final.spef $(HANDOFF)/sre_$$level.spef; \
-	  cp build/$$level/views/sre_$$level.lef build/$$level/views/sre_$${level}_*.lib $(HANDOFF)/; \
-	  cp constraints/sre_$$level.sdc $(HANDOFF)/; \
-	done
-	ls -l $(HANDOFF)
+include scripts/handoff.mk
 
 # Layout pictures kept in the repository
 FIGURES := $(foreach level,$(LEVELS),doc/figures/sre_$(level).png doc/figures/sre_$(level)_small.png)

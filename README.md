@@ -42,7 +42,7 @@ passed every own check.
 | testbench | self-checking, twelve runs | 12 of 12 pass, on the RTL and on both levels' netlists | sign-off `bench`, `gatesim` |
 | mutants | 26 of 30, 14 of 20 in control | top 28 and 18, partition 28 and 20 | sign-off `mutants` |
 | coverage | 90% of lines and branches | top 99.3% and 98.8%, partition 100% and 99.2% | sign-off `coverage` |
-| equivalence | last netlist equal to the RTL | both levels proved | `make eqcheck-strip eqcheck-top` |
+| equivalence | last netlist equal to the RTL | both levels proved | `make equivalence-strip equivalence-top` |
 | scan | chains of at most 1,000 flops | partition 6 chains of 724 to 725, top 9 chains, every chain shifts its length | `make check-scan` |
 
 ## RTL freeze
@@ -108,7 +108,7 @@ Sign-off is the `signoff` command installed on this machine, configured in
 `signoff/sre_strip.toml` and `signoff/sre_top.toml` with the locked limits in
 `signoff/*.limits.toml`. Only SIGNOFF PASS counts as signed off. The
 project's own checks (`make checks`, `make gate-strip gate-top`,
-`make eqcheck-strip eqcheck-top`) cover what the command does not measure.
+`make equivalence-strip equivalence-top`) cover what the command does not measure.
 
 ## Building
 
