@@ -3,12 +3,11 @@ Partition routing: the corridor across the SRAM strip
 
 The first global route of the partition (24,440 cells, 4,346 scan flops,
 204 um corridor, SRAM strip at mid-height) overflowed in one place, the
-corridor between the two SRAM rows:
-
-.. code-block:: text
-
-   [INFO GRT-9010] 3057 gcell edges exceed the adjusted capacity by 8479 tracks; all have free tracks.
-   [INFO GRT-9011] Tightest area (676.8, 432.0) (705.6, 460.8) um: 138% of what detailed routing can fill; 6.7% of the die is above 100%.
+corridor between the two SRAM rows. Global routing reported 3,057 gcell
+edges over their adjusted capacity by 8,479 tracks in all, and a tightest
+area at (676.8, 432.0) to (705.6, 460.8) um with a demand of 138% of the
+detailed router's capacity, with 6.7% of the die above 100% (the router's
+own lines are in ``tools/logs/global_route.txt``).
 
 The SRAMs block Metal1 to Metal4 over their whole area, so every net that
 joins the rows north and south of the strip runs through the corridor on
@@ -67,7 +66,7 @@ We made these changes together:
    * - global route overflow (tracks, gcell edges)
      - 8479, 3057
      - 23, 22
-   * - tightest area, share of what detailed routing can fill
+   * - tightest area, demand against the detailed router's capacity
      - 138%
      - 113%
    * - detailed route violations

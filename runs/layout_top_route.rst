@@ -28,12 +28,10 @@ Strip height
 
 The outline counted the channels' area as room for the strip's logic. The
 placer then filled the side channels next to P0 with logic of the
-scheduler and active list, and global routing failed:
-
-.. code-block:: text
-
-   [INFO GRT-9011] Tightest area (28.8, 2505.6) (57.6, 2534.4) um: 613% of what detailed routing can fill
-   [ERROR GRT-0116] Global routing finished with congestion.
+scheduler and active list, and global routing failed with congestion. Its
+tightest area, at (28.8, 2505.6) to (57.6, 2534.4) um, had a demand of 613%
+of the detailed router's capacity (the router's own lines are in
+``tools/logs/global_route.txt``).
 
 The strip's height now follows from its cell area at 62% and its SRAMs
 with their halos alone, which adds 125 um. During global placement the
