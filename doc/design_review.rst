@@ -5,7 +5,7 @@ Before design work began, the plan was reviewed against the statement of
 work by reviewers who had no part in it. They worked concrete cases through
 ordinary operation, limits and resets, and the budgets, and reported only
 faults they could show. Rows 1 to 10 are their findings. Rows 11 and 12 were
-found later by reading the plan, and row 13 by a bench run. Each fix went
+found later by reading the plan, and row 13 by bench runs. Each fix went
 into the plan or the specification. Bench runs are named by the testbench's
 ``+test=NAME`` and run records by their titles.
 
@@ -144,8 +144,16 @@ into the plan or the specification. Bench runs are named by the testbench's
        its cost of 2,720. Image beats feed one partition at a time, so that
        partition's drain holds stall the issue, and they add up to about
        165 cycles a line against the 80 cycles of drain that the line
-       overhead allows (run record Image fetch read-out queue).
-     - minor
-     - None yet. The line stays within the 3,960-cycle budget, whose margin
-       absorbs the gap.
-     - ``+test=images``, which holds each such line to ``LINE_BUDGET``
+       overhead allows (run record Image fetch read-out queue). With the
+       display paced as the panel paces it, a line of five full-width images
+       costed at ``LINE_BUDGET`` took 3,971 cycles and the display
+       underflowed (run record Image lines at the line budget).
+     - serious
+     - A line that holds an image is charged 240 cycles more, the drain
+       reads of the other three partitions (the specification, section Cost
+       and admission). Lines costed at the budget with five images now take
+       at most 3,731 cycles with the display always ready, and the paced
+       display never underflows.
+     - ``+test=budget``, every line costed at ``LINE_BUDGET`` with five
+       full-width images, display always ready and then paced, and
+       ``+test=images``, which holds each line of four images to its cost

@@ -345,15 +345,17 @@ scheduler does the following, in this order:
 
 1. It removes from the active list every entry whose last line is below N.
 2. It sets the line's cost C to 160 cycles (background fill and drain) plus
-   4 times the cost of every object still active. If C > ``LINE_BUDGET``,
-   ``OVERRUN_COUNT`` counts one.
+   4 times the cost of every object still active, plus 240 cycles if one of
+   them is an image. If C > ``LINE_BUDGET``, ``OVERRUN_COUNT`` counts one.
 3. It takes the candidates in order: first the held list, oldest first, then
    the listed objects whose first line is N, in ascending index order. Until
    one candidate fails, each is taken in turn. A held candidate whose last
    line is below N is discarded and counts one in ``DISCARD_COUNT``. Each
    other candidate is admitted while C + 4 cost <= ``LINE_BUDGET`` and the
-   active list holds fewer than 128 entries, and C then grows by 4 cost. At
-   the first candidate that fails either test, that candidate and every later
+   active list holds fewer than 128 entries, and C then grows by 4 cost. An
+   image on a line that holds no image yet counts 4 cost + 240 in that test
+   and in the growth of C. At the first candidate that fails either test,
+   that candidate and every later
    one are held, whatever their last line: they form the new held list, in
    the same order, and each counts one in ``HELD_COUNT``. A held object whose
    last line has passed is therefore discarded only when a later line reaches

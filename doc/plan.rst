@@ -228,10 +228,21 @@ LANES = 4:
      - 160
      - 640
 
+A line that holds an image pays 240 cycles more, once. Each partition reads
+its line buffer for 80 cycles of every line to drain the line before, and
+each read holds its lanes for a cycle. Shape beats go to all four partitions
+at once, so their drain holds overlap and the line loses 80 cycles, which
+the fixed overhead covers. Image beats feed one partition at a time, so the
+holds of each partition stall the issue in turn, and the line can lose
+4 x 80 = 320 cycles. The 240 cycles are the drain reads of the other three
+partitions.
+
 A line with a full-width image under 20 full-width translucent rectangles
-costs 160 + 640 + 1,600 = 2,400 cycles and is admitted whole. The smallest
-cost of 4 cycles also bounds the span generator, which must turn out a beat
-every 4 cycles for a line of small objects.
+costs 160 + 240 + 640 + 1,600 = 2,640 cycles and is admitted whole. Five
+full-width images and four full-width rectangles cost 160 + 240 + 3,200 +
+320 = 3,920 cycles, which is about the largest image share that the budget
+admits. The smallest cost of 4 cycles also bounds the span generator, which
+must turn out a beat every 4 cycles for a line of small objects.
 
 When the next line's cost would exceed ``LINE_BUDGET``, the scheduler holds
 that line's new objects in the order of the specification, section Cost and
@@ -240,15 +251,15 @@ overrun when its continuing objects alone exceed the budget. The engine
 renders up to two lines ahead of the display, so a heavy line can borrow
 time from the lighter lines around it.
 
-The cost model has one known gap, which the images run of the testbench
-found (run record Image fetch read-out queue). A line of four full-width
-images costs 160 + 4 x 640 = 2,720 cycles but takes 2,730 to 2,734. Image
-beats feed one partition at a time, so while a partition takes them its
-drain holds stall the issue. Those holds add up to about 165 cycles a line,
-against the 80 cycles of drain that the line overhead allows. The line still
-stays well within the budget of 3,960 cycles, so the model is left as it is,
-and the testbench holds such lines to ``LINE_BUDGET`` rather than to their
-cost.
+The testbench's budget run costs every line of its frames at exactly 3,960
+cycles, with five full-width images, four full-width shapes and a 160-pixel
+shape. With the display always ready its worst line period is 3,731 cycles,
+229 cycles below the budget, and with the display paced as the panel paces
+it, one line every 3,960 cycles, the display never underflows (run record
+Image lines at the line budget). A line of four full-width images costs
+2,960 cycles and takes 2,730 to 2,734. Before the image charge, that line
+cost 2,720 and a line of five images costed at the budget took 3,971 cycles,
+so the paced display underflowed from its second line.
 
 Line buffers
 ------------
