@@ -74,7 +74,6 @@
       "+test=shapes +seed=1",
       "+test=axi +seed=2",
       "+test=turns +seed=3",
-      "+test=panel +seed=4",
       "+test=images +seed=5",
       "+test=costs +seed=6",
       "+test=list129 +seed=7",
@@ -83,7 +82,7 @@
       "+test=ring_reset +seed=10",
       "+test=workload +seed=11",
       "+test=random +seed=12",
-      "+test=budget +seed=13 +watchdog_us=4000"
+      "+test=budget +seed=4 +watchdog_us=5000"
     ],
     "timescale": "1ns/1ps"
   },

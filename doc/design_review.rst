@@ -5,8 +5,10 @@ Before design work began, the plan was reviewed against the statement of
 work by reviewers who had no part in it. They worked concrete cases through
 ordinary operation, limits and resets, and the budgets, and reported only
 faults they could show. Rows 1 to 10 are their findings. Rows 11 and 12 were
-found later by reading the plan, and row 13 by bench runs. Each fix went
-into the plan or the specification. Bench runs are named by the testbench's
+found later by reading the plan, and row 13 by bench runs. Rows 14 to 16
+come from a review of the span bus width, a later change of architecture,
+by a reviewer who had no part in it (run record Span bus review: lane
+groups and wide images). Each fix went into the plan or the specification. Bench runs are named by the testbench's
 ``+test=NAME`` and run records by their titles.
 
 .. list-table::
@@ -44,7 +46,7 @@ into the plan or the specification. Bench runs are named by the testbench's
        had admitted.
      - serious
      - The drain request has its own valid, and the stall does not hold it.
-     - ``+test=panel``, with a line of about 45 translucent
+     - ``+test=budget``, whose first part has a line of about 45 translucent
        full-width layers and the display pulling at panel rate, and no
        underflow of the display FIFO
    * - 4
@@ -157,3 +159,32 @@ into the plan or the specification. Bench runs are named by the testbench's
      - ``+test=budget``, every line costed at ``LINE_BUDGET`` with five
        full-width images, display always ready and then paced, and
        ``+test=images``, which holds each line of four images to its cost
+   * - 14
+     - The span bus carries a 128-bit beat, a command or a pixel pair, where
+       the statement of work planned about 200 bits, and no document said so
+       or why.
+     - minor
+     - The bus plan, section Span bus width, states the planned and the
+       built width, what the narrower beat saves (about 1,200 flops a
+       partition, 72 corridor wires) and costs (at most one issue cycle a
+       shape on a line with an image), and the corridor's margin for 200
+       bits.
+     - run record Corridor tracks of the routed partition, and
+       ``+test=budget``
+   * - 15
+     - Shapes were costed by pixels but swept by lane groups. 118 rectangles
+       of 128 pixels inside one strip, each from one pixel into a group,
+       cost 3,936 cycles and took 4,018, so the paced display underflowed.
+     - serious
+     - A shape costs the lane groups that it touches in its busiest strip
+       (the specification, section Cost and admission).
+     - ``+test=budget``, its rectangle lines with the display always ready
+       and then paced
+   * - 16
+     - An image 2,041 to 2,047 pixels wide saturated at 255 cost units
+       (1,020 cycles) while its row takes up to 1,024 beats.
+     - minor
+     - A width above 2,040 is taken as 2,040, since no pixel past it can
+       reach the screen (the specification, section Display list).
+     - ``+test=images``, with a 2,047-pixel image, and the model's
+       hand-worked costs. No run shows the old 4-cycle gap.

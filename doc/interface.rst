@@ -259,7 +259,7 @@ Fields of each kind:
    * - image
      - ``[106:96]``
      - width
-     - width in pixels, 0 to 2047; 0 draws nothing. Every pixel of the row is fetched and costed, and those beyond screen pixel 1279 are dropped
+     - width in pixels, 0 to 2047; 0 draws nothing, and a width above 2040 is taken as 2040. Every pixel of the row up to that width is fetched and costed, and those beyond screen pixel 1279 are dropped
    * - image
      - ``[127:112]``
      - stride
@@ -332,12 +332,15 @@ Cost and admission
 The loader gives each listed object a cost in units of 4 cycles:
 
 * rectangle and gradient: with pl = x0 >> 4 and pr = min(1280, (x1 + 15) >>
-  4), n is the largest number of pixels of [pl, pr) inside one 320-pixel
-  strip. The cost is ceil(ceil(n / LANES) / 4).
+  4), n is the largest number of lane groups that [pl, pr) touches inside
+  one 320-pixel strip. A lane group is LANES pixels from a multiple of
+  LANES, so a part [a, b) of a strip touches ceil(b / LANES) - floor(a /
+  LANES) groups. The cost is ceil(n / 4).
 * image: the cost is ceil(ceil(width / 2) / 4).
 
-A cost saturates at 255. With LANES = 4, a full-width opaque rectangle costs
-20 units (80 cycles).
+With image widths taken as at most 2040, no cost exceeds 255 units. With
+LANES = 4, a full-width opaque rectangle costs 20 units (80 cycles), and a
+rectangle of 128 pixels from pixel 1 touches 33 groups and costs 9 units.
 
 Lines are admitted one at a time, from line 0 of a frame upwards. At the
 start of a frame the active list and the held list are empty. For line N the

@@ -13,7 +13,7 @@ partition ``sre_strip`` is placed four times in a column below it. Copy k
 What the ports and registers show is given in the specification (Semnan-SRE
 interface). Where the layout replaced a first estimate, the section gives
 what was built and why, and names the run record (by its title) or the
-layout run that gave the figure.
+sign-off run that gave the figure.
 
 How a line is rendered
 ----------------------
@@ -94,7 +94,12 @@ Span bus and stall
 ------------------
 
 The span bus carries a 128-bit beat with its valid, and the drain request
-with its slot, 132 wires in all. Each partition registers it once at its
+with its slot, 132 wires in all. The statement of work planned about 200
+bits, a command beside two image pixels. A beat here carries a command or a
+pixel pair, never both, which keeps about 1,200 flops out of each
+partition's FIFO and bus registers and 72 wires out of its corridor, and
+costs at most one issue cycle for each shape on a line with an image (the
+bus plan, section Span bus width). Each partition registers it once at its
 north edge, so a beat in the issue register in cycle t is in Pk's input
 register in cycle t + 1 + k, and in P3's in cycle t + 4. The statement of
 work allows 5.
@@ -108,7 +113,9 @@ built, six if the span bus used its full 5-cycle bound) and those issued
 before the stall arrives (five). That is 10 as built and 11 at the bounds,
 so a threshold of 11 free entries cannot lose a beat. We make the FIFO 16 deep, so
 five beats are still queued when the stall rises and the lanes keep working
-while the bus restarts.
+while the bus restarts. Flat timing of the signed-off layouts found these
+register counts, four for a beat and five for a stall, with every hop
+meeting the clock (run record Flat timing of the routed top).
 
 The stall holds only span beats. The bus registers advance every cycle, and
 drain requests travel in them without being held, because they take no FIFO
@@ -200,13 +207,15 @@ frame of 526 line periods (480 visible and 46 of vertical blanking).
 Each line carries a fixed overhead of 160 cycles, which is the background
 fill (80 cycles) and the drain reads that can hold the strip (80). The
 budget therefore admits (3,960 - 160) / 80 = 47 full-width opaque layers on
-one line. ``LINE_BUDGET`` resets to 3,960.
+a line without images. ``LINE_BUDGET`` resets to 3,960.
 
 The loader gives each object a cost in units of 4 cycles, so that 8 bits
-beside the link reach 1,020 cycles. A shape costs the pixels it covers in its
-busiest strip divided by LANES. An image costs its width over two, because
-its beats carry two pixels and take the whole bus. Some examples with
-LANES = 4:
+beside the link reach 1,020 cycles. A shape costs the lane groups that it
+touches in its busiest strip, because a partition sweeps LANES pixels a
+cycle from a multiple of LANES. An image costs its width over two, because
+its beats carry two pixels and take the whole bus. A width above 2,040 is
+taken as 2,040, since no pixel past that can reach the screen, so that an
+image fits the 8-bit cost. Some examples with LANES = 4:
 
 .. list-table::
    :header-rows: 1
@@ -221,6 +230,9 @@ LANES = 4:
    * - rectangle 100 pixels wide inside one strip
      - 7
      - 28
+   * - rectangle 128 pixels wide from pixel 1
+     - 9
+     - 36
    * - rectangle of one pixel
      - 1
      - 4
@@ -257,9 +269,13 @@ shape. With the display always ready its worst line period is 3,731 cycles,
 229 cycles below the budget, and with the display paced as the panel paces
 it, one line every 3,960 cycles, the display never underflows (run record
 Image lines at the line budget). A line of four full-width images costs
-2,960 cycles and takes 2,730 to 2,734. Before the image charge, that line
-cost 2,720 and a line of five images costed at the budget took 3,971 cycles,
-so the paced display underflowed from its second line.
+2,960 cycles and takes 2,730 to 2,734 (run records Image fetch read-out
+queue and Image lines at the line budget). Under the cost rule of the RTL
+freeze that line cost 2,720. The budget run's scene then held five
+full-width images, seven full-width shapes and the 160-pixel shape. With the
+display always ready its worst line took 3,971 cycles, and with the paced
+display it underflowed from the second line (run record Image lines at the
+line budget).
 
 Line buffers
 ------------
@@ -359,9 +375,11 @@ the reset pins straight through, so the resets are controlled from the pins.
 Clock gates are ``sre_clock_gate`` around sg13g2_slgcp_1, opened by
 ``scan_en`` or ``test_mode``. The ring domain has a scan chain of its own,
 so no chain crosses between the clocks. The layout stitches the chains by
-location. In the latest layouts the partition's 4,346 scan flops form six
-chains of 724 or 725, and the top's own form eight core chains of 618 or
-619 and a ring chain of 148.
+location. In the signed-off layouts the partition's 4,346 scan flops form
+six chains of 724 or 725, and the top's own form eight core chains of 618 or
+619 and a ring chain of 148. The scan shift check of the release run passed
+on all 33 chains of the top, the partitions' 24 included (run record Whole
+sign-off runs of both levels, section Release run from a clean checkout).
 
 SRAM timing
 -----------
@@ -420,9 +438,9 @@ enable setup, which is up to 0.97 ns in the slow Liberty tables.
 
 Hold into the macros is the cost that remains. The 2P_256x32 needs 0.85 ns
 of address hold with a sharp clock, 1.02 ns with a 0.19 ns clock slew, and
-1.03 ns of data hold at the slow corner, more than a launching flop and its
-wire give. In the partition, hold repair added 258 buffers after the clock
-tree and 270 more at global route, with a 0.1 ns margin (same record).
+1.03 ns of data hold in the slow Liberty tables, more than a launching flop
+and its wire give. In the partition, hold repair added 258 buffers after the
+clock tree and 270 more at global route, with a 0.1 ns margin (same record).
 
 Floorplan
 ---------
@@ -494,8 +512,9 @@ Sizes
 
 Utilization is the standard-cell area over the core less the macros and
 their 10 um halos, with every flop counted as its scan twin. Each outline
-follows from its cell area at 62%. The built figures come from the
-synthesis and floorplan of the latest layout of each level.
+follows from its cell area at 62%. The built cell counts are those of the
+sign-off runs (``runs/signoff.csv``), and the partition's cell area is the
+one that the floorplan of its signed-off layout reads from the netlist.
 
 .. list-table:: Sizes, first estimate and built
    :header-rows: 1
@@ -508,19 +527,19 @@ synthesis and floorplan of the latest layout of each level.
      - top strip, built
    * - synthesized cells
      - 24,000
-     - 24,440
+     - 24,436
      - 24,000
-     - 30,767
+     - 30,646
    * - cell area (um2)
      - 450,000
      - 463,089
      - 450,000
-     - 537,759
+     - not recorded
    * - cell area / 0.62 (um2)
      - 725,800
      - 746,900
      - 725,800
-     - 867,400
+     - not recorded
    * - macros and halos (um2)
      - 419,100
      - 419,059
@@ -535,37 +554,41 @@ synthesis and floorplan of the latest layout of each level.
      - 750
      - 699.30
      - 880
-     - 1,059.60
+     - 1,063.38
 
-The four partitions and the top's own logic come to 128,527 synthesized
-cells. The top's logic is about 1.3 times its estimate, and about a third
-of its gates are the active list, whose 128 entries sit in flops (run
-record First synthesis of both levels).
+The four partitions and the top's own logic come to 4 x 24,436 + 30,646 =
+128,390 synthesized cells in the sign-off runs. The top's logic is about
+1.3 times its estimate, and about a third of its gates are the active list,
+whose 128 entries sit in flops (run records First synthesis of both levels
+and Trial synthesis and the lane count).
 
 The partition's width is two line buffers and the corridor (2 x 702.83 +
 264 um, on the site grid). Its height is (746,900 + 419,059) / 1,669.92 =
 698 um, rounded up to 185 rows, which gives 61.9% at the floorplan. Port
-buffers, hold buffers and timing repair take the routed partition to
-530,538 um2 of cells, or 70.9% (run record Partition sign-off of the routed
-layout: modes and port buffers).
+buffers, hold buffers and timing repair take the signed-off partition to
+530,538 um2 of cells (run record Whole sign-off runs of both levels,
+section Partition, signed off), which is 70.9% by the same measure.
 
 The top's width is the partition and the two side channels (1,669.92 +
 2 x 30 um). The strip's height follows from its own cell area at 62% and
-its SRAMs with their halos, (867,400 + 964,715) / 1,729.92 = 1,059 um,
-which is taller than its east SRAM column (930 um). The first top layout
-counted the channels' area as room for the strip's logic, and the placer
-filled the side channels next to P0 until global routing failed at 613% of
-capacity (run record Top routing: channels, strip height and the
-partitions' clock). Sizing the strip from its own area added 125 um in that
-run.
+its SRAMs with their halos, (cell area / 0.62 + 964,715) / 1,729.92, and
+the die height is then rounded up to whole rows. This comes out taller
+than the east SRAM column (930 um). The first top layout counted the
+channels' area as room for the strip's logic, and the placer filled the
+side channels next to P0 until global routing failed at 613% of capacity
+(run record Top routing: channels, strip height and the partitions' clock).
+Sizing the strip from its own area added 125 um in that run.
 
-The die is 30 + 4 x 699.30 + 4 x 30 + 1,059.60 + 3.78 = 4,010.58 um tall
-and 1,729.92 um wide, which is 6.94 mm2 with an aspect of about 1:2.3. The
-7 mm2 cap allows 4,046 um at this width, so a larger top netlist has about
-36 um of height left. A partition's core is its whole outline, because its
-supply comes from above and needs no ring. The floorplan scripts set each
-height from the synthesized cell area and report die area, aspect and
-utilization on every run.
+The signed-off top is 1,729.92 um wide and 4,014.36 um tall (the top's
+sign-off run, ``runs/signoff.csv``). That height is 30 + 4 x 699.30 +
+4 x 30 = 2,947.20 um for the foot channel, the partitions and the channels
+above them, 1,063.38 um for the strip and 3.78 um of north margin. The die
+is 6.94 mm2 with an aspect of about 1:2.3. The 7 mm2 cap allows 4,046 um
+at this width, so a larger top netlist has about 32 um of height left. A
+partition's core is its whole outline, because its supply comes from above
+and needs no ring. The floorplan scripts set each height from the
+synthesized cell area and report die area, aspect and utilization on every
+run.
 
 Power
 -----
@@ -590,5 +613,9 @@ The static drop in a partition adds to the drop in the top grid that feeds
 it, so the limit of 2.5% per rail is shared out. The partition gets 1.0%,
 from its TopMetal1 pins to its cells. The top gets 1.5%, from the block's
 supply pins to the partitions' pins and the strip's cells, because its
-straps carry the current of the whole column. Static IR drop has not yet
-been analysed at either level.
+straps carry the current of the whole column. The sign-off runs found a
+static drop of 0.15% in the partition and 0.11% at the top (run record
+Whole sign-off runs of both levels, sections Partition, signed off and
+Top, signed off). Both are estimates, because each grid was fed at every
+supply pin shape on its top layer while the chip's bump positions are not
+known.

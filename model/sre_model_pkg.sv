@@ -12,6 +12,9 @@ package sre_model_pkg;
   // a line with an image pays the drain reads of three more partitions
   localparam int IMAGE_DRAIN_CYCLES = 240;
 
+  // wider images are taken as this wide
+  localparam int MAX_IMAGE_WIDTH = 2040;
+
   localparam int BEATS_PER_LINE = LINE_PIXELS / 2;
 
   // System memory in 8-byte words
@@ -175,13 +178,15 @@ package sre_model_pkg;
       int widest = 0;
       if (right > LINE_PIXELS)
         right = LINE_PIXELS;
+      // lane groups touched in the busiest strip
       for (int strip = 0; strip < STRIPS; strip++) begin
         int low = (left > strip * STRIP_PIXELS) ? left : strip * STRIP_PIXELS;
         int high = (right < (strip + 1) * STRIP_PIXELS) ? right : (strip + 1) * STRIP_PIXELS;
-        if (high - low > widest)
-          widest = high - low;
+        int groups = (high > low) ? (high + LANES - 1) / LANES - low / LANES : 0;
+        if (groups > widest)
+          widest = groups;
       end
-      units = (((widest + LANES - 1) / LANES) + 3) / 4;
+      units = (widest + 3) / 4;
     end
     return (units > 255) ? 255 : units;
   endfunction
@@ -255,6 +260,8 @@ package sre_model_pkg;
         h = {memory.read(address + 8), memory.read(address)};
         if (memory.error(address) || memory.error(address + 8))
           h[1:0] = 2'd3;
+        if (h[1:0] == 2'd2 && h[106:96] > MAX_IMAGE_WIDTH)
+          h[106:96] = MAX_IMAGE_WIDTH;
         headers[index] = h;
         if (h[1:0] == 2'd3 || h[10:2] > h[19:11] || int'(h[10:2]) >= frame_lines())
           continue;
@@ -478,6 +485,8 @@ package sre_model_pkg;
     if (object_cost(rect_header(0, 0, 0, 20480, 0)) != 20)
       errors++;
     if (object_cost(rect_header(0, 0, 0, 1600, 0)) != 7)
+      errors++;
+    if (object_cost(rect_header(0, 0, 16, 16 * 129, 0)) != 9)
       errors++;
     if (object_cost(image_header(0, 0, 0, 0, 1280, 0)) != 160)
       errors++;

@@ -119,11 +119,14 @@ module sre_display_sink (
       waiting <= disp_valid && !disp_ready;
       waiting_beat <= {disp_sof, disp_eol, disp_data};
 
+      // the panel's line timing starts again at each paced episode
       if (ready_mode == READY_PANEL && !panel_synced && disp_valid) begin
         panel_synced <= 1'b1;
         panel_start <= cycle + 1;
         disp_ready <= 1'b1;
       end else begin
+        if (ready_mode != READY_PANEL)
+          panel_synced <= 1'b0;
         disp_ready <= next_ready();
       end
     end

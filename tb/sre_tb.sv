@@ -384,14 +384,6 @@ module sre_tb;
     check_counters();
   endtask
 
-  task automatic test_panel();
-    axi_gap_percent = 0;
-    arready_percent = 100;
-    ready_mode = READY_PANEL;
-    episode(scene_layers(random, 3, 45, 1'b0), 2, 100000);
-    check_counters();
-  endtask
-
   task automatic test_images();
     axi_latency_min = 2;
     axi_latency_max = 6;
@@ -409,9 +401,10 @@ module sre_tb;
     check_counters();
   endtask
 
-  // Lines costed within 1% below LINE_BUDGET, with the largest image share that the cost rules
-  // admit, first with disp_ready always high to measure each line period, then paced as the
-  // panel paces the display, one line every LINE_BUDGET cycles, for two frames
+  // The display paced as the panel paces it, one line every LINE_BUDGET cycles, behind lines
+  // costed near the budget: 45 full-width translucent layers, then five full-width images with
+  // shapes, then narrow rectangles that start inside a lane group. The image and rectangle lines
+  // run first with disp_ready always high, where the line period is the engine's own.
   task automatic test_budget();
     sre_settings settings;
     int lines = 20;
@@ -421,14 +414,19 @@ module sre_tb;
     longint worst_free = 0;
     longint worst_paced = 0;
 
-    axi_latency_min = 2;
-    axi_latency_max = 6;
     axi_gap_percent = 0;
     arready_percent = 100;
+    panel_period = 3960;
+    ready_mode = READY_PANEL;
+    episode(scene_layers(random, 3, 45, 1'b0), 2, 100000);
+
+    // five images, first in paint order
+    axi_latency_min = 2;
+    axi_latency_max = 6;
     settings = scene_budget(random, lines, 1'b0);
     panel_period = settings.line_budget;
-
     ready_mode = READY_HIGH;
+    first = eol_cycles.size();
     episode(settings, 2, 400000);
     for (int line = 0; line < lines; line++) begin
       if (model.line_cost[line] > worst_cost)
@@ -439,12 +437,11 @@ module sre_tb;
     if (least_cost * 100 < settings.line_budget * 99 || worst_cost > settings.line_budget)
       fail($sformatf("line costs %0d to %0d are not within 1%% below the budget of %0d", least_cost,
                      worst_cost, settings.line_budget));
-    // the first line of an episode has no line before it on the display
-    for (int line = 1; line < eol_cycles.size(); line++)
+    for (int line = first + 1; line < eol_cycles.size(); line++)
       if (line_period(line) > worst_free)
         worst_free = line_period(line);
-    $display("[%0t] display always ready: worst line period %0d cycles over %0d lines, cost %0d to %0d, budget %0d",
-             $time, worst_free, eol_cycles.size() - 1, least_cost, worst_cost, settings.line_budget);
+    $display("[%0t] images, display always ready: worst line period %0d cycles over %0d lines, cost %0d to %0d, budget %0d",
+             $time, worst_free, eol_cycles.size() - first - 1, least_cost, worst_cost, settings.line_budget);
     if (worst_free > settings.line_budget)
       fail($sformatf("a line costed at most %0d took %0d cycles, over the budget of %0d", worst_cost,
                      worst_free, settings.line_budget));
@@ -460,8 +457,27 @@ module sre_tb;
     for (int line = 0; line < lines; line++)
       if (model.line_cost[line] * 100 < settings.line_budget * 99 || model.line_cost[line] > settings.line_budget)
         fail($sformatf("paced scene: line %0d costs %0d", line, model.line_cost[line]));
-    $display("[%0t] paced by the panel every %0d cycles: worst line period %0d cycles over %0d lines, cost %0d to %0d",
+    $display("[%0t] images, paced by the panel every %0d cycles: worst line period %0d cycles over %0d lines, cost %0d to %0d",
              $time, panel_period, worst_paced, 2 * lines - 1, least_cost, worst_cost);
+
+    // rectangles that each touch one lane group more than their pixels fill
+    lines = 8;
+    worst_free = 0;
+    settings = scene_groups(random, lines);
+    ready_mode = READY_HIGH;
+    first = eol_cycles.size();
+    episode(settings, 1, 200000);
+    for (int line = first + 1; line < eol_cycles.size(); line++)
+      if (line_period(line) > worst_free)
+        worst_free = line_period(line);
+    $display("[%0t] rectangles, display always ready: worst line period %0d cycles, cost %0d, budget %0d",
+             $time, worst_free, model.line_cost[1], settings.line_budget);
+    if (model.line_cost[1] * 100 < settings.line_budget * 99)
+      fail($sformatf("rectangle lines cost %0d, not within 1%% below the budget", model.line_cost[1]));
+    if (worst_free > model.line_cost[1])
+      fail($sformatf("a rectangle line costed %0d took %0d cycles", model.line_cost[1], worst_free));
+    ready_mode = READY_PANEL;
+    episode(settings, 2, 200000);
     check_counters();
   endtask
 
@@ -797,7 +813,6 @@ module sre_tb;
       "shapes": test_shapes();
       "axi": test_axi();
       "turns": test_turns();
-      "panel": test_panel();
       "images": test_images();
       "costs": test_costs();
       "list129": test_list129();

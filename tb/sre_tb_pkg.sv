@@ -455,4 +455,21 @@ package sre_tb_pkg;
     return settings;
   endfunction
 
+  // 118 translucent rectangles of 128 pixels inside P0's strip, each starting one pixel into a lane
+  // group, so each touches 33 groups and costs 36 cycles
+  function automatic sre_settings scene_groups(sre_random random, int lines);
+    sre_settings settings = default_settings();
+    settings.list_base = LIST_ADDRESS;
+    settings.frame_lines = lines;
+    settings.background = 32'h20_1008;
+    for (int index = 0; index < 118; index++) begin
+      int left = 4 * random.range(0, 47) + 1;
+      memory.write_header(LIST_ADDRESS + 16 * index,
+                          rect_header(0, lines - 1, 16 * left, 16 * (left + 128),
+                                      {8'(random.range(32, 224)), 24'(random.next())}));
+    end
+    settings.list_count = 118;
+    return settings;
+  endfunction
+
 endpackage

@@ -46,6 +46,8 @@ module sre_loader
   output logic [15:0]  link_rdata
 );
 
+  localparam int MAX_IMAGE_WIDTH = 2040;
+
   typedef enum logic [2:0] {
     IDLE,
     FETCH,
@@ -125,7 +127,8 @@ module sre_loader
   assign field_width = load_hdr_rdata[106:96];
   assign right_pixel = 12'((16'(field_x1) + 16'd15) >> 4);
 
-  // pixels of the span inside each strip
+  // lane groups of the span inside each strip, since a partition sweeps
+  // every group that the span touches
   logic [8:0] overlap_next [STRIPS];
 
   for (genvar k = 0; k < STRIPS; k++) begin : g_strip
@@ -137,27 +140,26 @@ module sre_loader
 
     assign span_start = (decode_left > STRIP_START) ? decode_left : STRIP_START;
     assign span_end = (decode_right < STRIP_END) ? decode_right : STRIP_END;
-    assign overlap_next[k] = (span_end > span_start) ? 9'(span_end - span_start) : 9'd0;
+    assign overlap_next[k] = (span_end > span_start)
+                           ? 9'((span_end + 11'(LANES - 1)) / 11'(LANES) - span_start / 11'(LANES)) : 9'd0;
   end
 
   // widest part of the span inside one strip
-  logic [8:0] strip_pixels;
+  logic [8:0] strip_groups;
   always_comb begin
-    strip_pixels = overlap[0];
+    strip_groups = overlap[0];
     for (int k = 1; k < STRIPS; k++) begin
-      if (overlap[k] > strip_pixels) begin
-        strip_pixels = overlap[k];
+      if (overlap[k] > strip_groups) begin
+        strip_groups = overlap[k];
       end
     end
   end
 
   // cost in units of 4 cycles
-  logic [8:0] lane_cycles;
   logic [7:0] shape_units;
   logic [9:0] image_units;
 
-  assign lane_cycles = 9'((strip_pixels + 9'(LANES - 1)) / 9'(LANES));
-  assign shape_units = 8'((lane_cycles + 9'd3) >> 2);
+  assign shape_units = 8'((strip_groups + 9'd3) >> 2);
   assign image_units = 10'((11'(decode_pairs) + 11'd3) >> 2);
 
   // memory control
@@ -269,6 +271,13 @@ module sre_loader
 
   assign busy = state != IDLE;
 
+  // Image widths above 2,040 are stored as 2,040. No pixel past that can
+  // reach the screen, and the row then fits the 8-bit cost.
+  logic [63:0] load_high_wdata;
+
+  assign load_high_wdata = (low_data[1:0] == KIND_IMAGE && rsp_data[42:32] > 11'(MAX_IMAGE_WIDTH))
+                         ? {rsp_data[63:43], 11'(MAX_IMAGE_WIDTH), rsp_data[31:0]} : rsp_data;
+
   // first beat of each header
   always_ff @(posedge clk) begin
     if (response_fire && !received[0]) begin
@@ -330,7 +339,7 @@ module sre_loader
       .en    (loader_owns ? load_hdr_en : hdr_en),
       .we    (loader_owns && load_hdr_we),
       .addr  (loader_owns ? load_hdr_addr : hdr_addr),
-      .wdata (rsp_data),
+      .wdata (load_high_wdata),
       .rdata (high_rdata[b])
     );
 
