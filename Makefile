@@ -135,13 +135,16 @@ FORCE:
 # partition and then on the top (whose levels check reads the partition's
 # verdict), and our own checks. Run it with -k, so that one miss does not
 # hide the rest.
+# SIGNOFF_FLAGS takes --release and --record.
 SIGNOFF_CORES ?= 12
+SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-strip signoff-top
-signoff: signoff-strip signoff-top checks strip-check-floorplan top-check-floorplan
+signoff: signoff-strip signoff-top checks strip-check-floorplan top-check-floorplan \
+	equivalence-strip equivalence-top handoff handoff-check
 signoff-strip: strip strip-views
-	signoff run signoff/sre_strip.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/sre_strip.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
 signoff-top: top | signoff-strip
-	signoff run signoff/sre_top.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/sre_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
 
 include scripts/handoff.mk
 

@@ -1,14 +1,225 @@
-# Hand-off views for chip integration: GDS, LEF, Liberty at three corners,
-# netlist, parasitics and constraints of each level
+# Hand-off views for chip integration, and their checks
+
 HANDOFF := build/handoff
+HANDOFF_CHECK := build/handoff_check
+HANDOFF_LISTING := sre_handoff.sha256
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
+
+# The hand-off never starts a layout stage. It takes each level's files as
+# the last final stage left them, and stops when one is missing or older
+# than the database that it belongs to.
+HANDOFF_FROM_FINAL := final.odb final.def final.gds final.v final.spef scan_chains.csv
+
+# The kit's OpenRCX rules are nominal only, and sign-off times the slow
+# corner with their capacitance scaled by 1.12 and the fast one by 0.88. The
+# corner files carry that scale in their capacitance unit.
+SPEF_SCALE_slow := 1.12
+SPEF_SCALE_typ := 1
+SPEF_SCALE_fast := 0.88
+
+# $(call handoff_session,LEVEL,SCRIPT,LOG,VARIABLES)
+define handoff_session
+env FLOW_DIR=$(CURDIR)/flow RESULTS=$(CURDIR)/build/$(1) LEVEL=$(1) $(4) \
+  $(CHECK_TIMING) $(2) > $(HANDOFF)/logs/$(3).log 2>&1 || { tail -20 $(HANDOFF)/logs/$(3).log; exit 1; }
+endef
+
+# $(call handoff_level,LEVEL,EXTRA_SCAN_VARIABLES)
+define handoff_level
+cp build/$(1)/final.gds $(HANDOFF)/sre_$(1).gds
+cp build/$(1)/final.def $(HANDOFF)/sre_$(1).def
+cp build/$(1)/final.v $(HANDOFF)/sre_$(1).v
+cp build/$(1)/views/sre_$(1).lef $(foreach corner,$(HANDOFF_CORNERS),build/$(1)/views/sre_$(1)_$(corner).lib) $(HANDOFF)/
+$(foreach corner,$(HANDOFF_CORNERS),
+sed '1,/^\*D_NET/ s/^\*C_UNIT 1 PF$$/*C_UNIT $(SPEF_SCALE_$(corner)) PF/' build/$(1)/final.spef > $(HANDOFF)/sre_$(1)_$(corner).spef
+grep -q -m1 -x '\*C_UNIT $(SPEF_SCALE_$(corner)) PF' $(HANDOFF)/sre_$(1)_$(corner).spef)
+$(foreach mode,$(HANDOFF_MODES),
+$(call handoff_session,$(1),scripts/handoff_sdc.tcl,sdc_$(1)_$(mode),\
+  SDC_FILE=$(CURDIR)/constraints/sre_$(1).sdc SRE_MODE=$(mode) OUT=$(CURDIR)/$(HANDOFF)/sre_$(1)_$(mode).sdc))
+$(call handoff_session,$(1),flow/common/scan_report.tcl,scan_$(1),\
+  RECORD=$(CURDIR)/build/$(1)/scan_chains.csv OUT_DIR=$(CURDIR)/$(HANDOFF) $(2))
+grep '^PASS' $(HANDOFF)/logs/scan_$(1).log
+endef
+
 .PHONY: handoff
-handoff: strip top strip-views top-views
-	mkdir -p $(HANDOFF)
-	for level in $(LEVELS); do \
-	  cp build/$$level/final.gds $(HANDOFF)/sre_$$level.gds; \
-	  cp build/$$level/final.v $(HANDOFF)/sre_$$level.v; \
-	  cp build/$$level/final.spef $(HANDOFF)/sre_$$level.spef; \
-	  cp build/$$level/views/sre_$$level.lef build/$$level/views/sre_$${level}_*.lib $(HANDOFF)/; \
-	  cp constraints/sre_$$level.sdc $(HANDOFF)/; \
+handoff:
+	@for level in $(LEVELS); do \
+	  for file in $(HANDOFF_FROM_FINAL); do \
+	    test -f build/$$level/$$file || { echo "handoff: no build/$$level/$$file, so $$level must be built first"; exit 1; }; \
+	  done; \
+	  for file in final.v final.spef final.def; do \
+	    test ! build/$$level/$$file -ot build/$$level/final.odb || { echo "handoff: build/$$level/$$file is older than final.odb"; exit 1; }; \
+	  done; \
+	  test ! build/$$level/final.gds -ot build/$$level/final.def || { echo "handoff: build/$$level/final.gds is older than final.def"; exit 1; }; \
 	done
-	ls -l $(HANDOFF)
+	@test ! build/top/final.gds -ot build/strip/final.gds || { echo "handoff: build/top/final.gds is older than the partition's"; exit 1; }
+
+# Views out of date with the final DEF are written again, with the DEF held
+# as it is. The top must have been laid out against the partition's views as
+# they are now.
+	for level in $(LEVELS); do \
+	  test -f build/$$level/views.sum && tail -n +2 build/$$level/views.sum | sha256sum --check --quiet > /dev/null 2>&1 \
+	    || $(MAKE) --no-print-directory -o build/$$level/final.def $$level-views; \
+	done
+	@grep ' build/strip/views/' build/top/floorplan.sum | sha256sum --check --quiet \
+	  || { echo "handoff: the top was laid out against other views of the partition"; exit 1; }
+
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/logs
+	$(call handoff_level,strip)
+	$(call handoff_level,top,BLOCK_SCAN="sre_strip $(CURDIR)/$(HANDOFF)/sre_strip_scan_order.csv")
+
+# Listing with the commit, and the files that differ from it
+	cd $(HANDOFF) && { \
+	  echo "# commit $$(git -C $(CURDIR) rev-parse HEAD)"; \
+	  git -C $(CURDIR) status --porcelain | sed 's/^/# differs from the commit: /'; \
+	  find . -type f ! -name '$(HANDOFF_LISTING)*' -printf '%P\n' | LC_ALL=C sort | xargs sha256sum; \
+	} > $(HANDOFF_LISTING).new && mv $(HANDOFF_LISTING).new $(HANDOFF_LISTING)
+	@head -1 $(HANDOFF)/$(HANDOFF_LISTING)
+	@echo "handoff: $$(grep -vc '^#' $(HANDOFF)/$(HANDOFF_LISTING)) files in $(HANDOFF)"
+
+# Checks of the views in build/handoff, each with its bad case, which must fail
+ARC_MARGIN := 0.10
+
+# $(call handoff_judge,NAME,CHECK) passes only on a clean exit with a PASS line.
+define handoff_judge
+grep -E '^(PASS|FAIL) ' $(HANDOFF_CHECK)/$(1).log || { tail -20 $(HANDOFF_CHECK)/$(1).log; echo "FAIL $(2): $(1) did not finish"; }; \
+test "$$status" = 0 && grep -q '^PASS ' $(HANDOFF_CHECK)/$(1).log
+endef
+
+# $(call abstract_check,LEVEL,LEF,NAME)
+define abstract_check
+status=0; env FLOW_DIR=$(CURDIR)/flow RESULTS=$(CURDIR)/build/$(1) LEVEL=$(1) LEF=$(2) DEF=$(HANDOFF)/sre_$(1).def \
+  REPORT=$(HANDOFF_CHECK)/$(3).rpt $(CHECK_TIMING) scripts/check_lef_def.tcl > $(HANDOFF_CHECK)/$(3).log 2>&1 || status=$$?; \
+$(call handoff_judge,$(3),abstract)
+endef
+
+# $(call gds_check,GDS,TOP,BLOCKS,NAME)
+define gds_check
+status=0; $(GDS_MERGE) scripts/check_gds.py -rd gds=$(1) -rd top=$(2) -rd blocks="$(3)" \
+  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd report=$(HANDOFF_CHECK)/$(4).rpt > $(HANDOFF_CHECK)/$(4).log 2>&1 || status=$$?; \
+$(call handoff_judge,$(4),merged GDS)
+endef
+
+# $(call arcs_check,CORNER,STRIP_LIBERTY,NAME): the model session, then the flat one that compares
+define arcs_check
+rm -rf $(HANDOFF_CHECK)/$(3); mkdir -p $(HANDOFF_CHECK)/$(3); status=0; for view in model flat; do \
+  env VIEW=$$view CORNER=$(1) SRE_MODE=func WORK=$(HANDOFF_CHECK)/$(3) SDC_FILE=$(SDC_top) \
+    SRAM_MACROS="$(MACROS_top) $(MACROS_strip)" STRIP_LIBERTY=$(2) STRIP_LEF=$(HANDOFF)/sre_strip.lef \
+    TOP_NETLIST=$(HANDOFF)/sre_top.v TOP_SPEF=$(HANDOFF)/sre_top_typ.spef \
+    STRIP_NETLIST=$(HANDOFF)/sre_strip.v STRIP_SPEF=$(HANDOFF)/sre_strip_typ.spef \
+    MODEL_SLACKS=$(HANDOFF_CHECK)/$(3)/model.csv REPORT=$(HANDOFF_CHECK)/$(3).rpt ARC_MARGIN=$(ARC_MARGIN) \
+    $(CHECK_TIMING) scripts/check_liberty_arcs.tcl > $(HANDOFF_CHECK)/$(3)/$$view.log 2>&1 || { status=$$?; break; }; \
+done; \
+cat $(HANDOFF_CHECK)/$(3)/*.log > $(HANDOFF_CHECK)/$(3).log; \
+$(call handoff_judge,$(3),timing model)
+endef
+
+# $(call listing_check,FOLDER,NAME)
+define listing_check
+status=0; scripts/check_listing.sh $(1) $(HANDOFF_LISTING) $(CURDIR)/$(HANDOFF_CHECK)/$(2).rpt > $(HANDOFF_CHECK)/$(2).log 2>&1 || status=$$?; \
+$(call handoff_judge,$(2),listing)
+endef
+
+# $(call sdc_check,LEVEL,MODE,WRITTEN_SDC,NAME): the project's SDC in that mode, then the written one
+define sdc_check
+mkdir -p $(HANDOFF_CHECK)/sdc; rm -f $(HANDOFF_CHECK)/sdc/$(4)*; status=0; for side in source written; do \
+  env FLOW_DIR=$(CURDIR)/flow RESULTS=$(CURDIR)/build/$(1) LEVEL=$(1) SIDE=$$side MODE=$(2) \
+    SOURCE_SDC=$(CURDIR)/constraints/sre_$(1).sdc WRITTEN_SDC=$(CURDIR)/$(3) \
+    FIGURES=$(HANDOFF_CHECK)/sdc/$(4).txt REPORT=$(HANDOFF_CHECK)/$(4).rpt \
+    $(CHECK_TIMING) scripts/check_sdc.tcl > $(HANDOFF_CHECK)/sdc/$(4)_$$side.log 2>&1 || { status=$$?; break; }; \
+done; \
+cat $(HANDOFF_CHECK)/sdc/$(4)_*.log > $(HANDOFF_CHECK)/$(4).log; \
+$(call handoff_judge,$(4),constraints)
+endef
+
+HANDOFF_CHECKS := abstract gds arcs sdc listing
+.PHONY: handoff-check $(addprefix handoff-check-,$(HANDOFF_CHECKS)) $(addsuffix -bad,$(addprefix handoff-check-,$(HANDOFF_CHECKS) scan))
+handoff-check: $(addprefix handoff-check-,$(HANDOFF_CHECKS))
+
+# Outline, pin names, directions, layers and shapes of each LEF against the DEF
+handoff-check-abstract:
+	$(call require,$(foreach level,$(LEVELS),$(HANDOFF)/sre_$(level).lef $(HANDOFF)/sre_$(level).def),abstract)
+	@mkdir -p $(HANDOFF_CHECK)
+	@$(call abstract_check,strip,$(HANDOFF)/sre_strip.lef,abstract_strip)
+	@$(call abstract_check,top,$(HANDOFF)/sre_top.lef,abstract_top)
+
+# The partition's LEF with its outline widened, span_in_valid turned to an
+# output and one shape of stall_in moved: must fail
+handoff-check-abstract-bad:
+	$(call require,$(HANDOFF)/sre_strip.lef $(HANDOFF)/sre_strip.def,abstract)
+	@mkdir -p $(HANDOFF_CHECK)/cases
+	awk '/^ *SIZE / && !size { $$2 = $$2 + 0.48; size = 1 } \
+	  /PIN span_in_valid$$/ { pin = "direction" } /PIN stall_in$$/ { pin = "shape" } \
+	  pin == "direction" && /DIRECTION INPUT/ { sub(/INPUT/, "OUTPUT"); pin = "" } \
+	  pin == "shape" && /^ *RECT / { $$2 = $$2 + 0.96; $$4 = $$4 + 0.96; pin = "" } { print }' \
+	  $(HANDOFF)/sre_strip.lef > $(HANDOFF_CHECK)/cases/sre_strip_bad.lef
+	@$(call abstract_check,strip,$(HANDOFF_CHECK)/cases/sre_strip_bad.lef,abstract_bad)
+
+# Partition and SRAM cells of each merged GDS
+handoff-check-gds:
+	$(call require,$(HANDOFF)/sre_strip.gds $(HANDOFF)/sre_top.gds,merged GDS)
+	@mkdir -p $(HANDOFF_CHECK)
+	@$(call gds_check,$(HANDOFF)/sre_strip.gds,sre_strip,$(MACROS_strip),gds_strip)
+	@$(call gds_check,$(HANDOFF)/sre_top.gds,sre_top,sre_strip $(MACROS_top) $(MACROS_strip),gds_top)
+
+# The partition's GDS with its SRAM cell emptied, as a merge that kept
+# references only would leave it: must fail
+handoff-check-gds-bad:
+	$(call require,$(HANDOFF)/sre_strip.gds,merged GDS)
+	@mkdir -p $(HANDOFF_CHECK)/cases
+	$(GDS_MERGE) scripts/gds_empty_cell.py -rd gds=$(HANDOFF)/sre_strip.gds -rd cell=$(MACROS_strip) \
+	  -rd out=$(HANDOFF_CHECK)/cases/sre_strip_bad.gds > $(HANDOFF_CHECK)/cases/gds_bad.log 2>&1
+	@$(call gds_check,$(HANDOFF_CHECK)/cases/sre_strip_bad.gds,sre_strip,$(MACROS_strip),gds_bad)
+
+# The partition's timing model of each corner against flat timing at the top
+handoff-check-arcs:
+	$(call require,$(foreach file,sre_strip.lef sre_strip.v sre_strip_typ.spef sre_top.v sre_top_typ.spef,$(HANDOFF)/$(file)),timing model)
+	@$(call arcs_check,slow,$(HANDOFF)/sre_strip_slow.lib,arcs_slow)
+	@$(call arcs_check,typ,$(HANDOFF)/sre_strip_typ.lib,arcs_typ)
+	@$(call arcs_check,fast,$(HANDOFF)/sre_strip_fast.lib,arcs_fast)
+
+# The fast model in place of the slow one: must fail
+handoff-check-arcs-bad:
+	$(call require,$(HANDOFF)/sre_strip_fast.lib,timing model)
+	@$(call arcs_check,slow,$(HANDOFF)/sre_strip_fast.lib,arcs_bad)
+
+# Each written mode against the project's SDC, on the routed layout
+handoff-check-sdc:
+	$(call require,$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sre_$(level)_$(mode).sdc)),constraints)
+	@$(call sdc_check,strip,func,$(HANDOFF)/sre_strip_func.sdc,sdc_strip_func)
+	@$(call sdc_check,strip,shift,$(HANDOFF)/sre_strip_shift.sdc,sdc_strip_shift)
+	@$(call sdc_check,top,func,$(HANDOFF)/sre_top_func.sdc,sdc_top_func)
+	@$(call sdc_check,top,shift,$(HANDOFF)/sre_top_shift.sdc,sdc_top_shift)
+
+# The partition's shift-mode file taken for its functional mode: must fail
+handoff-check-sdc-bad:
+	$(call require,$(HANDOFF)/sre_strip_shift.sdc,constraints)
+	@$(call sdc_check,strip,func,$(HANDOFF)/sre_strip_shift.sdc,sdc_bad)
+
+# Every file of build/handoff in the listing, with its checksum
+handoff-check-listing:
+	@mkdir -p $(HANDOFF_CHECK)
+	@$(call listing_check,$(HANDOFF),listing)
+
+# A copy of build/handoff with a file added and a checksum changed: must fail
+handoff-check-listing-bad:
+	$(call require,$(HANDOFF)/$(HANDOFF_LISTING),listing)
+	rm -rf $(HANDOFF_CHECK)/cases/listing
+	mkdir -p $(HANDOFF_CHECK)/cases
+	cp -al $(HANDOFF) $(HANDOFF_CHECK)/cases/listing
+	rm $(HANDOFF_CHECK)/cases/listing/$(HANDOFF_LISTING)
+	sed '/ sre_strip.v$$/ { s/^0/1/; t; s/^./0/; }' $(HANDOFF)/$(HANDOFF_LISTING) > $(HANDOFF_CHECK)/cases/listing/$(HANDOFF_LISTING)
+	echo extra > $(HANDOFF_CHECK)/cases/listing/extra.txt
+	@$(call listing_check,$(HANDOFF_CHECK)/cases/listing,listing_bad)
+
+# The stitcher's record of the partition with one chain a flop longer: must fail
+handoff-check-scan-bad:
+	$(call require,build/strip/final.odb build/strip/scan_chains.csv,scan description)
+	@mkdir -p $(HANDOFF_CHECK)/cases/scan
+	awk -F, -v OFS=, 'NR == 3 { $$4 = $$4 + 1 } { print }' build/strip/scan_chains.csv > $(HANDOFF_CHECK)/cases/scan/scan_chains.csv
+	@status=0; env FLOW_DIR=$(CURDIR)/flow RESULTS=$(CURDIR)/build/strip LEVEL=strip \
+	  RECORD=$(CURDIR)/$(HANDOFF_CHECK)/cases/scan/scan_chains.csv OUT_DIR=$(CURDIR)/$(HANDOFF_CHECK)/cases/scan \
+	  $(CHECK_TIMING) flow/common/scan_report.tcl > $(HANDOFF_CHECK)/scan_bad.log 2>&1 || status=$$?; \
+	grep '^scan: scan_in\[1\]: traced' $(HANDOFF_CHECK)/scan_bad.log; \
+	$(call handoff_judge,scan_bad,scan description)
