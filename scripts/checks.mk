@@ -110,13 +110,21 @@ done; \
 exit $$status
 endef
 
-.PHONY: check-flat-timing check-flat-timing-bad
+.PHONY: check-flat-timing check-flat-timing-bad check-flat-timing-bad-spef
 check-flat-timing:
 	$(call flat_timing,$(CHECKS)/flat_timing,$(SDC_top))
 
 # The core clock cut to half its period: must fail
 check-flat-timing-bad:
 	$(call flat_timing,$(CHECKS)/flat_timing_bad,tests/cases/flat_timing_short_period.sdc)
+
+# Top parasitics whose partition copies carry other names: must fail
+check-flat-timing-bad-spef:
+	$(call require,$(FLAT_TOP_SPEF),flat timing)
+	mkdir -p $(CHECKS)/cases
+	sed '1,/^\*D_NET/ s/^\(\*[0-9]* \)g_strip/\1other_strip/' $(FLAT_TOP_SPEF) > $(CHECKS)/cases/flat_other_names.spef
+	$(MAKE) --no-print-directory check-flat-timing FLAT_SESSIONS=slow-func FLAT_TOP_SPEF=$(CHECKS)/cases/flat_other_names.spef \
+	  CHECKS=$(CHECKS)/bad_spef
 
 .PHONY: checks
 checks: check-scan check-xcheck check-flat-timing

@@ -30,7 +30,9 @@ read_libraries $lefs $libs
 # Both levels' netlists, linked with the hierarchy kept so that each copy
 # can take the partition's parasitics. read_spef -path finds no instance
 # whose name holds brackets, so the copies are renamed u_strip0 to u_strip3
-# in a copy of the top's netlist, numbered from the north in name order.
+# in copies of the top's netlist and parasitics, numbered in name order.
+# The parasitics must be renamed too, or the top's wires lose the pins of
+# the partitions and are timed without them.
 set channel [open $::env(TOP_NETLIST)]
 set text [read $channel]
 close $channel
@@ -45,6 +47,31 @@ set top_netlist [file join $::env(WORK) [file tail $::env(TOP_NETLIST)]]
 set channel [open $top_netlist w]
 puts -nonewline $channel [string map $renames $text]
 close $channel
+
+set originals [lmap {match name} $found {string map {\\ {}} $name}]
+set originals [lsort -dictionary $originals]
+set top_spef [file join $::env(WORK) [file tail $::env(TOP_SPEF)]]
+set renamed 0
+if {[file exists $::env(TOP_SPEF)]} {
+  set channel [open $::env(TOP_SPEF)]
+  set spef [read $channel]
+  close $channel
+  set body [string first "\n*D_NET" $spef]
+  set lines [lmap line [split [string range $spef 0 $body] \n] {
+    if {[regexp {^(\*\d+) (\S+)$} $line -> key name]} {
+      set index [lsearch -exact $originals [string map {\\ {}} $name]]
+      if {$index >= 0} {
+        set line "$key u_strip$index"
+        incr renamed
+      }
+    }
+    set line
+  }]
+  set channel [open $top_spef w]
+  puts -nonewline $channel "[join $lines \n][string range $spef [expr {$body + 1}] end]"
+  close $channel
+  unset spef
+}
 
 read_verilog $::env(STRIP_NETLIST)
 read_verilog $top_netlist
@@ -73,7 +100,10 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 if {[file exists $::env(TOP_SPEF)]} {
-  read_spef $::env(TOP_SPEF)
+  if {$renamed != [llength $copies]} {
+    lappend problems "renamed $renamed of [llength $copies] partition copies in the top's parasitics"
+  }
+  read_spef $top_spef
 } else {
   lappend problems "no parasitics for sre_top ($::env(TOP_SPEF))"
 }
