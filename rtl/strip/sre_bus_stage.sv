@@ -2,6 +2,7 @@
 module sre_bus_stage (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         pin_rst_n,
 
   input  logic         span_in_valid,
   input  logic [127:0] span_in_beat,
@@ -70,7 +71,7 @@ module sre_bus_stage (
 
   // The line-turn gap in the drain requests keeps the answers of two lines
   // apart. A collision here means that gap or the read latency is wrong.
-  assert property (@(posedge clk) disable iff (!rst_n) !(answer_valid && drain_in_valid))
+  assert property (@(posedge clk) disable iff (!rst_n || !pin_rst_n) !(answer_valid && drain_in_valid))
   else $error("own drain answer and a drain_in answer in the same cycle");
 
 endmodule

@@ -17,6 +17,7 @@ module sre_drain
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  pin_rst_n,
   input  logic [1:0]            strip_id,
 
   input  logic                  request_valid,
@@ -130,10 +131,10 @@ module sre_drain
 
   assign line_pending = lines_finished != '0;
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(line_done && lines_finished == 2'd3))
+  assert property (@(posedge clk) disable iff (!rst_n || !pin_rst_n) !(line_done && lines_finished == 2'd3))
   else $error("more than three finished lines");
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(request_valid && request_last && !line_done && lines_finished == 2'd0))
+  assert property (@(posedge clk) disable iff (!rst_n || !pin_rst_n) !(request_valid && request_last && !line_done && lines_finished == 2'd0))
   else $error("line drained before it was finished");
 
   // Kept pairs and their slot, for the check below
@@ -154,7 +155,7 @@ module sre_drain
   // The kept pairs are not refreshed, so the slot being drained must not be
   // rendered until its last own request has been answered. The top issues the
   // fill of line L + 3 only after the last drain request of line L.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !pin_rst_n)
                    !((kept_waiting || step_valid || wait_valid || answer_valid) && render_valid && render_slot == drain_slot))
   else $error("slot %0d rendered while its drain is in progress", drain_slot);
 

@@ -4,6 +4,7 @@ module sre_span_fifo
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         pin_rst_n,
   input  logic         test_enable,
   input  logic [1:0]   strip_id,
 
@@ -100,10 +101,10 @@ module sre_span_fifo
   assign out_beat = entry[read_pointer];
 
   // The stall threshold leaves room for every beat in flight
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && count == (POINTER_BITS+1)'(SPAN_FIFO_DEPTH)))
+  assert property (@(posedge clk) disable iff (!rst_n || !pin_rst_n) !(push && count == (POINTER_BITS+1)'(SPAN_FIFO_DEPTH)))
   else $error("span FIFO overflow");
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(out_pop && !out_valid))
+  assert property (@(posedge clk) disable iff (!rst_n || !pin_rst_n) !(out_pop && !out_valid))
   else $error("span FIFO underflow");
 
 endmodule

@@ -92,6 +92,7 @@ module sre_strip
   sre_bus_stage u_bus_stage (
     .clk                 (clk),
     .rst_n               (strip_rst_n),
+    .pin_rst_n           (rst_n),
     .span_in_valid       (span_in_valid),
     .span_in_beat        (span_in_beat),
     .span_in_drain       (span_in_drain),
@@ -118,6 +119,7 @@ module sre_strip
   sre_span_fifo u_span_fifo (
     .clk         (clk),
     .rst_n       (strip_rst_n),
+    .pin_rst_n   (rst_n),
     .test_enable (test_enable),
     .strip_id    (strip_id),
     .in_valid    (span_out_valid),
@@ -196,6 +198,7 @@ module sre_strip
   sre_drain u_drain (
     .clk           (clk),
     .rst_n         (strip_rst_n),
+    .pin_rst_n     (rst_n),
     .strip_id      (strip_id),
     .request_valid (span_out_drain),
     .request_slot  (span_out_drain_slot),
@@ -213,7 +216,8 @@ module sre_strip
   // The constraints time strip_id as a multicycle path, which holds only
   // while the pins never change after reset. The reset pin counts too,
   // because the synchronized reset can start high in simulation until the
-  // first clock edge clears it.
+  // first clock edge clears it. The units' assertions take the pin for the
+  // same reason.
   assert property (@(posedge clk) disable iff (!rst_n || !strip_rst_n) $stable(strip_id))
   else $error("strip_id changed while the partition runs");
 
