@@ -159,3 +159,5 @@ doc/figures/sre_%_small.png: build/%/final.png
 	cp build/$*/final_small.png $@
 
 include scripts/checks.mk
+include scripts/feed.mk
+include scripts/density.mk
