@@ -1,164 +1,800 @@
 Semnan-SRE integration notes
 ============================
 
-Semnan-SRE is delivered as one hard block, ``sre_top``, with the four copies
-of the partition ``sre_strip`` and all 26 SRAMs inside it. The block is
-1,729.92 um wide and 4,010.58 um tall (6.94 mm2, within the chip plan's
-7 mm2), in its latest layout. Every signal pin is on the north edge, on
-Metal2 and Metal4. The block uses all metal layers up to TopMetal2, so no
-chip wiring may cross it.
+Semnan-SRE is handed to chip integration as one hard block, ``sre_top``. Its
+shared logic (loader, scheduler, span generator, image fetcher, display
+output and the register ring node) sits with ten SRAMs in a strip along the
+north edge, and four copies of the partition ``sre_strip``, with four
+line-buffer SRAMs each, stack in a column below it. The block reads a
+display list from system memory over its AXI read port, renders it at 16
+pixels per cycle and sends the 1280x480 panel's lines to the timing
+controller on the display stream. The host configures it over the chip's
+register ring.
 
-The specification (Semnan-SRE interface) defines the behaviour at these
-pins. The notes below give what the chip needs around them.
+What is seen at the ports is defined in the specification (Semnan-SRE
+interface). These notes give what the chip needs around the block, and
+what it can expect of the views in the hand-off package.
 
-Pins
-----
+Outline and pins
+----------------
+
+The outline of the top's latest layout, which the hand-off package holds,
+is 1,729.92 x 4,010.58 um, or 6.94 mm2, within the chip plan's 7 mm2 (run
+record Hand-off views and their checks). The signed-off layout was one row
+(3.78 um) taller, at 1,729.92 x 4,014.36 um (``die_area_um2`` in
+``runs/signoff.csv``). The block uses all metal layers up to TopMetal2, so
+no chip wiring may cross it. It is handed over without metal fill (see
+Metal fill).
+
+All signal pins are on the north edge. The floorplan script confines all
+pins to that edge and leaves the position of each pin, and its layer among
+the two vertical ones (Metal2 and Metal4), to the pin placer, which keeps
+20 um clear of the corners. The table follows the floorplan script, and the
+LEFs of the signed-off layout and of the latest one agree with it, with all
+350 signal pins on the north edge on Metal2 or Metal4. Between the two
+layouts the placer moved most pins along the edge and changed the layer of
+some, so the LEF of the hand-off package is the reference for positions.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 30 8 10 30
+   :widths: 16 44 7 7 8 18
 
    * - group
      - ports
-     - pins
+     - dir
+     - width
      - side
-     - budget
-   * - clocks and resets
-     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``
-     - 4
+     - layer
+   * - clocks
+     - ``clk``, ``ring_clk``
+     - in
+     - 2
      - north
-     - resets asynchronous, bounded to 8.0 ns from the pin and not timed to a clock
-   * - AXI4 read master
-     - ``axi_ar*``, ``axi_r*``
-     - 120
+     - Metal2 or Metal4
+   * - resets
+     - ``rst_n``, ``ring_rst_n``
+     - in
+     - 2
      - north
-     - 3.6 ns input and output delay on ``clk``
+     - Metal2 or Metal4
+   * - AXI read master
+     - ``axi_arvalid``, ``axi_araddr[31:0]``, ``axi_arlen[7:0]``,
+       ``axi_arsize[2:0]``, ``axi_arburst[1:0]``, ``axi_arid[1:0]``,
+       ``axi_rready``
+     - out
+     - 49
+     - north
+     - Metal2 or Metal4
+   * -
+     - ``axi_arready``, ``axi_rvalid``, ``axi_rdata[63:0]``,
+       ``axi_rresp[1:0]``, ``axi_rlast``, ``axi_rid[1:0]``
+     - in
+     - 71
+     - north
+     - Metal2 or Metal4
    * - display stream
-     - ``disp_*``
-     - 52
+     - ``disp_valid``, ``disp_data[47:0]``, ``disp_sof``, ``disp_eol``
+     - out
+     - 51
      - north
-     - 2.8 ns input and output delay on ``clk``
+     - Metal2 or Metal4
+   * -
+     - ``disp_ready``
+     - in
+     - 1
+     - north
+     - Metal2 or Metal4
    * - register ring
-     - ``ring_in_*``, ``ring_out_*``
-     - 106
+     - ``ring_in_valid``, ``ring_in_resp``, ``ring_in_write``,
+       ``ring_in_addr[15:0]``, ``ring_in_data[31:0]``,
+       ``ring_in_status[1:0]``
+     - in
+     - 53
      - north
-     - 20 ns input and output delay on ``ring_clk``
+     - Metal2 or Metal4
+   * -
+     - ``ring_out_*``, the same fields
+     - out
+     - 53
+     - north
+     - Metal2 or Metal4
    * - scan
-     - ``scan_en``, ``test_mode``, ``scan_in[32:0]``, ``scan_out[32:0]``
-     - 68
+     - ``scan_en``, ``test_mode``, ``scan_in[32:0]``
+     - in
+     - 35
      - north
-     - 10 ns input and output delay, on ``ring_clk`` for bit 32 and on ``clk`` for the rest, shift mode only
+     - Metal2 or Metal4
+   * -
+     - ``scan_out[32:0]``
+     - out
+     - 33
+     - north
+     - Metal2 or Metal4
    * - supply
      - ``VDD``, ``VSS``
+     - inout
      -
-     - TopMetal2
-     - see Power below
+     - whole die
+     - TopMetal2 straps
 
-The budgets assume an sg13g2_buf_4 driving each input and a load of 20 fF on
-the AXI and display pins and 10 fF on the ring and scan pins. Each output
-except ``scan_out`` comes from a register through one port buffer.
+The supply straps run east to west across the whole width (see Power
+below). The LEF also lists the ends of the Metal1 rails and the Metal5
+straps at the west and east edges as supply pin shapes. The chip's grid
+joins the block on its TopMetal2 straps, and the static drop figures assume
+that feed.
 
-The scan chains are bits 23 to 0 for the partitions (six for each, partition
-k on bits 6k + 5 to 6k), bits 31 to 24 for the top's core logic and bit 32
-for the ring domain. The longest chain holds 725 flops.
+Clocks, resets and modes
+------------------------
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 16 16 42
 
-``clk`` runs at 125 MHz and ``ring_clk`` at 20 MHz, asynchronous to each
-other. In scan shift both run at 20 MHz. The chip's clock tree should treat
-``clk`` as one sink, since the block balances the tree from that pin to
-the partitions and the strip.
+   * - clock
+     - pin
+     - functional
+     - scan shift
+     - drives
+   * - core
+     - ``clk``
+     - 8.0 ns (125 MHz)
+     - 50 ns (20 MHz)
+     - all logic and SRAMs except the ring node, at both levels
+   * - register ring
+     - ``ring_clk``
+     - 50 ns (20 MHz)
+     - 50 ns (20 MHz)
+     - ``sre_ring_node`` only
 
-``rst_n`` and ``ring_rst_n`` are active low and may be asserted at any time.
-The block releases each through a synchronizer. ``rst_n`` is also the
-reset of the AXI port, so the interconnect's port for this master must be
-reset with it. Either reset can be applied alone, and the specification,
-section Resets, says what each does to traffic in flight. For scan,
-``test_mode`` high passes both resets straight to the flops.
+The two clocks are asynchronous. They meet only between the ring node and
+the registers, in a four-phase handshake whose request and acknowledge pass
+two-flop synchronizers. All paths across are bounded to 8.0 ns, so the
+address and data bundle settles a core cycle before the synchronized
+request can take it. The block was closed with 0.25 ns of setup and
+0.05 ns of hold uncertainty on each clock and 5% on-chip variation, setup
+at the slow corner (1.08 V, 125 C) and hold at the slow and fast corners.
+The setup uncertainty must cover the jitter of the chip's clocks.
+
+The block balances its clock trees from each clock pin out to the
+partitions and the SRAMs. The chip's clock tree should treat each pin as
+one sink. The Liberty views give the insertion delay behind it as the
+minimum and maximum clock tree path arcs of ``clk`` and ``ring_clk``.
+
+Both resets are active low. They are asserted asynchronously and released
+through a two-flop synchronizer (``sre_reset_sync``) in the domain that
+they reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 12 54
+
+   * - pin
+     - synchronizer
+     - clock
+     - resets
+   * - ``rst_n``
+     - top core
+     - ``clk``
+     - the top's core logic, and the partitions through their ``rst_n`` pins
+   * -
+     - one in each partition
+     - ``clk``
+     - the partition, released up to two cycles after the top's core logic
+   * -
+     - ring node's copy
+     - ``ring_clk``
+     - the ring node's record of a core reset, so that requests are answered BUSY until it is released
+   * - ``ring_rst_n``
+     - ring node
+     - ``ring_clk``
+     - the ring node alone
+
+Either reset can be asserted alone at any time. The specification, section
+Resets, says what each does to traffic in flight. The chip must provide the
+following:
+
+* Both resets are asserted at power-up. Assertion takes effect without a
+  clock, but a release passes its synchronizer only on the edges of its
+  clock, so ``clk`` and ``ring_clk`` must run when the resets are released.
+* No order is required between the two releases. A request that reaches
+  the node while the core is in reset is answered BUSY, and one that
+  arrives during a ring reset is lost. The testbench asserts both resets
+  before the first clock edge and releases ``ring_rst_n`` first, and the
+  four-state check releases both together.
+* ``rst_n`` is also the reset of the AXI port. The interconnect's port for
+  this master must be reset with it, because read data of a burst that was
+  issued before the reset would otherwise arrive after it.
+* In test mode the synchronizers pass the pins straight to the flops, so
+  the tester controls both resets. They must be held high while the chains
+  shift.
+
+The block has two modes, and the constraints hold one set for each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 14 54
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - use
+   * - functional (``func``)
+     - 0
+     - 0
+     - normal operation, with ``scan_in`` held at 0
+   * - scan shift (``shift``)
+     - 1
+     - 1
+     - both clocks at 20 MHz, reset synchronizers bypassed, clock gates open
+
+The clock gates (``sre_clock_gate``, around sg13g2_slgcp_1) are opened by
+either test control.
+
+Port budgets
+------------
+
+The block was closed against the external delays below, and the chip must
+keep within them. For example, the interconnect must bring ``axi_rdata`` to its
+pins within 3.6 ns of the clock edge and must not change it before the
+edge, and it has 3.6 ns from the ``axi_araddr`` pins to its registers,
+setup included. The minimum delays are 0 ns, so the chip must meet hold on
+its side of each pin without help from the block. All inputs were timed as driven by an sg13g2_buf_4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 16 16 26
+
+   * - ports
+     - clock
+     - input delay (ns, max and min)
+     - output delay (ns, max and min)
+     - load
+   * - ``axi_*``
+     - ``clk``
+     - 3.6, 0
+     - 3.6, 0
+     - 20 fF
+   * - ``disp_*``
+     - ``clk``
+     - 2.8, 0
+     - 2.8, 0
+     - 20 fF
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 20.0, 0
+     - 20.0, 0
+     - 10 fF
+   * - ``scan_in[31:0]``, ``scan_out[31:0]``
+     - ``clk``
+     - 10.0, 0
+     - 10.0, 0
+     - 10 fF on ``scan_out``
+   * - ``scan_in[32]``, ``scan_out[32]``
+     - ``ring_clk``
+     - 10.0, 0
+     - 10.0, 0
+     - 10 fF on ``scan_out``
+   * - ``rst_n``, ``ring_rst_n``
+     - none
+     - at most 8.0 ns from the pin to any flop, not timed to a clock
+     -
+     -
+   * - ``scan_en``, ``test_mode``
+     - none
+     - constant in each mode
+     -
+     -
+
+The delays count from the mean clock arrival at the block's port
+registers, not from the clock pin, so the block's insertion delay (see the
+Liberty views) comes on top of them at chip level. The same delays stand in
+both modes. In functional mode the scan ports are not timed, because
+``scan_in`` is held at 0 and ``scan_out`` is read only in shift. Every
+output except ``scan_out`` comes from a register. Of the 8.0 ns on
+``rst_n``, 4.0 ns lie inside the partitions, where in test mode the reset
+runs on to the flops.
+
+The least hold slack of the whole block in flat timing, +0.052 ns at the
+fast corner, is inside a partition, from a lane's address register into
+its line-buffer SRAM (run record Flat timing of the routed top). The ports
+are not among the five least hold paths of the core clock.
+
+The partitions are inside the block, and the chip does not connect to them.
+For the chip team's view, the bus plan (Semnan-SRE bus plan, section Port
+budgets) splits each 8.0 ns hop between two levels as 1.4 ns in the sending
+partition, 0.1 ns in the 30 um channel and 6.25 ns in the receiving one,
+after 0.25 ns of setup uncertainty:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - partition ports
+     - side
+     - budget
+   * - ``span_in_*``
+     - north
+     - input delay 1.5 ns, minimum 0
+   * - ``stall_in``, ``ready_in``, ``drain_in_*``
+     - south
+     - input delay 1.5 ns, minimum 0
+   * - ``span_out_*``
+     - south
+     - output delay 6.35 ns, minimum 0
+   * - ``stall_out``, ``ready_out``, ``drain_out_*``
+     - north
+     - output delay 6.35 ns, minimum 0
+   * - ``strip_id``
+     - west
+     - input delay 1.5 ns, multicycle of 4 for setup and 3 for hold (tied at the top)
+   * - ``rst_n``
+     - west
+     - at most 4.0 ns from the pin
+   * - ``scan_in``, ``scan_out``
+     - west
+     - 15 ns each way on ``clk``
+
+The partition's bus ports are driven by an sg13g2_buf_4 and loaded with
+10 fF. In flat timing across both levels a span beat reaches P3 four
+cycles after issue, and a stall holds the issue register five cycles after
+P3 raises it, within the specification's bound of five cycles for each
+(run record Flat timing of the routed top).
 
 Register ring
 -------------
 
-The block is node 0x20 on the chip's register ring. It passes each packet
-that is not a request to node 0x20 on to ``ring_out`` one ``ring_clk`` cycle
-later. It performs one access at a time and answers a request that meets an
-open access with BUSY. The registers are listed in the specification,
-section Register ring. The host starts the engine by writing ``LIST_BASE``,
-``LIST_COUNT`` and then ``CTRL.ENABLE``.
+The block is node 0x20 on the chip's register ring, addressed by
+``ring_in_addr[15:8]``. The ring carries one packet per ``ring_clk``
+cycle, and the node passes each packet that is not a request to it on to
+``ring_out`` one cycle later. It takes requests addressed to it off the
+ring and answers each in the first empty slot that passes. It performs one
+access at a time, and a request that meets an open access is answered BUSY
+in the slot it came in. Unmapped register indices (0x0D to 0x3F) answer
+ERROR. The host starts the engine by writing ``LIST_BASE``, ``LIST_COUNT``
+and then ``CTRL.ENABLE``. ``ID`` reads 0x53524501.
 
-AXI
----
+The specification gives the packet fields in section Top ports, the node,
+status codes and registers in section Register ring, and what a reset of
+either domain does to an access in section Resets. A request lost to a ring
+reset gets no response, so the host must repeat a request that was not
+answered.
 
-The port is a 64-bit AXI4 read master on ``clk``, with no write channels.
-It issues INCR bursts of up to 16 beats of 8 bytes that never cross a 4 KB
-boundary, with ID 0 for the display list and ID 1 for image rows. Beats of
-different IDs may interleave. The port has no ARPROT, ARCACHE, ARLOCK, ARQOS
-or ARREGION, so the interconnect supplies the defaults for them. Error
-responses are counted and the affected data is ignored, as the
-specification, section AXI use, describes.
+AXI read port
+-------------
 
-Read latency has no bound, but a slow port delays the display. The heaviest
-traffic comes from images. A full-width row is 640 beats, and the line
-budget admits at most five full-width images on one line, which is 3,200
-beats in a line of 3,960 cycles, or about 80% of the port's peak rate. The
-list itself is 4 KB a frame at most.
+The port is a 64-bit AXI4 read master on ``clk`` with no write channels.
+It issues INCR bursts of at most 16 beats of 8 bytes that never cross a
+4 KB boundary. The loader reads the list with ID 0 and the image fetcher
+reads image rows with ID 1, and beats of the two IDs may interleave.
+``axi_rready`` is raised only while the block can take a beat, so the
+interconnect must accept back-pressure. Beats with SLVERR or DECERR are
+counted in ``AXI_ERROR_COUNT``, and the data is replaced as the
+specification, section AXI use, describes. The port has no ARPROT, ARCACHE,
+ARLOCK, ARQOS or ARREGION, so the interconnect supplies their defaults.
+``axi_araddr[2:0]``, ``axi_arlen[7:4]``, ``axi_arsize`` (3) and
+``axi_arburst`` (1) are constant.
+
+Read latency has no bound, but a slow interconnect delays the display.
+Images bring the heaviest traffic. A line with an image is charged 400
+cycles of fixed cost (background fill, drain and the image drain charge),
+and each beat of an image row costs at least one cycle, so with
+``LINE_BUDGET`` at its reset value of 3,960 the scheduler admits at most
+3,560 beats of image rows on one line. At the panel's line period of about
+3,960 cycles that is 90% of the port's peak rate. Five full-width images
+(3,200 beats) are the most that fit on one line. The list itself is at most
+4 KB a frame, read during the frame before.
 
 Display stream
 --------------
 
-The display stream carries two RGB888 pixels per beat with ``disp_valid``
-and ``disp_ready``, ``disp_sof`` on the first beat of a frame and
-``disp_eol`` on the last beat of each line. A line is 640 beats. The timing
-controller abuts the north edge and paces the stream with ``disp_ready``. The
-block produces no blanking. It renders up to two lines ahead, and once a
-line has started its beats follow one per cycle while ``disp_ready`` is
-high.
+The display stream carries two RGB888 pixels a beat on ``disp_data``, the
+even pixel in ``[23:0]``, with ``disp_valid`` and ``disp_ready``.
+``disp_sof`` marks the first beat of a frame and ``disp_eol`` the last beat
+of each line, and a line is 640 beats. Once asserted, ``disp_valid`` holds
+with the same data until ``disp_ready`` is seen. The specification gives
+the stream in sections Top ports and Frames.
+
+The block produces no blanking. The timing controller abuts the north edge
+and paces the stream with ``disp_ready``. Within a line the beats follow
+one a cycle for as long as ``disp_ready`` is high, so a gap can only come
+between lines, when rendering has fallen behind. The engine renders up to
+two lines ahead. At 60 Hz the panel takes a line once in about 3,960
+cycles, with 526 line periods a frame (Semnan-SRE plan, section Line budget
+and cost). With the display paced that way, lines costed at the full budget
+did not underflow the stream (run record Image lines at the line budget).
 
 Power
 -----
 
-The block's supply pins are its TopMetal2 straps over the whole die (4.0 um
-wide every 60 um), which the chip's grid joins. The SRAMs' VDDARRAY is joined to VDD inside the block,
-so the block has one supply pair. The static drop limit of 2.5% per rail is
-shared inside the block (1.0% in the partitions and 1.5% in the top grid)
-and is measured from the block's pins, so the chip's drop up to those
-pins comes on top of it. Sign-off read 0.15% in a partition and 0.11% at
-the top, with ideal supplies on every top-layer pin shape. Those figures
-are estimates until the drop is analysed from the chip's bump positions.
+The block's supply pins are its TopMetal2 straps, 4.0 um wide, which run
+east to west over the whole die. Each net has a strap at a 60 um pitch, and
+VDD and VSS alternate 30 um apart. Below them the top's grid has Metal1
+rails, Metal4 straps (1.8 um at a 75.6 um pitch), Metal5 straps and
+TopMetal1 straps (2.2 um at a 75.6 um pitch). The TopMetal2 straps also
+join the partitions' TopMetal1 supply pins. The SRAMs' VDDARRAY is joined
+to VDD inside the block, so the block has one supply pair.
+
+The specification's limit of 2.5% static drop per rail is shared between
+the levels, because their drops add: 1.5% for the top grid, from the
+block's pins to the partitions' pins and the strip's cells, and 1.0% for
+each partition, from its TopMetal1 pins to its cells. Both shares are
+measured from the pins inward, so the chip's drop up to the TopMetal2
+straps comes on top of them.
+
+Sign-off fed each grid as an ideal source at all its top-layer pin shapes
+and read 0.11% at the top and 0.15% in a partition (run record Whole
+sign-off runs of both levels). Because no chip feeds a block that way, the
+top's drop was analysed again on its latest layout with two sparse feeds,
+a ring at the west and east ends of the straps that reach the die edge,
+and a 200 um array of 8 x 20 bumps with VDD and VSS in a checkerboard (run
+record Top static IR drop with a chip feed). The partitions were taken by
+their views, at the power of their own sign-off run.
+
+.. list-table:: Worst static drop of the top (limit 1.5%)
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - feed
+     - VDD (%)
+     - VSS (%)
+     - worst at the partitions (mV)
+   * - all pin shapes, as in sign-off
+     - 0.126
+     - 0.118
+     - 0.48
+   * - ring at the strap ends
+     - 0.217
+     - 0.207
+     - 1.53
+   * - bumps at a 200 um pitch
+     - 0.164
+     - 0.175
+     - 1.28
+
+The worst cells are in the north strip in every run, where the top's own
+cells draw their current through the strip's grid. With the ring, the
+sparsest feed that was run, the top stays at 0.22% of its 1.5%, and with
+the partition's 0.15% the block comes to about 0.37% of the 2.5% per rail.
+The feed points are ideal sources, so the drop in the bumps, the package
+and the chip's grid up to the straps comes on top. Note that three straps
+stop short of a die edge (VDD at y = 6 um and 750 um, VSS at y = 1,474 um),
+so a ring feeds them at one end or not at all, and they take their current
+through the rest of the grid. The same record gives 157.3 mW on the
+workload at the typical corner, 30.0 mW of it in each partition.
+
+Metal fill
+----------
+
+The block is handed over unfilled. Neither level's GDS holds fill shapes,
+and sign-off checks no metal density. The kit's density rules, run on both
+levels' GDS, fail only minimums, and no layer or window is over a maximum,
+so fill can mend every failure (run record Metal density of both levels).
+The top's GDS holds the partitions and the SRAMs, so its figures are those
+that the chip's density check will see over the block's area:
+
+.. list-table:: Density of the top's latest layout against the kit's minimums
+   :header-rows: 1
+   :widths: 16 18 14 22 30
+
+   * - layer
+     - minimum (%, whole and window)
+     - whole (%)
+     - worst 800 um window (%)
+     - fill to reach the whole minimum (um2)
+   * - Metal1
+     - 35, 25
+     - 32.28
+     - within limits
+     - 188,700
+   * - Metal2
+     - 35, 25
+     - 20.83
+     - 14.94
+     - 983,700
+   * - Metal3
+     - 35, 25
+     - 24.57
+     - 19.13
+     - 723,700
+   * - Metal4
+     - 35, 25
+     - 24.37
+     - 18.04
+     - 738,000
+   * - Metal5
+     - 35, 25
+     - 22.99
+     - 15.58
+     - 833,200
+   * - TopMetal1
+     - 25, none
+     - 9.58
+     -
+     - 1,070,000
+   * - TopMetal2
+     - 25, none
+     - 13.85
+     -
+     - 773,900
+
+Activ (35.14%) and GatPoly (18.14%) need no fill, although Activ meets its
+minimum by only 0.14 points. The fill must also bring every window to 25%
+on Metal2 to Metal5, which takes 10.1 points of Metal2 in the worst window,
+(399.76, 2799.78) to (1199.76, 3599.78) um over the south of the north
+strip, so it must go where the metal is sparsest and not only where there
+is room. Fill adds capacitance that the block's parasitics do not hold, so
+the block's timing must be checked again with the chip's fill in place.
+
+Scan
+----
+
+The block has 33 scan chains, one for each bit of ``scan_in`` and
+``scan_out``. Bits 23 to 0 pass to the partitions, six to each (partition
+k on bits 6k + 5 to 6k), bits 31 to 24 are the top's core chains and bit 32
+is the ring domain's chain. No chain crosses between the clocks. The
+layout stitches the chains by location, so the order of flops can change
+when a level is laid out again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 14 18 34
+
+   * - bits
+     - clock
+     - chains
+     - flops a chain
+     - flops
+   * - ``[23:0]``
+     - ``clk``
+     - 24
+     - 724 or 725
+     - 4,346 in each partition
+   * - ``[31:24]``
+     - ``clk``
+     - 8
+     - 618 or 619
+     - the top's core logic
+   * - ``[32]``
+     - ``ring_clk``
+     - 1
+     - 148
+     - the ring node
+
+The lengths are those that the layouts of the signed-off partition and top
+recorded when they stitched the chains, and the top's latest layout has the
+same (run record Hand-off views and their checks). Each chain is a plain
+shift register, without lockup latches, so a bit reaches ``scan_out``
+after as many shift clocks as its chain has flops. A full load of the
+longest chain takes 725 shifts, 36.25 us at 20 MHz.
+
+The scan shift check drives the protocol as follows. ``scan_en`` and
+``test_mode`` are 1, and both resets are held high. Both clocks run at
+50 ns (the check drives ``ring_clk`` from the same source as ``clk``).
+``scan_in`` changes and ``scan_out`` is sampled at the falling edge, half a
+cycle away from the shifting edge. A walking one measures each chain's
+length against the layout's record, and an alternating pattern must come
+out unchanged. The release run passed this check on all 33 chains of the
+top's routed netlist (run record Whole sign-off runs of both levels,
+section Release run from a clean checkout). Capture, with ``scan_en`` low,
+is not a constrained mode (see Open items).
+
+The order of the flops in each chain, from ``scan_in`` to ``scan_out``,
+is written in the hand-off package's scan description (see Hand-off
+views). In the latest layouts no flop lies behind an odd number of
+inverters, so no chain inverts its data (run record Hand-off views and
+their checks).
+
+SRAM test pins
+--------------
+
+Each of the 26 SRAMs sits behind a wrapper that ties its DLY pin (``A_DLY``,
+and ``B_DLY`` on the two-port macros) to 1, as the datasheets require, and
+all BIST inputs to 0. With ``A_BIST_EN`` and ``B_BIST_EN`` at 0 the macros
+take their functional pins. The write ports' bit masks are all ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 10 14
+
+   * - macro
+     - use
+     - count
+     - level
+   * - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - header store
+     - 4
+     - top
+   * - RM_IHPSG13_1P_512x16_c2_bm_bist
+     - bucket heads
+     - 2
+     - top
+   * - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - links and costs
+     - 2
+     - top
+   * - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - image staging
+     - 2
+     - top
+   * - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - line buffers
+     - 16
+     - 4 in each partition
+
+No pin of the block reaches the BIST ports, so the chip cannot test the
+SRAMs through them. Scan covers the logic around the macros but not their
+arrays.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the routed databases into
-``build/handoff``. Each timing view is written in a session with its corner
-alone, from the constraints without port drivers.
+``make handoff`` writes the views of both levels into ``build/handoff``,
+each named after its design (``sre_top`` or ``sre_strip``). Every view comes
+from the files that the last final stage of its level left, so the GDS,
+DEF, netlist, parasitics and timing views of a level describe one layout.
+The rule starts no layout stage. It stops when one of those files is
+missing or older than the level's database, and it writes the timing views
+again when they no longer match the final DEF. The top's database refers to
+the partition, so the partition's views are handed off too, and the rule
+fails unless the top was laid out against them as they are. The views must
+come from layouts that ended in SIGNOFF PASS, and the README names the
+commits that they were built from.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 66 20
+   :widths: 34 66
+
+   * - file
+     - content
+   * - ``sre_LEVEL.gds``
+     - the full layout. The top's GDS holds the four partition copies and all
+       26 SRAMs as cells with their own layout, not as references.
+   * - ``sre_LEVEL.lef``
+     - the abstract: outline, pins with their shapes and obstructions
+   * - ``sre_LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing models in functional mode at slow (1.08 V, 125 C), typical
+       (1.20 V, 25 C) and fast (1.32 V, -40 C), written without port drivers
+   * - ``sre_LEVEL.def``
+     - the routed database
+   * - ``sre_LEVEL.v``
+     - the netlist after routing. The top's netlist instantiates
+       ``sre_strip``, whose netlist is ``sre_strip.v``.
+   * - ``sre_LEVEL_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - extracted parasitics for each sign-off corner
+   * - ``sre_LEVEL_func.sdc``, ``_shift.sdc``
+     - the constraints of the functional and scan shift modes
+   * - ``sre_LEVEL_scan_chains.csv``, ``_scan_order.csv``
+     - the scan chains and the order of their flops
+   * - ``sre_handoff.sha256``
+     - every other file with its SHA-256 checksum, after the commit the
+       views were built from
+   * - ``logs/``
+     - logs of the constraint writer and the scan trace
+
+The kit has one set of extraction rules, and it is nominal. Sign-off times
+the slow corner with that extraction's capacitance scaled by 1.12 and the
+fast corner with it scaled by 0.88, and resistance stays nominal at both.
+The typical SPEF is therefore the extraction as it is, and the slow and fast
+files differ from it only in their ``*C_UNIT`` line (1.12 and 0.88 PF), which
+scales every capacitance in the file. Note that the timing models were
+written from the nominal extraction at every corner.
+
+Each SDC file was written by the timer after it had read the project's
+constraints in that mode on the routed layout with its parasitics. It holds
+plain SDC, with no mode variable and no helper script. The port budgets
+count from the mean clock arrival at the registers, so each
+``set_input_delay`` and ``set_output_delay`` names the register clock pin
+nearest that mean (``-reference_pin``). These pins belong to this layout,
+and the files must be read with the handed-off netlists.
+
+In the scan description, ``_scan_chains.csv`` has one line per chain with
+its ``scan_in`` and ``scan_out`` ports, clock, length and count of
+inverting cells, and at the top the partition copy that the chain passes
+through. ``_scan_order.csv`` lists every flop, with position 1 next to
+``scan_in``. A flop's ``inverted`` column is 1 where an odd number of
+inverters lies between ``scan_in`` and its scan input. At the top, chains 0
+to 23 run through the partition copies, and their flops are named
+``g_strip[k].u_strip/FLOP``.
+
+The listing starts with ``# commit`` and the commit's hash, and where the
+work tree differed from that commit, one ``# differs from the commit`` line
+for each file. ``grep -v '^#' sre_handoff.sha256 | sha256sum --check``
+verifies a copy of the folder.
+
+What was checked
+~~~~~~~~~~~~~~~~
+
+``make handoff-check`` runs the checks below on ``build/handoff``, and each
+check has a target ending in ``-bad`` that feeds it a faulty input and must
+fail. The run record Hand-off views and their checks gives the figures. Its
+run took the signed-off partition and the top's latest layout, whose
+sign-off is still to come.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
 
    * - view
-     - content
-     - state
+     - checked, and how
+     - not checked
    * - GDS
-     - the full layout of ``sre_top``, with the partitions and the SRAMs merged in
-     - built
+     - Every cell under the top cell is defined and holds layout, except
+       the SRAM kit's empty bit-cell placeholders, and the partition and
+       each SRAM macro are placed with shapes of their own.
+     - DRC and LVS, which sign-off runs on the layout.
    * - LEF
-     - the abstract of ``sre_top``: outline, signal pins on the north edge, supply pins on TopMetal2 and obstructions on all layers
-     - built
+     - The outline (SIZE and origin) equals the DEF's die area, and every
+       pin has the same name, direction, use, layers and shapes, to the
+       database unit, as in the DEF.
+     - Obstructions and antenna figures. The supply pins carry shapes on
+       Metal1 and Metal5 as well as the TopMetal2 straps, as in the DEF,
+       and the chip must connect on TopMetal2 alone.
    * - Liberty
-     - timing views of ``sre_top`` at the slow (1.08 V, 125 C), typical and fast corners, in functional mode
-     - built
-   * - netlist
-     - the Verilog netlists of ``sre_top`` and ``sre_strip`` after routing, with the SRAMs as macros
-     - built
+     - The top is timed once with the partition as its model and once
+       flat, with the same parasitics, and the worst setup and hold slack
+       through 17 ports of every copy must agree within 0.10 ns, at all
+       three corners.
+     - Scan shift mode, the reset, strip index and scan ports, and the
+       top's own models, which no level above reads yet.
+   * - DEF, netlist
+     - The scan chains are traced in the final database and must equal the
+       stitcher's record.
+     - The netlist against the DEF or the GDS. Sign-off's LVS and the
+       equivalence proof cover the layouts they ran on.
    * - SPEF
-     - extracted parasitics of ``sre_top`` and ``sre_strip``
-     - built
+     - The rule checks the ``*C_UNIT`` line of each file it writes. Read
+       back once in the timer, the partition's ``rst_n`` net had 1.12 and
+       0.88 times its typical wire capacitance within rounding.
+     - The files against sign-off's own extraction, which adds its own via
+       resistances.
    * - SDC
-     - the constraints of ``sre_top`` in functional and scan shift modes
-     - in the repository
+     - Each file, read with no mode variable, gives the same setup and hold
+       WNS and TNS, clocks and ``check_setup`` report as the project's
+       constraints read in that mode.
+     - Other timers than the one that wrote the files.
+   * - scan description
+     - Every chain is traced from its ``scan_in`` port through buffers,
+       inverters and scan flops to a ``scan_out`` port, on one clock and
+       with every scan enable from ``scan_en``. Its ports, clock, length
+       and end flops must equal the stitcher's record, and every scan flop
+       must lie on exactly one chain.
+     - Shifting. The scan shift simulation covers that.
+   * - listing
+     - Every file in the folder is listed once, nothing is listed that is
+       absent, and every checksum holds.
+     - Whether the listed commit rebuilds the same files.
 
-The views come from the layouts on which both levels ended in SIGNOFF
-PASS. The README names the commits that they were built from.
+On the layouts signed off so far, sign-off passed at both levels DRC with
+the kit's extra rules and LVS on the GDS, timing in both modes at the slow
+and fast corners on the netlist and extracted parasitics, and the
+testbench on the netlists (run record Whole sign-off runs of both levels).
+The equivalence checker proved both routed netlists equal to the RTL.
+
+Open items
+----------
+
+* The image drain charge (run record Image lines at the line budget)
+  changed the top's RTL after the top was signed off. The hand-off package
+  holds a later layout of the top, which still has to be signed off and
+  timed flat. The top's figures in ``runs/signoff.csv`` and in the records
+  Whole sign-off runs of both levels and Flat timing of the routed top are
+  those of the layout before the change.
+* The Liberty models hold functional mode only and were written from the
+  nominal extraction at every corner. No chip-level tool has read the
+  views yet, so whether a chip router joins the supply on TopMetal2 alone,
+  and not on the Metal1 and Metal5 shapes of the supply pins, is open.
+* The static drop with a chip feed rests on ideal sources at the feed
+  points and on an assumed bump array, since the chip's bump map is not
+  known. Only static drop at the typical corner was analysed, not dynamic
+  drop or current density.
+* The block fails the kit's minimum metal density until the chip fills
+  it. No fill was generated, so neither the fill's DRC nor its effect on
+  timing was checked. Sign-off's DRC treats the SRAMs and, at the top, the
+  partition as black boxes. The partition's layout passed DRC and LVS in
+  its own sign-off, and the SRAM macros are taken as the kit gives them.
+* The constraints hold functional and shift modes only. Capture, with
+  ``test_mode`` high and ``scan_en`` low, is not a timed mode, and the
+  SRAM arrays have no test path at the block's pins.
+* Sign-off's comparison of the top's netlist with its RTL rests on random
+  cycles for 15 of its compare points (the image fetcher's row counters).
+  The equivalence checker proves the whole routed netlist.
