@@ -22,3 +22,6 @@ signoff_top_reset,top,signoff,0.093,0.000,0.043,,2,637480
 layout_top_eco,top,final,0.461,0.000,0.045,1048,0,637497
 signoff_top_eco,top,signoff,0.096,0.000,0.032,,0,637497
 release_make_signoff,both,signoff,0.096,0.000,0.032,,0,637497
+layout_top_groups,top,grt,-0.306,-0.56,0.101,522,,633224
+layout_top_groups,top,final,0.455,0.000,0.055,,0,633739
+signoff_top_groups,top,signoff,0.178,0.000,0.030,,0,633739

@@ -15,16 +15,16 @@ sre_strip,synth_cells,24436
 sre_strip,timed_endpoints,18319
 sre_strip,wire_length_um,1.75061e+06
 sre_top,bench_px_per_cycle,16
-sre_top,cell_area_um2,637497
-sre_top,core_area_um2,6.93798e+06
-sre_top,die_area_um2,6.94452e+06
-sre_top,excepted_endpoints,2989
+sre_top,cell_area_um2,633739
+sre_top,core_area_um2,6.93144e+06
+sre_top,die_area_um2,6.93798e+06
+sre_top,excepted_endpoints,2993
 sre_top,exceptions,13
-sre_top,hold_slack_ns,0.031537
+sre_top,hold_slack_ns,0.029882
 sre_top,max_delays_ns,12
 sre_top,period_ns,8
-sre_top,power_mw,156.957
-sre_top,setup_slack_ns,0.096019
-sre_top,synth_cells,30646
-sre_top,timed_endpoints,24885
-sre_top,wire_length_um,2.65401e+06
+sre_top,power_mw,157.651
+sre_top,setup_slack_ns,0.177704
+sre_top,synth_cells,30925
+sre_top,timed_endpoints,24897
+sre_top,wire_length_um,2.4839e+06

@@ -173,3 +173,47 @@ Every figure equalled that of the runs above (top setup +0.096019 ns, hold
 +0.031537 ns). In the clone the sign-off command found no reference copy
 of the locked limits to compare with, so its lock check was not applicable
 there. The runs in the working checkout passed it.
+
+Closure runs: outline goals, cost rules and the rebuilt top
+-----------------------------------------------------------
+
+The locked limits now hold the outline of the RTL freeze as a goal on
+``die_area_um2`` at each level. Three RTL changes followed, each with its
+record: the image drain charge (Image lines at the line budget) and the
+lane-group cost with the image width limit (Span bus review: lane groups
+and wide images) in the top's scheduler and loader, and the partition
+assertions' reset (Partition assertions at the first clock edge). The
+partition's netlist and layout are those of commit e1dd580, since none of
+the changes reaches its logic. The top was rebuilt from commit c78c032 and
+is one row shorter, 1,729.92 x 4,010.58 um, because its synthesized cell
+area came out slightly smaller.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - what it showed
+   * - partition, ``--record``, RTL of c78c032
+     - SIGNOFF PASS, 29 checks
+     - ``goals`` passes (1,167,775 um2 against at most 1,168,000); figures
+       as before
+   * - top, ``--record``, layout of c78c032
+     - SIGNOFF FAIL (28 passed)
+     - ``gatesim`` failed 12 of 24 runs on the partition's bus-stage
+       assertion from random start 2, and ``levels`` found the partition's
+       RTL changed since its run; ``goals`` passes (6,937,905 um2 against at
+       most 6,945,000)
+   * - top, ``--only gatesim``, with the assertion fix
+     - 24 of 24 runs pass
+     - the fix of the record Partition assertions at the first clock edge
+   * - partition, ``--record``, RTL of 5183f71
+     - SIGNOFF PASS, 29 checks
+     - the partition on the RTL of the release, with the same figures
+
+The top's run wrote its figures to ``runs/signoff.csv`` although its
+verdict was FAIL, since ``--record`` records every measured figure. They
+are the figures of the rebuilt top's own checks, all of which passed:
+setup slack +0.178 ns, hold +0.030 ns, 157.65 mW, 633,739 um2 of cells.
+The release run below judges the same layout again, rebuilt from the
+release commit.
