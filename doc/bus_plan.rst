@@ -149,8 +149,8 @@ The FIFO entries and the input registers are sg13g2_sdfrbpq_1 scan flops of
 before the FIFO's wider read mux. That is 17% of the partition's 463,089 um2
 of synthesized cells. At the starting utilization of 62% and the same width
 each partition would grow about 75 um, and the column about 300 um. At the
-die's width the 7 mm2 cap allows 4,046 um of height, about 32 um more than
-the signed-off 4,014.36 um (Semnan-SRE plan, section Sizes).
+die's width the 7 mm2 cap allows 4,046 um of height, about 36 um more than
+the released 4,010.58 um (Semnan-SRE plan, section Sizes).
 This alone rules the 200-bit beat out.
 
 Mixed lines
@@ -231,18 +231,17 @@ the hops it lists:
      - setup (ns)
      - hold (ns)
    * - span, issue register to P3
-     - issue to P0: 5.532 and 0.904
-     - +5.31
-     - +0.87
+     - issue to P0: 5.667 and 0.791
+     - +5.19
+     - +0.79
    * - stall, P3 to the issue register
-     - top stall to issue: 4.741 and 0.569
-     - +4.74
-     - +0.48
+     - top stall to issue: 3.649 and 0.532
+     - +3.65
+     - +0.53
 
 The record lists no drain or line-ready hop on its own. Those hops, and
 every hop at the fast corner, lie within the session's worst slacks, +0.259
-ns of setup (inside a partition) and +0.015 ns of hold (on the AXI read
-data inputs).
+ns of setup and +0.052 ns of hold, both inside a partition.
 
 Port budgets
 ------------
@@ -297,7 +296,7 @@ end its 4.0 ns share at the four pins, and the layout gives those pins a
 branch of their own behind one buffer at the top's reset select. On the
 net that also resets the top's own registers, an earlier layout spent
 5.96 ns on the way down to P2 (run record Top reset into the partitions).
-With the branch, flat timing in scan shift has +2.512 ns of setup slack at
+With the branch, flat timing in scan shift has +2.037 ns of setup slack at
 the slow corner, on that reset path (run record Flat timing of the routed
 top).
 
@@ -309,8 +308,8 @@ At the foot, P3's south outputs drive nothing and its south inputs are tied
 (``stall_in`` to 0, ``ready_in`` to 1, ``drain_in_valid`` to 0). The span
 and up hops each have a long wire behind a loaded driver, so only the
 short hop from the issue register into P0 was expected to be short of
-hold. In flat timing it holds by 0.904 ns at the slow corner, and no hop
-is below the session's +0.015 ns at the fast corner (run record Flat
+hold. In flat timing it holds by 0.791 ns at the slow corner, and no hop
+is below the session's +0.052 ns at the fast corner (run record Flat
 timing of the routed top).
 
 In the last run of the record Top routing: channels, strip height and the
@@ -448,7 +447,7 @@ halo.
 Open points
 -----------
 
-Flat timing has confirmed the hops of the signed-off layouts and both
+Flat timing has confirmed the hops of the released layouts and both
 5-cycle bounds (run record Flat timing of the routed top). The span bus has
 four register stages from the issue register to P3's input register, so a
 beat is there four cycles after issue, and a stall from P3 holds the issue
@@ -460,10 +459,6 @@ carries no assertions.
 
 These points are still open:
 
-* The scheduler change of the run record Image lines at the line budget
-  changes the top's netlist, though not the bus registers. The top's
-  figures here are those of the signed-off layout. Its layout and flat
-  timing must run again, and the hop slacks may move slightly.
 * The worked hop at the slow corner is a first estimate. Only the flat
   timing figures are measured.
 * The margin for a 200-bit derivative is a count of free tracks. No such

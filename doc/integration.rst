@@ -18,11 +18,10 @@ what it can expect of the views in the hand-off package.
 Outline and pins
 ----------------
 
-The outline of the top's latest layout, which the hand-off package holds,
-is 1,729.92 x 4,010.58 um, or 6.94 mm2, within the chip plan's 7 mm2 (run
-record Hand-off views and their checks). The signed-off layout was one row
-(3.78 um) taller, at 1,729.92 x 4,014.36 um (``die_area_um2`` in
-``runs/signoff.csv``). The block uses all metal layers up to TopMetal2, so
+The outline of the released top, which the hand-off package holds, is
+1,729.92 x 4,010.58 um, or 6.94 mm2, within the chip plan's 7 mm2
+(``die_area_um2`` in ``runs/signoff.csv``). The layout of the RTL freeze
+was one row (3.78 um) taller, at 1,729.92 x 4,014.36 um. The block uses all metal layers up to TopMetal2, so
 no chip wiring may cross it. It is handed over without metal fill (see
 Metal fill).
 
@@ -30,10 +29,11 @@ All signal pins are on the north edge. The floorplan script confines all
 pins to that edge and leaves the position of each pin, and its layer among
 the two vertical ones (Metal2 and Metal4), to the pin placer, which keeps
 20 um clear of the corners. The table follows the floorplan script, and the
-LEFs of the signed-off layout and of the latest one agree with it, with all
-350 signal pins on the north edge on Metal2 or Metal4. Between the two
-layouts the placer moved most pins along the edge and changed the layer of
-some, so the LEF of the hand-off package is the reference for positions.
+LEF of the released layout agrees with it, with all 350 signal pins on the
+north edge on Metal2 or Metal4. Between the layout of the RTL freeze and
+the released one the placer moved most pins along the edge and changed the
+layer of some, so the LEF of the hand-off package is the reference for
+positions.
 
 .. list-table::
    :header-rows: 1
@@ -422,9 +422,9 @@ measured from the pins inward, so the chip's drop up to the TopMetal2
 straps comes on top of them.
 
 Sign-off fed each grid as an ideal source at all its top-layer pin shapes
-and read 0.11% at the top and 0.15% in a partition (run record Whole
-sign-off runs of both levels). Because no chip feeds a block that way, the
-top's drop was analysed again on its latest layout with two sparse feeds,
+and read 0.12% at the top and 0.15% in a partition (run record Release 1.0
+from a clean checkout). Because no chip feeds a block that way, the top's
+drop was analysed again on the released layout with two sparse feeds,
 a ring at the west and east ends of the straps that reach the die edge,
 and a 200 um array of 8 x 20 bumps with VDD and VSS in a checkerboard (run
 record Top static IR drop with a chip feed). The partitions were taken by
@@ -459,7 +459,7 @@ The feed points are ideal sources, so the drop in the bumps, the package
 and the chip's grid up to the straps comes on top. Note that three straps
 stop short of a die edge (VDD at y = 6 um and 750 um, VSS at y = 1,474 um),
 so a ring feeds them at one end or not at all, and they take their current
-through the rest of the grid. The same record gives 157.3 mW on the
+through the rest of the grid. The same record gives 157.7 mW on the
 workload at the typical corner, 30.0 mW of it in each partition.
 
 Metal fill
@@ -560,9 +560,8 @@ when a level is laid out again.
      - 148
      - the ring node
 
-The lengths are those that the layouts of the signed-off partition and top
-recorded when they stitched the chains, and the top's latest layout has the
-same (run record Hand-off views and their checks). Each chain is a plain
+The lengths are those that the released layouts recorded when they
+stitched the chains (run record Hand-off views and their checks). Each chain is a plain
 shift register, without lockup latches, so a bit reaches ``scan_out``
 after as many shift clocks as its chain has flops. A full load of the
 longest chain takes 725 shifts, 36.25 us at 20 MHz.
@@ -706,9 +705,8 @@ What was checked
 
 ``make handoff-check`` runs the checks below on ``build/handoff``, and each
 check has a target ending in ``-bad`` that feeds it a faulty input and must
-fail. The run record Hand-off views and their checks gives the figures. Its
-run took the signed-off partition and the top's latest layout, whose
-sign-off is still to come.
+fail. The run record Hand-off views and their checks gives the figures, on
+the released layouts.
 
 .. list-table::
    :header-rows: 1
@@ -764,21 +762,17 @@ sign-off is still to come.
        absent, and every checksum holds.
      - Whether the listed commit rebuilds the same files.
 
-On the layouts signed off so far, sign-off passed at both levels DRC with
-the kit's extra rules and LVS on the GDS, timing in both modes at the slow
-and fast corners on the netlist and extracted parasitics, and the
-testbench on the netlists (run record Whole sign-off runs of both levels).
+On the released layouts, sign-off passed at both levels DRC (with the
+kit's extra rules in the whole runs, without them in the release run) and
+LVS on the GDS, timing in both modes at the slow, typical and fast corners
+on the netlist and extracted parasitics, and the testbench on the
+netlists (run records Whole sign-off runs of both levels and Release 1.0
+from a clean checkout).
 The equivalence checker proved both routed netlists equal to the RTL.
 
 Open items
 ----------
 
-* The image drain charge (run record Image lines at the line budget)
-  changed the top's RTL after the top was signed off. The hand-off package
-  holds a later layout of the top, which still has to be signed off and
-  timed flat. The top's figures in ``runs/signoff.csv`` and in the records
-  Whole sign-off runs of both levels and Flat timing of the routed top are
-  those of the layout before the change.
 * The Liberty models hold functional mode only and were written from the
   nominal extraction at every corner. No chip-level tool has read the
   views yet, so whether a chip router joins the supply on TopMetal2 alone,

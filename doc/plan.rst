@@ -529,17 +529,17 @@ one that the floorplan of its signed-off layout reads from the netlist.
      - 24,000
      - 24,436
      - 24,000
-     - 30,646
+     - 30,925
    * - cell area (um2)
      - 450,000
      - 463,089
      - 450,000
-     - not recorded
+     - 535,564
    * - cell area / 0.62 (um2)
      - 725,800
      - 746,900
      - 725,800
-     - not recorded
+     - 863,813
    * - macros and halos (um2)
      - 419,100
      - 419,059
@@ -554,10 +554,12 @@ one that the floorplan of its signed-off layout reads from the netlist.
      - 750
      - 699.30
      - 880
-     - 1,063.38
+     - 1,059.60
 
-The four partitions and the top's own logic come to 4 x 24,436 + 30,646 =
-128,390 synthesized cells in the sign-off runs. The top's logic is about
+The four partitions and the top's own logic come to 4 x 24,436 + 30,925 =
+128,669 synthesized cells in the sign-off runs. The cell areas at the
+floorplan are those of the released layouts (run record Release 1.0 from
+a clean checkout). The top's logic is about
 1.3 times its estimate, and about a third of its gates are the active list,
 whose 128 entries sit in flops (run records First synthesis of both levels
 and Trial synthesis and the lane count).
@@ -579,12 +581,14 @@ side channels next to P0 until global routing failed at 613% of capacity
 (run record Top routing: channels, strip height and the partitions' clock).
 Sizing the strip from its own area added 125 um in that run.
 
-The signed-off top is 1,729.92 um wide and 4,014.36 um tall (the top's
+The released top is 1,729.92 um wide and 4,010.58 um tall (the top's
 sign-off run, ``runs/signoff.csv``). That height is 30 + 4 x 699.30 +
 4 x 30 = 2,947.20 um for the foot channel, the partitions and the channels
-above them, 1,063.38 um for the strip and 3.78 um of north margin. The die
+above them, 1,059.60 um for the strip and 3.78 um of north margin. The die
 is 6.94 mm2 with an aspect of about 1:2.3. The 7 mm2 cap allows 4,046 um
-at this width, so a larger top netlist has about 32 um of height left. A
+at this width, so a larger top netlist has about 36 um of height left. The
+layout of the RTL freeze was one row taller (4,014.36 um), and the locked
+limits hold that outline as a goal of at most 6,945,000 um2. A
 partition's core is its whole outline, because its supply comes from above
 and needs no ring. The floorplan scripts set each height from the
 synthesized cell area and report die area, aspect and utilization on every
@@ -614,8 +618,8 @@ it, so the limit of 2.5% per rail is shared out. The partition gets 1.0%,
 from its TopMetal1 pins to its cells. The top gets 1.5%, from the block's
 supply pins to the partitions' pins and the strip's cells, because its
 straps carry the current of the whole column. The sign-off runs found a
-static drop of 0.15% in the partition and 0.11% at the top (run record
-Whole sign-off runs of both levels, sections Partition, signed off and
-Top, signed off). Both are estimates, because each grid was fed at every
-supply pin shape on its top layer while the chip's bump positions are not
-known.
+static drop of 0.15% in the partition and 0.12% at the top, each grid fed
+at every supply pin shape on its top layer (run record Release 1.0 from a
+clean checkout). Fed only
+at the ends of its TopMetal2 straps, as a core ring would feed it, the top
+drops 0.22% (run record Top static IR drop with a chip feed).

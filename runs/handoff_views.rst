@@ -1,15 +1,14 @@
 Hand-off views and their checks
 ===============================
 
-``make handoff`` now writes every view of both levels into ``build/handoff``
-from the files that each level's last final stage left, and
-``make handoff-check`` checks the views against the layout and against
-flat timing. The figures below come from one run of both targets on commit
-80e8dec with a modified work tree (the listing's comment lines name the
-files that differed). The partition's layout was the signed-off one,
-unchanged since its sign-off run. The
-top's layout had just been rebuilt by ``make top``, so its sign-off state
-is that of its own next sign-off run, not of this record.
+``make handoff`` writes every view of both levels into ``build/handoff``
+from the files that each level's last final stage left, and ``make
+handoff-check`` checks the views against the layout and against flat
+timing. The results below are those of the release run, ``make -k
+signoff`` in a fresh clone of commit dd44064 (run record Release 1.0 from
+a clean checkout), where both targets ran after both levels had passed
+sign-off. The bad cases were run while the checks were written, on the
+signed-off partition and an earlier build of the top.
 
 What changed in the rule
 ------------------------
@@ -85,14 +84,14 @@ Results
    * - merged GDS (``handoff-check-gds``)
      - every cell under the top cell defined and holding layout, and the
        partition and each SRAM placed with shapes of their own
-     - top 914 cells, ``sre_strip`` 13,433,097 shapes, the five SRAM
+     - top 917 cells, ``sre_strip`` 13,433,097 shapes, the five SRAM
        macros 717,570 to 4,220,128 shapes each
    * - timing model (``handoff-check-arcs``)
      - the top timed once with the partition as its Liberty model and once
        flat, with the same nominal parasitics, and the worst slack through
        18 partition ports of each copy compared, margin 0.10 ns
      - 126 setup and hold paths a corner; largest difference slow
-       -0.015 ns, typical +0.013 ns, fast -0.013 ns
+       -0.017 ns, typical +0.014 ns, fast -0.014 ns
    * - constraints (``handoff-check-sdc``)
      - the written file read with no mode variable against the project's
        SDC read in that mode, on the routed layout: WNS and TNS of setup
@@ -101,7 +100,8 @@ Results
    * - listing (``handoff-check-listing``)
      - commit line, every file in the listing once, nothing listed that is
        absent, every checksum right
-     - 34 files
+     - 34 files, with the commit dd44064 and no file of the checkout
+       differing from it
    * - LEF pins of the top
      - as above
      - the supply pins carry, as in the DEF, shapes on Metal1 and Metal5
@@ -118,9 +118,9 @@ each kind, the largest difference and a port without a path:
 .. code-block:: text
 
    copy      pin                check  model_ns   flat_ns   diff_ns
-   u_strip0  span_in_valid      setup     6.012     6.009    +0.003
-   u_strip0  drain_out_valid    setup     1.325     1.330    -0.005
-   u_strip1  span_in_beat[127]  setup     6.062     6.077    -0.015
+   u_strip0  span_in_valid      setup     6.007     6.004    +0.003
+   u_strip0  drain_out_valid    setup     1.382     1.387    -0.005
+   u_strip1  span_in_beat[127]  setup     6.089     6.106    -0.017
    u_strip3  stall_in           setup      none      none         -
 
 The foot copy has no partition below it, so its ``stall_in``, ``ready_in``,
@@ -168,16 +168,15 @@ differences of up to 1.05 ns; the copies are now found by name.
 Flat timing and the top's parasitics at the partition pins
 ----------------------------------------------------------
 
-The project's flat timing renames the partition copies in a copy of the
-top's netlist but reads the top's SPEF as it is, so the top's wires lose
+The project's flat timing renamed the partition copies in a copy of the
+top's netlist but read the top's SPEF as it was, so the top's wires lost
 their nodes at the partition pins (2,002 warnings STA-1647 and STA-1654 in
 one session). The timing model check renames the copies in the SPEF's name
-map too. With the SPEF as it is, the flat slack through
+map too. With the SPEF as it was, the flat slack through
 ``u_strip0/drain_out_data[47]`` came out 0.213 ns higher in setup and
-0.170 ns lower in hold than with the nodes kept. The bus bounds in the
-flat timing record hold with far more margin than that, but its slack
-figures at the partition pins carry this error until the flat timing
-script renames the copies in the SPEF as well.
+0.170 ns lower in hold than with the nodes kept. The flat timing check now
+renames them as well (commit ed8491b, run record Flat timing of the routed
+top).
 
 Not checked
 -----------
