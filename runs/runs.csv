@@ -25,3 +25,4 @@ release_make_signoff,both,signoff,0.096,0.000,0.032,,0,637497
 layout_top_groups,top,grt,-0.306,-0.56,0.101,522,,633224
 layout_top_groups,top,final,0.455,0.000,0.055,,0,633739
 signoff_top_groups,top,signoff,0.178,0.000,0.030,,0,633739
+release_1_0,both,signoff,0.178,0.000,0.030,,0,633739

@@ -210,10 +210,16 @@ area came out slightly smaller.
    * - partition, ``--record``, RTL of 5183f71
      - SIGNOFF PASS, 29 checks
      - the partition on the RTL of the release, with the same figures
+   * - top, ``--record``, RTL of dd44064 (the release)
+     - SIGNOFF PASS, 30 checks
+     - DRC with the kit's extra rules (3,587 s), ``levels`` and ``goals``
+       pass, and the figures equal those recorded before
 
 The top's run wrote its figures to ``runs/signoff.csv`` although its
 verdict was FAIL, since ``--record`` records every measured figure. They
 are the figures of the rebuilt top's own checks, all of which passed:
 setup slack +0.178 ns, hold +0.030 ns, 157.65 mW, 633,739 um2 of cells.
-The release run below judges the same layout again, rebuilt from the
-release commit.
+The top's last run, on the same layout with the partition's assertion
+fix, passed every check and wrote the same figures. The release run (run
+record Release 1.0 from a clean checkout) judged both layouts again,
+rebuilt from the release commit.
