@@ -6,7 +6,9 @@ partition netlists, links the four partition copies, and reads each
 level's extracted parasitics, one corner and mode per session. The figures
 below are those of the partition built from commit e1dd580 and the top
 built from commit c78c032 (the scheduler's image drain charge and the
-lane-group cost), with the check as corrected at commit ed8491b.
+lane-group cost), with the check as corrected at commit ed8491b. The release run of commit
+dd44064 rebuilt the same layouts and gave the same figures in every
+session (run record Release 1.0 from a clean checkout).
 
 .. list-table::
    :header-rows: 1

@@ -11,96 +11,130 @@ strip along the north edge.
 
 <img src="doc/figures/sre_top_small.png" alt="routed top: shared logic and its ten SRAMs in the north strip, four partitions below" width="210">
 
-**State: signed off.** Both levels end in SIGNOFF PASS in whole runs of the
-sign-off command, and the project's own checks pass on the same layouts.
-The partition was signed off on the GDS built from commit e1dd580 with the
-RTL of commit ecc9b4d (netlists identical to those of the RTL freeze), and
-the top on the layout built from commit f8b3bc4, which adds a routing ECO
-stage. The figures below come from those runs (`runs/signoff.csv`,
-`runs/signoff_full.rst`) and from the flat timing and checks of the same
-layouts. `make -k signoff` in a clean clone of commit c0687b5 rebuilt
-both levels, ended in SIGNOFF PASS at both with the same figures, and
-passed every own check.
+**Release 1.0 is commit dd44064** (tag `1.0`). `make -k signoff
+SIGNOFF_FLAGS=--release` in a fresh clone of that commit, with an empty
+build folder, rebuilt both levels from the RTL to GDS, ended in SIGNOFF
+PASS at the partition and then at the top with the release bars, passed
+every own check, and built and checked the hand-off package, in about 55 minutes
+(`runs/release.rst`). The figures below come from that run, and
+`runs/signoff.csv` holds the sign-off figures that it was held to.
 
 ## Targets and results
 
-| target | required | measured | run |
+| target | required | measured in the release run | run |
 |---|---|---|---|
-| core clock | 8.0 ns at slow, 1.08 V, 125 C, 250 ps uncertainty, 5% OCV | setup slack at sign-off: partition +0.154 ns, top +0.096 ns (top with the partition by its views); flat +0.259 ns in functional mode | `runs/signoff_full.rst`, `runs/flat_timing.rst` |
-| hold | 50 ps uncertainty, slow and fast | at sign-off: partition +0.023 ns, top +0.032 ns; flat +0.015 ns | `runs/signoff_full.rst`, `runs/flat_timing.rst` |
-| scan shift mode | 20 MHz, slow and fast | top +1.849 ns at sign-off; flat +2.512 ns setup, +0.015 ns hold | `runs/signoff_full.rst`, `runs/flat_timing.rst` |
+| core clock | 8.0 ns at slow, 1.08 V, 125 C, 250 ps uncertainty, 5% OCV | setup slack at sign-off: partition +0.154 ns, top +0.178 ns (top with the partition by its views); flat +0.259 ns in functional mode | `runs/signoff.csv`, `runs/flat_timing.rst` |
+| hold | 50 ps uncertainty, slow and fast | at sign-off: partition +0.023 ns, top +0.030 ns; flat +0.052 ns | `runs/signoff.csv`, `runs/flat_timing.rst` |
+| scan shift mode | 20 MHz, slow and fast | top +1.382 ns at sign-off; flat +2.037 ns setup, +0.052 ns hold | `runs/release.rst`, `runs/flat_timing.rst` |
 | throughput | 16 pixels per cycle (goal `bench_px_per_cycle` >= 15.9) | 16.00 | testbench `+test=workload` |
-| span latency | beat in P3 at most 5 cycles after issue | 4 cycles, every hop at least +5.31 ns setup and +0.87 ns hold | `runs/flat_timing.rst` |
-| stall latency | issue held within 5 cycles | 5 cycles, every hop at least +4.74 ns setup and +0.48 ns hold | `runs/flat_timing.rst` |
-| outline | at most 7 mm2, about 1:2.5 | 1,729.92 x 4,014.36 um, 6.94 mm2, 1:2.32 | `build/top/figures.csv` |
-| partition outline | 62% starting utilization | 1,669.92 x 699.30 um, 61.9% at floorplan, 70.9% routed | `runs/layout_strip_route.rst` |
+| line budget | lines costed at `LINE_BUDGET` render within it, with the display paced as the panel paces it | worst line 3,731 cycles at a cost of 3,960 with five full-width images, 3,589 at 3,940 with narrow rectangles; no underflow when paced | testbench `+test=budget`, `runs/rtl_image_drain_cost.rst`, `runs/rtl_cost_groups.rst` |
+| span latency | beat in P3 at most 5 cycles after issue | 4 cycles, every hop at least +5.19 ns setup and +0.79 ns hold | `runs/flat_timing.rst` |
+| stall latency | issue held within 5 cycles | 5 cycles, every hop at least +3.65 ns setup and +0.53 ns hold | `runs/flat_timing.rst` |
+| outline | at most 7 mm2, about 1:2.5; goal of the RTL freeze at most 6,945,000 um2 | 1,729.92 x 4,010.58 um, 6,937,983 um2, 1:2.32 | `runs/signoff.csv` (`goals`) |
+| partition outline | 62% starting utilization; goal at most 1,168,000 um2 | 1,669.92 x 699.30 um, 1,167,775 um2, 61.9% at floorplan, 70.9% routed | `runs/signoff.csv` (`goals`) |
 | channels | at most 30 um | 30 um between partitions and at the sides | `make top-check-floorplan` |
 | layers | partition Metal1 to Metal5, grid on Metal5 and TopMetal1; top up to TopMetal2 | as required | `signoff/*.limits.toml` |
-| static IR drop | partition 1.0%, top 1.5% | partition 0.15%, top 0.11% (estimates: each grid is fed over all its top-layer pin shapes, since the chip's bump positions are not known) | `runs/signoff_full.rst` |
-| power | (no limit) | 157 mW on the workload at typical, each partition 30.0 mW of it | `runs/signoff_full.rst` |
-| cells | about 120,000 | 24,440 a partition and 30,660 at the top after synthesis, 128,420 in all (LANES = 4) | `build/*/synth/summary.txt`, `runs/trial_synthesis.rst` |
-| testbench | self-checking, twelve runs | 12 of 12 pass, on the RTL and on both levels' netlists | sign-off `bench`, `gatesim` |
-| mutants | 26 of 30, 14 of 20 in control | top 28 and 18, partition 28 and 20 | sign-off `mutants` |
-| coverage | 90% of lines and branches | top 99.3% and 98.8%, partition 100% and 99.2% | sign-off `coverage` |
+| static IR drop | partition 1.0%, top 1.5% | partition 0.15%, top 0.12% with every top-layer pin shape fed; top 0.22% fed only at the strap ends, as a core ring gives | `runs/release.rst`, `runs/ir_feed.rst` |
+| power | (no limit) | 157.7 mW on the workload at typical, each partition 30.0 mW of it | `runs/signoff.csv` |
+| cells | about 120,000 | 24,436 a partition and 30,925 at the top after synthesis, 128,669 in all (LANES = 4) | `runs/signoff.csv` |
+| testbench | self-checking, at most twelve runs | 12 of 12 pass, on the RTL and on both levels' netlists | sign-off `bench`, `gatesim` |
+| mutants | 26 of 30, 14 of 20 in control | top 28 and 18, partition 28 and 20 | sign-off `mutants`, `runs/mutants.rst` |
+| coverage | 90% of lines and branches | top 99.1% and 98.6%, partition 100% and 99.2% | sign-off `coverage` |
 | equivalence | last netlist equal to the RTL | both levels proved | `make equivalence-strip equivalence-top` |
-| scan | chains of at most 1,000 flops | partition 6 chains of 724 to 725, top 9 chains, every chain shifts its length | `make check-scan` |
+| scan | chains of at most 1,000 flops | partition 6 chains of 724 to 725, top 33 chains (24 through the partitions), every chain shifts its length | `make check-scan` |
 
 ## RTL freeze
 
-The RTL was frozen at commit 3643556. Later changes need a reason from a
-report, a review or a failing test, recorded in `runs/`; the only one so
-far is the `strip_id` assertion of commit ecc9b4d. The outline that the
-partition's starting utilization of 62% gives, for a goal on
-`die_area_um2`:
+The RTL was frozen at commit 3643556. Each later change has its reason in
+`runs/`:
 
-| level | die (um) | die (mm2) | core (um) | core (mm2) |
-|---|---|---|---|---|
-| `sre_strip` | 1,669.92 x 699.30 | 1.168 | 1,669.92 x 699.30 | 1.168 |
-| `sre_top` | 1,729.92 x 4,014.36 | 6.945 | 1,729.92 x 4,010.58 | 6.938 |
+| commit | change | reason |
+|---|---|---|
+| ecc9b4d | the partition's `strip_id` assertion also waits for its reset pin | `runs/rtl_strip_id_assertion.rst` |
+| d52619f | a line that holds an image is charged 240 cycles for the drain reads | `runs/rtl_image_drain_cost.rst` |
+| c78c032 | shapes are costed by lane groups, and image widths above 2,040 are taken as 2,040 | `runs/rtl_cost_groups.rst` |
+| 5183f71 | the partition units' assertions also wait for its reset pin | `runs/rtl_partition_assertions.rst` |
+
+The partition's logic is unchanged since the freeze. The top's two changes
+made its netlist slightly smaller, and its outline one row shorter, within
+the goal that the locked limits set from the outline of the freeze:
+
+| level | die at the freeze (um) | die as released (um) | goal (um2) |
+|---|---|---|---|
+| `sre_strip` | 1,669.92 x 699.30 | 1,669.92 x 699.30 | at most 1,168,000 |
+| `sre_top` | 1,729.92 x 4,014.36 | 1,729.92 x 4,010.58 | at most 6,945,000 |
 
 ## What is closed and what is open
 
 Closed:
 - the specification (`doc/interface.rst`), the plan, the bus plan with port
-  budgets, the integration notes and the review table;
+  budgets and the span bus width against the statement of work, the
+  integration notes and the review table, each with the run behind its
+  figures;
 - the reference model and the self-checking testbench, twelve runs that pass
   on the RTL and on both levels' netlists, with mutants and coverage above
   their bars;
-- the RTL of every unit at full size, frozen at commit 3643556; the one
-  change since (commit ecc9b4d) is an assertion, with its reason in
-  `runs/rtl_strip_id_assertion.rst`;
+- the cost rules, held to the line budget with the display paced as the
+  panel paces it (review rows 13 and 15);
 - synthesis, floorplan, power grid, scan, placement, clock tree, routing,
   antenna repair, the top's routing ECO and GDS at both levels, with no
   router violation;
-- SIGNOFF PASS of the partition and of the top, with DRC (the kit's extra
-  rules included) and LVS clean;
+- SIGNOFF PASS of the partition and of the top in whole runs with
+  `--record` and with `--release`, `goals` passing at both;
 - the equivalence proof of both routed netlists against the RTL;
 - scan shift through all 6 partition chains and 33 top chains, and the
   four-state check of control outputs after reset;
 - flat timing across both levels in both modes and corners, with both
   5-cycle bus bounds held;
-- CI from a fresh clone: 12 steps passed in about 30 minutes at commit
-  c0687b5, and the clone's routed top is the signed-off one (the same
-  final DEF).
+- the hand-off package (`make handoff`) and the checks of its views
+  (`make handoff-check`);
+- the static IR drop of the top with a sparse feed, and the kit's density
+  rules on both levels;
+- CI from a fresh clone (`.ci/run`): 12 of 12 steps passed in 31 minutes
+  at commit 6b75cd5, and the clone's routed layouts were the released ones
+  (the same final DEFs).
 
 Open and unchecked:
-- sign-off's comparison of the top's netlist with its RTL rests on 20,000
-  random cycles for 15 of its 18,327 compare points (the image fetcher's
-  row counters); the equivalence checker proves the whole routed netlist;
-- the static IR figures rest on ideal supplies at every top-layer pin
-  shape, and need the chip's bump positions to mean more;
-- sign-off checks no metal density, and treats the SRAMs (and, at the top,
-  the partition) as black boxes in DRC;
-- a line of four full-width images takes 2,734 cycles against its cost of
-  2,720 (row 13 of the review table); it stays within the line budget;
+- the block is handed over without metal fill: every metal layer is below
+  the kit's minimum density (Metal2 at 20.9% against 35% at the top), and
+  nothing is over a maximum, so the chip's fill can mend it
+  (`runs/density.rst`); the fill's own DRC and its effect on timing are
+  untested;
+- the sparse-feed IR figures rest on ideal sources at the feed points and
+  on an assumed 200 um bump array, since the chip's bump map is not known;
+  no dynamic drop or current density was analysed;
+- sign-off's DRC treats the SRAMs (and, at the top, the partition) as
+  black boxes, and the release run leaves out the kit's extra DRC rules at
+  both levels, as the sign-off command does for a release of over 10,000
+  cells; the whole runs with `--record` included them and passed;
+- sign-off's comparison of each netlist with its RTL rests on 20,000
+  random cycles for some compare points (the top's image fetcher row
+  counters, and in the partition's last run 375 of 14,453 points in the
+  lanes); the equivalence checker proves both routed netlists in full;
+- the image drain charge of 240 cycles is an upper bound from the drain's
+  hold count; the budget run places the paced drain on image beats, but no
+  run searches every phase of the drain against them;
+- an image 2,041 to 2,047 pixels wide used to be 4 cycles over its cost;
+  the width limit removes the gap, but no run showed the old gap;
 - mutants that no test reaches are listed with their reasons in
   `runs/mutants.rst`, and two partition mutants are caught only by
   `+test=ring_reset`;
-- the least hold slack in flat timing, +0.015 ns, is on the AXI read data
-  inputs with the minimum input delay of 0 ns that their budget gives, so
-  it holds with little to spare.
+- the Liberty views hold functional mode only, from the nominal
+  extraction at every corner, and no chip-level tool has read the views.
 
 `signoff/pending` is empty: no item of either level fails.
+
+## Hand-off package
+
+`make handoff` writes into `build/handoff`, from the built layouts and
+without starting a layout stage, for each level: the GDS (the top's with
+the partitions and SRAMs merged), the routed DEF, the LEF, Liberty at the
+slow, typical and fast corners, the final netlist, SPEF at each sign-off
+corner, the constraints of the `func` and `shift` modes, the scan chains
+with their flop order, and a listing of every file with its checksum and
+the commit it was built from. `make handoff-check` holds each view to the
+layout and to flat timing. The integration notes (`doc/integration.rst`)
+say what was checked of each view and how, and what was not.
 
 ## Sign-off
 
@@ -108,7 +142,8 @@ Sign-off is the `signoff` command installed on this machine, configured in
 `signoff/sre_strip.toml` and `signoff/sre_top.toml` with the locked limits in
 `signoff/*.limits.toml`. Only SIGNOFF PASS counts as signed off. The
 project's own checks (`make checks`, `make gate-strip gate-top`,
-`make equivalence-strip equivalence-top`) cover what the command does not measure.
+`make equivalence-strip equivalence-top`, `make handoff-check`) cover what
+the command does not measure.
 
 ## Building
 
@@ -125,8 +160,11 @@ platform in `$FLOW_HOME`.
 | `make strip`, `make top` | one level from RTL to GDS, pictures and (for the partition) its LEF and Liberty views |
 | `make checks` | scan shift simulation, four-state check and flat timing |
 | `make figures` | copies the layout pictures into `doc/figures` |
-| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and constraints of both levels in `build/handoff` |
-| `make -k signoff` | both levels to GDS, the sign-off command on the partition and then on the top, and the checks above |
+| `make handoff` | GDS, DEF, LEF, netlist, Liberty and SPEF at three corners, SDC of both modes, scan description and checksum listing of both levels in `build/handoff`, from the built layouts |
+| `make handoff-check` | checks of the hand-off views against the layout, flat timing and the listing; each `-bad` target must fail |
+| `make feed-points feed-ir` | the top's static IR drop with the sparse feeds of `runs/ir_feed.rst` |
+| `make density` | the kit's density rules on each level's GDS; fails until the chip's fill is in |
+| `make -k signoff` | both levels to GDS, the sign-off command on the partition and then on the top, the checks above, equivalence and the hand-off package; `SIGNOFF_FLAGS=--release` for the release bars |
 | `signoff run signoff/sre_top.toml` | the whole sign-off of one level, after `make top` |
 
 `build/` is a link to a folder outside the checkout, so a fresh clone starts
@@ -134,9 +172,9 @@ empty and every result rebuilds from committed files.
 
 ## Documents
 
-- `doc/plan.rst`: the plan, with the floorplan, clocking and the derivation of the main sizes and margins
+- `doc/plan.rst`: the plan, with the floorplan, clocking, the line budget and cost, and the derivation of the main sizes and margins
 - `doc/interface.rst`: the specification of every port, register, pixel rule and bus
-- `doc/bus_plan.rst`: pipeline flops, repeaters, layers, feedthrough tracks and port budgets
-- `doc/integration.rst`: notes for chip integration and the hand-off views
+- `doc/bus_plan.rst`: pipeline flops, repeaters, layers, the span bus width, feedthrough tracks and port budgets
+- `doc/integration.rst`: notes for chip integration: pins, budgets, clocks and resets, power feed, fill, scan and the hand-off views
 - `doc/design_review.rst`: the review table
 - `runs/`: the run table and a record of each run that decided something
