@@ -55,8 +55,9 @@ The RTL was frozen at commit 3643556. Each later change has its reason in
 | c78c032 | shapes are costed by lane groups, and image widths above 2,040 are taken as 2,040 | `runs/rtl_cost_groups.rst` |
 | 5183f71 | the partition units' assertions also wait for its reset pin | `runs/rtl_partition_assertions.rst` |
 
-The partition's logic is unchanged since the freeze. The top's two changes
-made its netlist slightly smaller, and its outline one row shorter, within
+The partition's logic is unchanged since the freeze. After the top's two
+changes its synthesized cell area at the floorplan is slightly smaller
+(535,564 against 537,759 um2), so its outline is one row shorter, within
 the goal that the locked limits set from the outline of the freeze:
 
 | level | die at the freeze (um) | die as released (um) | goal (um2) |
