@@ -1,5 +1,5 @@
 Partition sign-off of the routed layout: modes and port buffers
-==============================================================
+===============================================================
 
 The first routed partition went to sign-off with the slack, electrical,
 clocks, routing and antenna groups. Routing, antennas and clocks passed.

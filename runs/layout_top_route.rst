@@ -1,5 +1,5 @@
 Top routing: channels, strip height and the partitions' clock
-============================================================
+=============================================================
 
 These runs took the top from placement to a routed database with the
 routed partition views (1669.92 x 699.30 um). The top netlist was the one
