@@ -113,7 +113,12 @@ built, six if the span bus used its full 5-cycle bound) and those issued
 before the stall arrives (five). That is 10 as built and 11 at the bounds,
 so a threshold of 11 free entries cannot lose a beat. We make the FIFO 16 deep, so
 five beats are still queued when the stall rises and the lanes keep working
-while the bus restarts. Flat timing of the signed-off layouts found these
+on shape beats while the bus restarts. Image beats take one cycle each, so
+a partition can run out of queued pairs and idle for a few cycles before
+the bus delivers again. The review of the span bus found about 7 such
+cycles for each backlog, which the image drain charge of section Line
+budget and cost covers (run record Span bus review: lane groups and wide
+images). Flat timing of the signed-off layouts found these
 register counts, four for a beat and five for a stall, with every hop
 meeting the clock (run record Flat timing of the routed top).
 

@@ -63,6 +63,11 @@ the budget. The display sink restarts the panel's line timing at each paced
 episode. Run on the RTL, the twelve runs take 21 s together, 11.4 s of it in
 the budget run.
 
+The review also noted that the plan's claim that the lanes keep working
+while the bus restarts after a stall holds for shape beats only: a run of
+one-cycle image beats can leave a partition idle for about 7 cycles for
+each backlog. The image drain charge covers it, and the plan now says so.
+
 The review also found that the step of a gradient is 1/16 of a level per
 pixel, so a gradient across 1,280 pixels can miss a given end value by up to
 about 40 levels. The specification states the formula exactly and the
