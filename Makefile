@@ -161,3 +161,4 @@ doc/figures/sre_%_small.png: build/%/final.png
 include scripts/checks.mk
 include scripts/feed.mk
 include scripts/density.mk
+include eco/eco.mk
