@@ -92,18 +92,29 @@ FLAT_STRIP_NETLIST ?= build/strip/final.v
 FLAT_STRIP_SPEF ?= build/strip/final.spef
 FLAT_SESSIONS ?= slow-func fast-func slow-shift fast-shift
 
+# Each corner reads the extraction with its capacitance scaled as sign-off
+# times that corner (the SPEF_SCALE values of the hand-off).
 # $(call flat_timing,FOLDER,SDC)
 define flat_timing
-$(call require,$(FLAT_TOP_NETLIST) $(FLAT_STRIP_NETLIST),flat timing)
+$(call require,$(FLAT_TOP_NETLIST) $(FLAT_STRIP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_STRIP_SPEF),flat timing)
 rm -rf $(1)
-mkdir -p $(1)
+mkdir -p $(1)/scaled
+@for corner in $(sort $(foreach session,$(FLAT_SESSIONS),$(firstword $(subst -, ,$(session))))); do \
+  scale=$$(case $$corner in slow) echo $(SPEF_SCALE_slow);; fast) echo $(SPEF_SCALE_fast);; *) echo $(SPEF_SCALE_typ);; esac); \
+  for level in top strip; do \
+    source=$$(test $$level = top && echo $(FLAT_TOP_SPEF) || echo $(FLAT_STRIP_SPEF)); \
+    sed "1,/^\*D_NET/ s/^\*C_UNIT 1 PF$$/*C_UNIT $$scale PF/" $$source > $(1)/scaled/$${level}_$$corner.spef; \
+    grep -q -m1 -x "\*C_UNIT $$scale PF" $(1)/scaled/$${level}_$$corner.spef \
+      || { echo "FAIL flat timing: $$source has no capacitance unit of 1 PF to scale"; exit 1; }; \
+  done; \
+done
 @status=0; \
 for session in $(FLAT_SESSIONS); do \
   corner=$${session%-*}; mode=$${session#*-}; \
   env CORNER=$$corner SRE_MODE=$$mode WORK=$(1) REPORT=$(1)/$$session.rpt SDC_FILE=$(2) \
     SRAM_MACROS="$(MACROS_top) $(MACROS_strip)" \
-    TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
-    STRIP_NETLIST=$(FLAT_STRIP_NETLIST) STRIP_SPEF=$(FLAT_STRIP_SPEF) \
+    TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(1)/scaled/top_$$corner.spef \
+    STRIP_NETLIST=$(FLAT_STRIP_NETLIST) STRIP_SPEF=$(1)/scaled/strip_$$corner.spef \
     $(CHECK_TIMING) scripts/flat_timing.tcl > $(1)/$$session.log 2>&1 || status=1; \
   grep -E '^(PASS|FAIL) ' $(1)/$$session.log || { tail -20 $(1)/$$session.log; echo "FAIL flat timing: $$session did not finish"; status=1; }; \
 done; \
