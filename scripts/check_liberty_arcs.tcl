@@ -7,6 +7,28 @@ set view $::env(VIEW)
 set corner $::env(CORNER)
 set problems {}
 
+# Both views read the corner's own parasitics, whose scale stands in the
+# *C_UNIT line of each file.
+proc spef_unit {file} {
+  set channel [open $file]
+  set unit ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+PF} $line -> unit] || [string match {\*D_NET*} $line]} {
+      break
+    }
+  }
+  close $channel
+  return $unit
+}
+
+set scale $::env(SPEF_SCALE)
+foreach name {TOP_SPEF STRIP_SPEF} {
+  set unit [spef_unit $::env($name)]
+  if {$unit eq "" || $unit != $scale} {
+    lappend problems "[file tail $::env($name)]: *C_UNIT '$unit' PF, where the $corner corner takes $scale"
+  }
+}
+
 # Ports of the partition whose paths are compared, on every copy
 set input_pins {span_in_valid span_in_drain span_in_beat[0] span_in_beat[127] stall_in ready_in
   drain_in_valid drain_in_data[0] drain_in_data[47]}
@@ -176,6 +198,7 @@ close $channel
 
 set report [open $::env(REPORT) w]
 puts $report "timing model $::env(STRIP_LIBERTY) against flat timing, $corner corner, margin $margin ns"
+puts $report "parasitics [file tail $::env(TOP_SPEF)] and [file tail $::env(STRIP_SPEF)], *C_UNIT $scale PF"
 puts $report [format "%-9s %-18s %-5s %9s %9s %9s" copy pin check model_ns flat_ns diff_ns]
 set compared 0
 set worst 0.0
