@@ -73,11 +73,17 @@ $(BGR)/%.png: $(BGR)/%.def $(FLOW)/common/picture.tcl
 	env FLOW_DIR=$(CURDIR)/$(FLOW) RESULTS=$(CURDIR)/$(BGR) LEVEL=top STAGE=$* \
 	  $(PICTURE) $(FLOW)/common/picture.tcl > $(BGR)/picture_$*.log 2>&1
 
+# Close-ups of the new cells, highlighted over the drawn layers
+$(BGR)/eco_cells_1.png: $(BGR)/final.gds eco/picture.py
+	$(GDS_MERGE) eco/picture.py -rd gds=$(BGR)/final.gds -rd def=$(BGR)/final.def \
+	  -rd cells=$(BGR)/new_cells.txt -rd lyp=$(KIT_DIR)/sg13g2.lyp -rd out=$(BGR)/eco_cells \
+	  > $(BGR)/picture_cells.log 2>&1 || { tail -20 $(BGR)/picture_cells.log; exit 1; }
+
 .PHONY: bgr bgr-eco bgr-final bgr-gds bgr-pictures
 bgr-eco: $(BGR)/eco.def
 bgr-final: $(BGR)/final.def
 bgr-gds: $(BGR)/final.gds
-bgr-pictures: $(BGR)/edit.png $(BGR)/final.png
+bgr-pictures: $(BGR)/edit.png $(BGR)/final.png $(BGR)/eco_cells_1.png
 bgr: bgr-synth bgr-final bgr-gds bgr-pictures
 $(BGR)/edit.def: $(BGR)/eco.def
 

@@ -17,6 +17,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # new and changed nets and no other.
 global_route -start_incremental
 
+# Timing of 1.0 on placement estimates, to hold the edited top against
+file delete $::env(RESULTS)/timing.csv
+estimate_parasitics -placement
+report_corner_timing start {slow fast slow_shift fast_shift}
+
 set block [ord::get_db_block]
 index_instances $block
 
@@ -197,6 +202,8 @@ foreach inst $new_cells {
 filler_placement -prefix ECO_FILL_ $fill_cells
 global_connect
 check_placement -verbose
+estimate_parasitics -placement
+report_corner_timing edit {slow fast slow_shift fast_shift}
 
 set touched [touched_nets]
 puts "eco: [llength $new_cells] cells added, [llength $removed_fill] fill cells removed, [llength $touched] nets touched"
