@@ -218,7 +218,8 @@ Metal2 (about 1.8 kOhm and 0.12 pF), which takes about 0.45 ns of the
 6.25 ns.
 
 Flat timing of the signed-off layouts, with both levels' extracted
-parasitics, bears the estimate out (run record Flat timing of the routed
+parasitics scaled for each corner as sign-off scales them, bears the
+estimate out (run record Flat timing of the routed
 top). In functional mode at the slow corner these are the least slacks of
 the hops it lists:
 
@@ -231,17 +232,18 @@ the hops it lists:
      - setup (ns)
      - hold (ns)
    * - span, issue register to P3
-     - issue to P0: 5.667 and 0.791
-     - +5.19
+     - issue to P0: 5.623 and 0.792
+     - +5.09
      - +0.79
    * - stall, P3 to the issue register
-     - top stall to issue: 3.649 and 0.532
-     - +3.65
-     - +0.53
+     - top stall to issue: 3.548 and 0.539
+     - +3.55
+     - +0.54
 
 The record lists no drain or line-ready hop on its own. Those hops, and
-every hop at the fast corner, lie within the session's worst slacks, +0.259
-ns of setup and +0.052 ns of hold, both inside a partition.
+every hop at the fast corner, lie within the sessions' worst slacks, +0.059
+ns of setup inside a partition and +0.028 ns of hold at the top. At the
+fast corner no hop has less than 0.19 ns of hold.
 
 Port budgets
 ------------
@@ -296,7 +298,7 @@ end its 4.0 ns share at the four pins, and the layout gives those pins a
 branch of their own behind one buffer at the top's reset select. On the
 net that also resets the top's own registers, an earlier layout spent
 5.96 ns on the way down to P2 (run record Top reset into the partitions).
-With the branch, flat timing in scan shift has +2.037 ns of setup slack at
+With the branch, flat timing in scan shift has +1.834 ns of setup slack at
 the slow corner, on that reset path (run record Flat timing of the routed
 top).
 
@@ -308,9 +310,8 @@ At the foot, P3's south outputs drive nothing and its south inputs are tied
 (``stall_in`` to 0, ``ready_in`` to 1, ``drain_in_valid`` to 0). The span
 and up hops each have a long wire behind a loaded driver, so only the
 short hop from the issue register into P0 was expected to be short of
-hold. In flat timing it holds by 0.791 ns at the slow corner, and no hop
-is below the session's +0.052 ns at the fast corner (run record Flat
-timing of the routed top).
+hold. In flat timing it holds by 0.792 ns at the slow corner and by
+0.288 ns at the fast corner (run record Flat timing of the routed top).
 
 In the last run of the record Top routing: channels, strip height and the
 partitions' clock, the four partition clock pins arrived between 1.29 and

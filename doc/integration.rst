@@ -294,9 +294,9 @@ output except ``scan_out`` comes from a register. Of the 8.0 ns on
 ``rst_n``, 4.0 ns lie inside the partitions, where in test mode the reset
 runs on to the flops.
 
-The least hold slack of the whole block in flat timing, +0.052 ns at the
-fast corner, is inside a partition, from a lane's address register into
-its line-buffer SRAM (run record Flat timing of the routed top). The ports
+The least hold slack of the whole block in flat timing, +0.028 ns at the
+fast corner, is a path of the top alone, from the AXI read buffer into an
+image staging SRAM (run record Flat timing of the routed top). The ports
 are not among the five least hold paths of the core clock.
 
 The partitions are inside the block, and the chip does not connect to them.
