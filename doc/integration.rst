@@ -15,6 +15,33 @@ What is seen at the ports is defined in the specification (Semnan-SRE
 interface). These notes give what the chip needs around the block, and
 what it can expect of the views in the hand-off package.
 
+Release 1.1
+-----------
+
+Release 1.1 adds one register bit, ``CTRL.BGR`` (``CTRL[1]``, reset 0). With
+it set, every pixel on ``disp_data`` carries blue in ``[23:16]`` and red in
+``[7:0]``, for the second panel of the chip, whose interface takes blue in
+the high byte. With it clear the stream is as in release 1.0. The order is
+taken once a frame, when the frame's first beat enters the block's display
+FIFO, and every beat of a frame has one order. That happens before the beat
+reaches the port, and well before it while the panel holds ``disp_ready``
+low, so a write of the bit that completes after the next frame's first beat
+has entered the FIFO takes effect one frame later (specification, section
+Pixel order). Software that switches the order should write the bit while
+the engine is stopped, or allow for that frame. A core reset clears it.
+
+Nothing else changes for the chip. The ports, pins, outline, supply
+straps, clocks, modes and port budgets are those of 1.0, and the partition
+is the same layout. The top was changed by an ECO on its routed database
+(run record Release 1.1 ECO): 53 logic cells, 26 repair buffers and 65
+antenna diodes were added in gaps of fill, and no 1.0 cell other than fill
+moved or was removed. The two
+new registers are on scan chain 26, which grows from 619 to 621 flops.
+
+The views of 1.1 differ from those of 1.0 in two ways. The top's views come
+from the ECO's layout, and the timing models of both levels are written
+for each corner from that corner's scaled parasitics (see Hand-off views).
+
 Outline and pins
 ----------------
 
@@ -552,7 +579,7 @@ when a level is laid out again.
    * - ``[31:24]``
      - ``clk``
      - 8
-     - 618 or 619
+     - 618 to 621
      - the top's core logic
    * - ``[32]``
      - ``ring_clk``
@@ -561,7 +588,8 @@ when a level is laid out again.
      - the ring node
 
 The lengths are those that the released layouts recorded when they
-stitched the chains (run record Hand-off views and their checks). Each chain is a plain
+stitched the chains (run record Hand-off views and their checks), with
+chain 26 at 621 flops since the 1.1 ECO put its two registers on it. Each chain is a plain
 shift register, without lockup latches, so a bit reaches ``scan_out``
 after as many shift clocks as its chain has flops. A full load of the
 longest chain takes 725 shifts, 36.25 us at 20 MHz.
@@ -668,15 +696,28 @@ commits that they were built from.
      - every other file with its SHA-256 checksum, after the commit the
        views were built from
    * - ``logs/``
-     - logs of the constraint writer and the scan trace
+     - logs of the model writer, the constraint writer and the scan trace
 
 The kit has one set of extraction rules, and it is nominal. Sign-off times
 the slow corner with that extraction's capacitance scaled by 1.12 and the
 fast corner with it scaled by 0.88, and resistance stays nominal at both.
 The typical SPEF is therefore the extraction as it is, and the slow and fast
 files differ from it only in their ``*C_UNIT`` line (1.12 and 0.88 PF), which
-scales every capacitance in the file. Note that the timing models were
-written from the nominal extraction at every corner.
+scales every capacitance in the file.
+
+The hand-off writes the timing models of both levels itself, one corner to
+a session, so that no corner's delays reach another corner's model. Each
+corner's model is written from that corner's SPEF in the package, so the
+slow and fast models see the capacitance that sign-off times those corners
+with. The constraints are read without port drivers, because a driver on
+the clock port would be counted into every arc. The top's models read the
+partition by the package's model of the same corner, and the top's LEF and
+models come from the database of the handed-off top, which includes the
+1.1 ECO. The partition's LEF is the abstract that the top was laid out
+against. With the typical SPEF the models equal the flow's own views byte
+for byte. In release 1.0 all three models were written from the nominal
+extraction, and the partition's slow model was up to 0.127 ns optimistic
+in setup on the drain chain (run record Hand-off views of release 1.1).
 
 Each SDC file was written by the timer after it had read the project's
 constraints in that mode on the routed layout with its parasitics. It holds
@@ -729,9 +770,9 @@ the released layouts.
        and the chip must connect on TopMetal2 alone.
    * - Liberty
      - The top is timed once with the partition as its model and once
-       flat, with the same parasitics, and the worst setup and hold slack
-       through 17 ports of every copy must agree within 0.10 ns, at all
-       three corners.
+       flat, with that corner's parasitics on both sides, and the worst
+       setup and hold slack through 18 ports of every copy must agree
+       within 0.10 ns, at all three corners. They agreed within 0.017 ns.
      - Scan shift mode, the reset, strip index and scan ports, and the
        top's own models, which no level above reads yet.
    * - DEF, netlist
@@ -773,9 +814,8 @@ The equivalence checker proved both routed netlists equal to the RTL.
 Open items
 ----------
 
-* The Liberty models hold functional mode only and were written from the
-  nominal extraction at every corner. No chip-level tool has read the
-  views yet, so whether a chip router joins the supply on TopMetal2 alone,
+* The Liberty models hold functional mode only. No chip-level tool has
+  read the views yet, so whether a chip router joins the supply on TopMetal2 alone,
   and not on the Metal1 and Metal5 shapes of the supply pins, is open.
 * The static drop with a chip feed rests on ideal sources at the feed
   points and on an assumed bump array, since the chip's bump map is not

@@ -1,7 +1,7 @@
 Release 1.0 from a clean checkout
 =================================
 
-Release 1.0 is commit dd44064, tagged ``1.0``. We cloned it into a fresh
+Release 1.0 is commit dd44064. We cloned it into a fresh
 folder beside the project, linked ``build/`` to an empty folder and ran:
 
 .. code-block:: text
