@@ -87,7 +87,7 @@ Top ports
    * - ``disp_data``
      - out
      - 48
-     - two pixels, RGB888: ``[23:0]`` is the even pixel, ``[47:24]`` the odd one
+     - two pixels, RGB888, or blue first in a frame that takes ``CTRL.BGR`` (see Pixel order): ``[23:0]`` is the even pixel, ``[47:24]`` the odd one
    * - ``disp_sof``
      - out
      - 1
@@ -393,11 +393,59 @@ The display stream carries each frame in full: ``FRAME_LINES`` lines of 640
 beats, in order, with ``disp_sof`` on the first beat of the frame and
 ``disp_eol`` on the last beat of each line. Beat k of a line carries pixels 2k
 (in ``[23:0]``) and 2k + 1 (in ``[47:24]``), each as red ``[23:16]``, green
-``[15:8]`` and blue ``[7:0]``. ``disp_valid``, once asserted, stays asserted
+``[15:8]`` and blue ``[7:0]`` in the normal pixel order (see Pixel order
+below). ``disp_valid``, once asserted, stays asserted
 with the same data until ``disp_ready`` is seen. Within a line, once its first beat is valid, the
 beats follow one per cycle for as long as ``disp_ready`` is held high. The
 engine renders up to two lines ahead of the display. The display stream is paced only by
 ``disp_ready`` and by rendering.
+
+Pixel order
+-----------
+
+Release 1.1 adds a blue-first pixel order, chosen by ``CTRL.BGR``. With
+the bit at 0 the display stream is as described above. With the bit at 1
+every pixel of the display stream, both pixels of every beat, carries blue
+in ``[23:16]``, green in ``[15:8]`` and red in ``[7:0]``. For example, a
+pixel with red 0x12, green 0x34 and blue 0x56 is sent as 0x123456 in the
+normal order and as 0x563412 in the blue-first order. Rendering and the
+line buffers are not affected, because only the display unit swaps red
+and blue. The cycle timing of the display stream is the same in both
+orders.
+
+Every frame has one order. The display unit takes the bit in the cycle in
+which the frame's first beat is written into its display FIFO, swaps red
+and blue there, and gives every later beat of the frame the same order. A
+frame in progress is therefore never changed by a write. A core reset
+clears the bit.
+
+The FIFO write is not seen at the ports, but two bounds place it. A line
+starts on the display only with 7 of its beats in the FIFO, so the first
+beat is written at least 8 cycles before it appears with ``disp_valid``.
+The FIFO has 16 entries and a drain request is sent only on one of 16
+credits. When the frame's first beat is requested, at most 15 earlier beats
+are on their way or waiting, so the 16th beat before it has been loaded
+into the output register and the 17th has been accepted by the display. The
+write thus comes no earlier than the cycle in which the display accepts the
+17th beat before the frame's first beat. Both bounds were checked in
+simulation, and both are reached.
+
+Seen from the ports, a frame takes the value that ``CTRL.BGR`` holds at some
+moment in a window that opens in the cycle in which the display accepts the
+17th beat before the frame's first beat, and closes in the first cycle in
+which that first beat is shown. For the first frame after a core reset the
+window opens at the write that sets ``ENABLE``, because no frame starts
+before it. The core performs a ``CTRL`` write at some moment after its
+request enters the ring and before its answer leaves the node.
+
+Note that a write that completes after the next frame's first beat has
+entered the FIFO applies one frame later. While the display holds
+``disp_ready`` low, that can be long before the beat is shown. For example,
+when the display stalls on the last beat of a frame, the next frame's first
+beat is normally written into the FIFO early in the stall, and a write of
+``CTRL`` made later in the stall changes only the frame after the next one.
+To change the order from a given frame on, the write must be answered
+before the display accepts the 17th beat before that frame's first beat.
 
 Register ring
 -------------
@@ -454,7 +502,7 @@ read back what was written, and the limits on ``LIST_COUNT`` and
      - ``CTRL``
      - RW
      - 0
-     - ``[0]`` ENABLE
+     - ``[0]`` ENABLE, ``[1]`` BGR (release 1.1): blue-first pixel order, taken once a frame (see Pixel order)
    * - 0x02
      - ``STATUS``
      - RO
@@ -579,6 +627,8 @@ Where requests meet
      - the drain read wins and the strip's lanes hold for one cycle
    * - ``ENABLE`` cleared during a frame
      - that frame completes on the display
+   * - a write of ``CTRL.BGR`` in the cycle in which a frame's first beat is written into the display FIFO
+     - the order of that frame is free, old or new, and all its beats keep it. Seen from the ports, every frame whose window (see Pixel order) overlaps the write, from its request entering the ring to its answer leaving the node, may take either order
 
 Span bus
 --------
