@@ -65,3 +65,8 @@ equivalence-bad:
 	mkdir -p $(EQCHECK_DIR)/cases
 	tclsh tests/cases/flip_gate.tcl $(call eqcheck_netlist,strip) $(EQCHECK_DIR)/cases/flip_gate.v
 	$(call equivalence,strip,$(EQCHECK_DIR)/cases/flip_gate.v,$(EQCHECK_DIR)/strip_bad)
+
+# The routed netlist of the release 1.1 ECO (eco/eco.mk) against the patched RTL
+.PHONY: equivalence-bgr
+equivalence-bgr:
+	$(call equivalence,bgr,$(BUILD)/bgr/final.v,$(EQCHECK_DIR)/bgr)
