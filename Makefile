@@ -125,26 +125,35 @@ strip: strip-synth strip-final strip-gds strip-views strip-pictures
 top: top-synth top-final top-gds top-pictures
 early: $(addprefix early-,$(LEVELS))
 functional: $(addprefix functional-,$(LEVELS))
-CI_STEPS := functional-strip functional-top strip top early-strip early-top \
-	strip-check-floorplan top-check-floorplan gate-strip gate-top equivalence-strip equivalence-top
+# Two lanes side by side: the functional groups on the RTL, and the layouts
+# with their checks, the 1.1 ECO and its bench runs
+CI_FUNCTIONAL := functional-strip functional-top
+CI_LAYOUT := strip top early-strip early-top strip-check-floorplan top-check-floorplan \
+	gate-strip gate-top equivalence-strip equivalence-top \
+	bgr bgr-check-floorplan equivalence-bgr bgr-bench bgr-bench-old-rtl
 ci:
-	scripts/ci.sh $(CI_STEPS)
+	scripts/ci.sh $(CI_FUNCTIONAL) -- $(CI_LAYOUT)
 FORCE:
 
 # The whole sign-off: each level rebuilt to GDS, the sign-off command on the
-# partition and then on the top (whose levels check reads the partition's
-# verdict), and our own checks. Run it with -k, so that one miss does not
-# hide the rest.
+# partition, on the 1.0 top and on the top with the 1.1 ECO (whose levels
+# checks read the partition's verdict), our own checks of all three, and
+# the 1.1 hand-off package. Run it with -k, so that one miss does not hide
+# the rest.
 # SIGNOFF_FLAGS takes --release and --record.
 SIGNOFF_CORES ?= 12
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-strip signoff-top
-signoff: signoff-strip signoff-top checks strip-check-floorplan top-check-floorplan \
-	equivalence-strip equivalence-top handoff handoff-check
+.PHONY: signoff signoff-1.0 signoff-strip signoff-top signoff-bgr
+signoff: signoff-strip signoff-top signoff-bgr checks bgr-checks strip-check-floorplan top-check-floorplan \
+	equivalence-strip equivalence-top equivalence-bgr handoff handoff-check
+signoff-1.0: signoff-strip signoff-top checks strip-check-floorplan top-check-floorplan \
+	equivalence-strip equivalence-top
 signoff-strip: strip strip-views
 	signoff run signoff/sre_strip.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
 signoff-top: top | signoff-strip
 	signoff run signoff/sre_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
+signoff-bgr: bgr | signoff-strip
+	signoff run signoff/sre_top_bgr.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
 
 include scripts/handoff.mk
 

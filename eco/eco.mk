@@ -89,7 +89,7 @@ $(BGR)/edit.def: $(BGR)/eco.def
 
 # Own checks on the ECO's layout and RTL, as on the 1.0 top
 SCAN_RECORDS_bgr := $(foreach first,0 6 12 18,$(first):build/strip/scan_chains.csv) 0:$(BGR)/scan_chains.csv
-.PHONY: bgr-checks bgr-check-scan bgr-check-xcheck bgr-check-flat-timing bgr-check-floorplan equivalence-bgr
+.PHONY: bgr-checks bgr-check-scan bgr-check-xcheck bgr-check-flat-timing bgr-check-floorplan
 bgr-checks: bgr-check-scan bgr-check-xcheck bgr-check-flat-timing bgr-check-floorplan
 
 bgr-check-scan:
@@ -107,6 +107,12 @@ bgr-check-floorplan:
 	  $(CHECK) scripts/check_floorplan.tcl > $(BGR)/check_final.log 2>&1 || { cat $(BGR)/check_final.log; exit 1; }
 	grep '^check_floorplan' $(BGR)/check_final.log
 
-# The ECO's routed netlist against the patched RTL
-equivalence-bgr:
-	$(call equivalence,bgr,$(BGR)/final.v,$(EQCHECK_DIR)/bgr)
+# Pictures kept in the repository
+figures: doc/figures/sre_top_bgr.png doc/figures/sre_top_bgr_small.png doc/figures/sre_top_bgr_cells.png
+doc/figures/sre_top_bgr.png: $(BGR)/final.png
+	mkdir -p doc/figures
+	cp $< $@
+doc/figures/sre_top_bgr_small.png: $(BGR)/final.png
+	cp $(BGR)/final_small.png $@
+doc/figures/sre_top_bgr_cells.png: $(BGR)/eco_cells_1.png
+	cp $< $@
