@@ -8,7 +8,8 @@ faults they could show. Rows 1 to 10 are their findings. Rows 11 and 12 were
 found later by reading the plan, and row 13 by bench runs. Rows 14 to 16
 come from a review of the span bus width, a later change of architecture,
 by a reviewer who had no part in it (run record Span bus review: lane
-groups and wide images). Each fix went into the plan or the specification. Bench runs are named by the testbench's
+groups and wide images). Row 17 was found in the first layout of the
+release 1.1 ECO. Each fix went into the plan or the specification. Bench runs are named by the testbench's
 ``+test=NAME`` and run records by their titles.
 
 .. list-table::
@@ -188,3 +189,16 @@ groups and wide images). Each fix went into the plan or the specification. Bench
        reach the screen (the specification, section Display list).
      - ``+test=images``, with a 2,047-pixel image, and the model's
        hand-worked costs. No run shows the old 4-cycle gap.
+   * - 17
+     - Release 1.1's pixel order, taken when a frame's first beat is loaded
+       into the display output register, needs that register's load and
+       first-beat terms as the select of 32 multiplexers. In the routed 1.0
+       top they arrive within 0.7 ns of the clock edge and the 48 data
+       registers span 500 um, so the ECO missed setup by 2.2 ns.
+     - serious
+     - The order is taken when a frame's first beat enters the display
+       FIFO, where the multiplexers sit beside P0's drain outputs with over
+       3 ns of slack. The specification names that event and its bounds at
+       the ports, and a write answered after it applies one frame later.
+     - run record Release 1.1 ECO: blue-first pixel order on the routed
+       top, and ``+test=core_reset``

@@ -8,7 +8,11 @@ commit 62eebda each corner reads the extraction with its capacitance
 scaled as sign-off times that corner, by 1.12 at the slow corner and 0.88
 at the fast one. Before that the check read the nominal extraction at
 every corner, which made the slow corner look better and the fast corner
-look worse for hold than sign-off's parasitics.
+look worse for hold than sign-off's parasitics. The check fails unless each
+copy carries its corner's scale: given the top's SPEF already scaled for
+the fast corner, the slow session stops with "has no capacitance unit of 1
+PF to scale". ``make check-flat-timing-bad`` and
+``check-flat-timing-bad-spef`` still fail as before.
 
 The figures below are those of the released layouts (the partition of
 commit e1dd580 and the top of commit c78c032, which the release run of

@@ -10,9 +10,10 @@ timing models of both levels and the top's abstract are no longer copied
 from the flow's views. The hand-off writes them with its own script,
 ``scripts/handoff_views.tcl``, from the database in the source folder.
 
-The package of this record was built from commit 057cf45 with the changes
-below in the work tree, on the ECO layout whose ``final.def`` has the
-SHA-256 ``83c0b1a9d2aebcd5...``.
+The figures of this record come from the package built in the working
+checkout at commit 19c06f6, on the ECO's final layout, and the release run
+of that commit rebuilt and checked the same package (run record Release 1.1
+from a clean checkout).
 
 Cause
 -----
@@ -153,8 +154,9 @@ least setup slack at the slow corner is inside the partition lanes
 (``g_lane[0].u_lane.p1_slope_right[1]`` to ``p2_cover[1]``), and the least
 hold slack at the fast corner is from the AXI port's entry register into the
 odd image staging SRAM. So the optimism of the 1.0 models hid no miss in
-the 1.0 layouts, but the released flat figures overstate the margin. The
-flat check itself was not changed here.
+the 1.0 layouts, but the released flat figures overstated the margin. The
+flat check reads the scaled parasitics since commit 62eebda (run record
+Flat timing of the routed top).
 
 Bad cases
 ---------

@@ -26,3 +26,6 @@ layout_top_groups,top,grt,-0.306,-0.56,0.101,522,,633224
 layout_top_groups,top,final,0.455,0.000,0.055,,0,633739
 signoff_top_groups,top,signoff,0.178,0.000,0.030,,0,633739
 release_1_0,both,signoff,0.178,0.000,0.030,,0,633739
+eco_bgr,bgr,edit,-0.050,-0.068,0.100,,,
+eco_bgr,bgr,final,0.444,0.000,0.055,,0,635221
+signoff_bgr,bgr,signoff,0.178,0.000,0.030,,0,635221
