@@ -171,3 +171,4 @@ include scripts/checks.mk
 include scripts/feed.mk
 include scripts/density.mk
 include eco/eco.mk
+include scripts/antenna.mk
