@@ -39,10 +39,10 @@ its pins by their port names. It then adds:
    * - 4 ``buf_2``
      - among the multiplexers, one for each eight
      - the select
-   * - 6 gates, ``mux2_1``, ``frame_bgr``
+   * - 5 gates, ``mux2_1``, ``frame_bgr``
      - beside the ``answer_count`` registers and P0's ``drain_out_valid``
      - the frame's first beat and the frame's order
-   * - 9 gates, ``ctrl_bgr``
+   * - 8 gates, ``mux2_1``, ``ctrl_bgr``
      - beside the ring node's held access and the register file
      - the write of ``CTRL[1]`` and its read-back into ``access_rdata[1]``
    * - 65 ``antennanp``
@@ -93,8 +93,8 @@ Beats enter the FIFO from P0's drain register, whose 48 outputs sit within
 91 um on the partition's north edge with over 3 ns of slack to the FIFO, and
 the frame's first answer is known from registers early in the cycle. So
 the RTL takes the order there. The specification names that event, and the
-testbench holds the stream to it (run record Release 1.1 pixel order in
-the testbench). The price is that a write which completes after the next
+testbench holds the stream to it (run record Blue-first pixel order in the
+testbench). The price is that a write which completes after the next
 frame's first beat has entered the FIFO applies one frame later.
 
 What failed on the way
@@ -104,7 +104,7 @@ What failed on the way
 - The first FIFO-side layout had no repair. Its long new branches (from
   ``access_ack`` and ``armed`` to gates beside ``ctrl_enable``, 500 um away)
   broke the 1.00 ns slew limit at 12 pins, up to 1.07 ns, and the global
-  router rerouted neighbours to clear an overflow of 12. The gates now sit
+  router rerouted neighbours to clear an overflow of 7. The gates now sit
   beside the registers that feed them, and repair buffers what is long.
 - Looking a register up by its stem found two ``held_write`` flops, the
   original and a clone from 1.0's repair, and the chain trace stopped at an
@@ -230,9 +230,14 @@ proves it equal to the patched RTL's synthesis.
 Not checked
 -----------
 
-- The 65 diodes follow the top's rule for partition edges. Sign-off does not
-  see antenna faults across a partition edge, and the stricter antenna deck
-  was not run on the ECO's GDS.
+- Sign-off does not see antenna faults across a partition edge, where the
+  65 new diodes sit. The kit's antenna deck, made stricter so that it
+  counts no diode reached only through upper metal (``make
+  antenna-strict-top antenna-strict-bgr``, about 37 minutes each on one
+  core), found nothing in the GDS of either the 1.0 top or the ECO's top.
+  The report's verdict fails on a report with a ratio over 220
+  (``make antenna-strict-bad``), but the deck itself was not seen to fail
+  on a faulty layout of this design.
 - The goals (at most 90 cells added, at most 290 nets rerouted) were set
   from the change's designed size and the repair of the first run, not
   before any layout existed.

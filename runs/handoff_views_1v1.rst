@@ -12,8 +12,8 @@ from the flow's views. The hand-off writes them with its own script,
 
 The figures of this record come from the package built in the working
 checkout at commit 19c06f6, on the ECO's final layout, and the release run
-of that commit rebuilt and checked the same package (run record Release 1.1
-from a clean checkout).
+of commit 1d3f9d3, whose scripts and layouts are the same, rebuilt and
+checked the package again (run record Release 1.1 from a clean checkout).
 
 Cause
 -----

@@ -29,3 +29,4 @@ release_1_0,both,signoff,0.178,0.000,0.030,,0,633739
 eco_bgr,bgr,edit,-0.050,-0.068,0.100,,,
 eco_bgr,bgr,final,0.444,0.000,0.055,,0,635221
 signoff_bgr,bgr,signoff,0.178,0.000,0.030,,0,635221
+release_1_1,both,signoff,0.178,0.000,0.030,,0,635221
