@@ -132,7 +132,8 @@ The whole run with ``--record`` had written them in the working checkout
 while that release run was going. Commit 1d3f9d3 adds those rows and
 changes nothing else that the build reads, and its run is the one above.
 
-CI from a fresh clone of commit 19c06f6, whose design and scripts are
-those of 1d3f9d3, passed 17 of 17 steps in 1,115 s in two lanes side by
-side, the ECO stage, its floorplan check, its proof and both 1.1 bench runs
-included, with the same three routed DEFs.
+CI from a fresh clone, with an empty home folder, passed 17 of 17 steps in
+two lanes side by side, the ECO stage, its floorplan check, its proof and
+both 1.1 bench runs included, with the same three routed DEFs: in 1,115 s
+at commit 19c06f6, and in 918 s at commit 03ce507, which adds the records
+and the strict antenna check to 1d3f9d3.

@@ -152,8 +152,7 @@ Closed:
 - the static IR drop of the top with a sparse feed, and the kit's density
   rules on both levels;
 - CI from a fresh clone (`.ci/run`), with the ECO stage: 17 of 17 steps
-  passed in 19 minutes at commit 19c06f6 (whose design and scripts are
-  those of 1d3f9d3), in two lanes side by side, and
+  passed in 15 minutes at commit 03ce507, in two lanes side by side, and
   the clone's routed layouts of the partition, the 1.0 top and the ECO were
   those of the release run (the same final DEFs).
 
