@@ -13,7 +13,11 @@ if {$mode ni {func shift}} { error "unknown mode '$mode' (func or shift)" }
 set views [expr {[info exists ::env(SRE_VIEWS)] && $::env(SRE_VIEWS) eq "1"}]
 
 # Core clock
-set period [dict get {func 8.0 shift 50.0} $mode]
+# The 140 MHz grade (release 1.2) runs the same constraints with SRE_PERIOD
+# at 7.14, and every fixed delay below follows from that period.
+set func_period 8.0
+if {[info exists ::env(SRE_PERIOD)]} { set func_period $::env(SRE_PERIOD) }
+set period [dict get [list func $func_period shift 50.0] $mode]
 set setup_uncertainty 0.25
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
@@ -78,10 +82,11 @@ set_output_delay {*}$outside -min 0.0 $bus_outputs
 # Reset
 # rst_n is asserted asynchronously and released through our own
 # synchronizer, or drives the flops directly in test mode. We bound it to
-# 4.0 ns from the pin instead of timing it to the clock. The top drives it
-# from its own synchronized reset, or in test mode from its rst_n port, and
-# then keeps 4.0 ns of its 8.0 ns bound for itself.
-set_max_delay 4.0 -ignore_clock_latency -from [get_ports rst_n]
+# half a core cycle from the pin (4.0 ns at 8.0 ns) instead of timing it to
+# the clock. The top drives it from its own synchronized reset, or in test
+# mode from its rst_n port, and keeps the other half of its one-cycle bound
+# for itself.
+set_max_delay [expr {$func_period / 2}] -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Strip index

@@ -12,7 +12,11 @@ if {$mode ni {func shift}} { error "unknown mode '$mode' (func or shift)" }
 set views [expr {[info exists ::env(SRE_VIEWS)] && $::env(SRE_VIEWS) eq "1"}]
 
 # Core clock
-set core_period [dict get {func 8.0 shift 50.0} $mode]
+# The 140 MHz grade (release 1.2) runs the same constraints with SRE_PERIOD
+# at 7.14, and every fixed delay below follows from that period.
+set func_period 8.0
+if {[info exists ::env(SRE_PERIOD)]} { set func_period $::env(SRE_PERIOD) }
+set core_period [dict get [list func $func_period shift 50.0] $mode]
 create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
@@ -90,20 +94,20 @@ set_output_delay {*}$ring -min 0.0 [get_ports ring_out_*]
 # Resets
 # Both resets are asserted asynchronously and released through a
 # synchronizer in their own domain, or drive the flops directly in test
-# mode. We bound each to 8.0 ns from its port instead of timing it to a
-# clock. In test mode rst_n runs on through the partitions' rst_n pins, and
-# the partitions take 4.0 ns of the bound behind them.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# mode. We bound each to one core cycle from its port instead of timing it
+# to a clock. In test mode rst_n runs on through the partitions' rst_n pins,
+# and the partitions take half of the bound behind them.
+set_max_delay $func_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
-# Our 4.0 ns share of rst_n's bound ends at the partitions' rst_n pins. The
+# Our half of rst_n's bound ends at the partitions' rst_n pins. The
 # partitions' timing views are written in functional mode, where rst_n
 # reaches only their synchronizers, so their pin arc leaves out the 2.4 ns
 # test-mode tree behind it, and without this bound the path through the
-# bypass would be given the whole 8.0 ns. The path exists in shift mode
+# bypass would be given the whole cycle. The path exists in shift mode
 # only. Where the partitions are Verilog modules rather than views (flat
-# timing), their pins are no endpoints and the whole 8.0 ns bound judges.
+# timing), their pins are no endpoints and the whole bound judges.
 if {[llength [get_lib_cells -quiet */sre_strip]]} {
-    set_max_delay 4.0 -ignore_clock_latency -from [get_ports rst_n] \
+    set_max_delay [expr {$func_period / 2}] -ignore_clock_latency -from [get_ports rst_n] \
         -to [get_pins -of_objects [get_cells -filter "ref_name == sre_strip" *] -filter "direction == input && name == rst_n"]
 }
 
@@ -113,10 +117,10 @@ if {[llength [get_lib_cells -quiet */sre_strip]]} {
 # held still from before their control changes until it is answered. We
 # bound every path across to one core cycle, so a bundle settles at least
 # one core cycle before the synchronized control can take it.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $func_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # the same handshake, answer side
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $func_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # Scan chains
