@@ -75,7 +75,7 @@ endef
 # Synthesis of one level
 define synthesis_rules
 $(BUILD)/$(1)/synth/inputs.sha256: FORCE $$(BLOCK_LIBS_$(1))
-	$$(call content_stamp,$$(RTL_$(1)) $$(SDC_$(1)) $$(SDC_INCLUDE_DIR)/sdc.tcl tools/synth.tcl $$(SYNTH_LIBS_$(1)) $$(SYNTH_LEFS_$(1)),\
+	$$(call content_stamp,$$(RTL_$(1)) $$(SDC_$(1)) $$(SDC_INCLUDE_DIR)/sdc.tcl tools/synth.tcl $$(SYNTH_LIBS_$(1)) $$(SYNTH_LEFS_$(1)) $$(SYNTH_INPUTS_$(1)),\
 		'$$(SYNTH_OPTIONS)' '$$(DONT_USE)' '$$(BLOCKS_$(1))' '$$(RESETS_$(1))')
 
 $(BUILD)/$(1)/synth/$(DESIGN_$(1)).v: $(BUILD)/$(1)/synth/inputs.sha256
@@ -172,3 +172,5 @@ include scripts/feed.mk
 include scripts/density.mk
 include eco/eco.mk
 include scripts/antenna.mk
+include grade/grade.mk
+include grade/checks.mk

@@ -11,13 +11,19 @@ GDS_MERGE ?= klayout -zz -r
 
 FLOW := flow
 netlist = $(or $(NETLIST_$(1)),build/$(1)/synth/sre_$(1).v)
-COMMON_TCL := $(FLOW)/common/kit.tcl $(FLOW)/common/procs.tcl $(FLOW)/common/scan.tcl
+
+# A build is a level laid out once: strip and top are releases 1.0 and 1.1,
+# and the 140 MHz grade adds its own builds of both levels, with the grade's
+# period and settings in STAGE_ENV and STAGE_INPUTS.
+level = $(or $(LEVEL_$(1)),$(1))
+COMMON_TCL := $(FLOW)/common/kit.tcl $(FLOW)/common/procs.tcl $(FLOW)/common/scan.tcl $(FLOW)/common/spares.tcl
 
 # Inputs of a stage beyond its script, the level's settings and the stage
 # before it
 STAGE_INPUTS_strip_place := $(FLOW)/strip/capacity.tcl
 STAGE_INPUTS_strip_grt := $(FLOW)/strip/capacity.tcl
 STAGE_INPUTS_top_place := $(FLOW)/top/capacity.tcl
+STAGE_INPUTS_top_cts := $(FLOW)/common/early_clock.tcl
 STAGE_INPUTS_top_grt := $(FLOW)/top/capacity.tcl
 
 # The SRAM kit's bit-cell placeholders have no layout of their own.
@@ -32,19 +38,19 @@ define content_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# One stage of one level: $(1) level, $(2) stage
+# One stage of one build: $(1) build, $(2) stage
 define run_stage
-	cd $(CURDIR) && env FLOW_DIR=$(CURDIR)/$(FLOW) RESULTS=$(CURDIR)/build/$(1) LEVEL=$(1) \
-	  NETLIST=$(CURDIR)/$(call netlist,$(1)) SDC_FILE=$(CURDIR)/constraints/sre_$(1).sdc SRE_MODE=func \
-	  $(PNR) $(FLOW)/$(1)/$(2).tcl > build/$(1)/$(2).log 2>&1 || { tail -20 build/$(1)/$(2).log; exit 1; }
+	cd $(CURDIR) && env FLOW_DIR=$(CURDIR)/$(FLOW) RESULTS=$(CURDIR)/build/$(1) LEVEL=$(call level,$(1)) \
+	  NETLIST=$(CURDIR)/$(call netlist,$(1)) SDC_FILE=$(CURDIR)/constraints/sre_$(call level,$(1)).sdc SRE_MODE=func \
+	  $(STAGE_ENV_$(1)) $(PNR) $(FLOW)/$(call level,$(1))/$(2).tcl > build/$(1)/$(2).log 2>&1 || { tail -20 build/$(1)/$(2).log; exit 1; }
 endef
 
-# $(1) level, $(2) stage, $(3) the stage before it, or the netlist and
+# $(1) build, $(2) stage, $(3) the stage before it, or the netlist and
 # other inputs of the first stage
 define layout_stage
 build/$(1)/$(2).sum: $(3) FORCE
-	$$(call content_sum,$(3) constraints/sre_$(1).sdc $(COMMON_TCL) $(FLOW)/$(1)/settings.tcl \
-	  $(FLOW)/$(1)/$(2).tcl $(STAGE_INPUTS_$(1)_$(2)))
+	$$(call content_sum,$(3) constraints/sre_$(call level,$(1)).sdc $(COMMON_TCL) $(FLOW)/$(call level,$(1))/settings.tcl \
+	  $(FLOW)/$(call level,$(1))/$(2).tcl $(STAGE_INPUTS_$(call level,$(1))_$(2)) $(STAGE_INPUTS_$(1)))
 
 build/$(1)/$(2).def: build/$(1)/$(2).sum
 	$(if $(filter floorplan,$(2)),rm -f build/$(1)/figures.csv build/$(1)/timing.csv)
@@ -72,7 +78,7 @@ build/$(1)/final.gds: build/$(1)/final.def $(FLOW)/common/gds.py
 	  -rd out=build/$(1)/final.gds > build/$(1)/gds.log 2>&1 || { tail -20 build/$(1)/gds.log; exit 1; }
 
 build/$(1)/%.png: build/$(1)/%.def $(FLOW)/common/picture.tcl
-	env FLOW_DIR=$(CURDIR)/$(FLOW) RESULTS=$(CURDIR)/build/$(1) LEVEL=$(1) STAGE=$$* \
+	env FLOW_DIR=$(CURDIR)/$(FLOW) RESULTS=$(CURDIR)/build/$(1) LEVEL=$(call level,$(1)) STAGE=$$* \
 	  $$(PICTURE) $(FLOW)/common/picture.tcl > build/$(1)/picture_$$*.log 2>&1
 
 .PHONY: $(1)-gds $(1)-pictures $(1)-check-floorplan
@@ -81,7 +87,7 @@ $(1)-pictures: build/$(1)/place.png build/$(1)/final.png
 
 $(1)-check-floorplan: build/$(1)/place.def
 	for stage in floorplan place; do \
-	  env FLOW_DIR=$(CURDIR)/$(FLOW) RESULTS=$(CURDIR)/build/$(1) LEVEL=$(1) STAGE=$$$$stage \
+	  env FLOW_DIR=$(CURDIR)/$(FLOW) RESULTS=$(CURDIR)/build/$(1) LEVEL=$(call level,$(1)) STAGE=$$$$stage $(STAGE_ENV_$(1)) \
 	    $$(CHECK) scripts/check_floorplan.tcl > build/$(1)/check_$$$$stage.log 2>&1 || { cat build/$(1)/check_$$$$stage.log; exit 1; }; \
 	done
 endef
@@ -101,13 +107,13 @@ build/top/final.gds: build/strip/final.gds
 # without port drivers.
 define level_views
 build/$(1)/views.sum: build/$(1)/final.def FORCE
-	$$(call content_sum,build/$(1)/final.def constraints/sre_$(1).sdc $(COMMON_TCL) $(FLOW)/$(1)/settings.tcl $(FLOW)/common/views.tcl)
+	$$(call content_sum,build/$(1)/final.def constraints/sre_$(call level,$(1)).sdc $(COMMON_TCL) $(FLOW)/$(call level,$(1))/settings.tcl $(FLOW)/common/views.tcl $(STAGE_INPUTS_$(1)))
 
 $(2) &: build/$(1)/views.sum
 	mkdir -p build/$(1)/views
 	for corner in slow typ fast; do \
-	  env FLOW_DIR=$(CURDIR)/$(FLOW) RESULTS=$(CURDIR)/build/$(1) LEVEL=$(1) SDC_FILE=$(CURDIR)/constraints/sre_$(1).sdc \
-	    SRE_MODE=func SRE_VIEWS=1 CORNER=$$$$corner \
+	  env FLOW_DIR=$(CURDIR)/$(FLOW) RESULTS=$(CURDIR)/build/$(1) LEVEL=$(call level,$(1)) SDC_FILE=$(CURDIR)/constraints/sre_$(call level,$(1)).sdc \
+	    SRE_MODE=func SRE_VIEWS=1 CORNER=$$$$corner $(STAGE_ENV_$(1)) \
 	    $$(PNR) $(FLOW)/common/views.tcl > build/$(1)/views_$$$$corner.log 2>&1 || { tail -20 build/$(1)/views_$$$$corner.log; exit 1; }; \
 	done
 

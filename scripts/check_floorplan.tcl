@@ -123,8 +123,9 @@ foreach inst $cells {
 }
 verdict keep_outs [expr {$intruders == 0}] "$intruders cells within $macro_halo um of a block"
 
-# Utilization at the start, over the core less blocks and halos
-if {$stage eq "floorplan"} {
+# Utilization over the core less blocks and halos, held to the start at the
+# floorplan and, where the settings give one, to a ceiling later
+if {$stage eq "floorplan" || [info exists utilization_ceiling]} {
   set cell_area 0.0
   foreach inst $cells {
     set master [$inst getMaster]
@@ -158,13 +159,29 @@ if {$stage eq "floorplan"} {
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   set utilization [expr {100.0 * $cell_area / ($core_area - $blocked)}]
   # The top's height is set by its SRAM columns where they need more than its cells.
-  if {$level eq "strip"} {
-    set held [expr {abs($utilization - $start_utilization) <= $utilization_tolerance}]
+  if {$stage ne "floorplan"} {
+    verdict utilization_ceiling [expr {$utilization <= $utilization_ceiling}] \
+      [format "%.1f%% at %s, ceiling %.0f%%" $utilization $stage $utilization_ceiling]
+  } elseif {$level eq "strip"} {
+    verdict utilization [expr {abs($utilization - $start_utilization) <= $utilization_tolerance}] \
+      [format "%.1f%% (die %.1f x %.1f um)" $utilization [um [$die dx]] [um [$die dy]]]
   } else {
-    set held [expr {$utilization <= $start_utilization + $utilization_tolerance}]
+    verdict utilization [expr {$utilization <= $start_utilization + $utilization_tolerance}] \
+      [format "%.1f%% (die %.1f x %.1f um)" $utilization [um [$die dx]] [um [$die dy]]]
   }
-  verdict utilization $held \
-    [format "%.1f%% (die %.1f x %.1f um)" $utilization [um [$die dx]] [um [$die dy]]]
+}
+
+# Spare cells, where the settings ask for them
+if {$stage ne "floorplan" && [info exists spare_share]} {
+  set spares 0
+  foreach inst $cells {
+    if {[string match spare_* [$inst getName]] && ![string match spare_tie_* [$inst getName]]} {
+      incr spares
+    }
+  }
+  set share [expr {100.0 * $spares / [llength $cells]}]
+  verdict spare_cells [expr {$share >= 0.9 * $spare_share * 100}] \
+    [format "%d spare cells, %.2f%% of %d cells" $spares $share [llength $cells]]
 }
 
 # Pin sides and layers
@@ -250,9 +267,10 @@ proc chain_loads {net inversions} {
 }
 
 if {$stage ne "floorplan"} {
+  # Spare flops stay out of the chains until a change uses them.
   set scan_flops 0
   foreach inst $cells {
-    if {[$inst findITerm SCD] ne "NULL"} {
+    if {[$inst findITerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} {
       incr scan_flops
     }
   }

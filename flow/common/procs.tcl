@@ -151,6 +151,47 @@ proc place_pin_at {name layer x y} {
   place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
 }
 
+# Signal pins placed as another layout's DEF places them, each with its
+# layer and shape. Supply pins are left to the power grid.
+proc place_pins_from_def {def} {
+  set units 1000.0
+  set stream [open $def]
+  set inside 0
+  set placed 0
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^UNITS DISTANCE MICRONS ([0-9]+)} $line -> value]} {
+      set units [expr {double($value)}]
+    } elseif {[regexp {^PINS } $line]} {
+      set inside 1
+    } elseif {[regexp {^END PINS} $line]} {
+      break
+    } elseif {!$inside} {
+      continue
+    } elseif {[regexp {^\s*- (\S+) \+ NET} $line -> name]} {
+      set layer {}
+      set special [string match "*SPECIAL*" $line]
+    } elseif {[regexp {LAYER (\S+) \( (-?[0-9]+) (-?[0-9]+) \) \( (-?[0-9]+) (-?[0-9]+) \)} $line -> layer x0 y0 x1 y1]} {
+      set size [list [expr {($x1 - $x0) / $units}] [expr {($y1 - $y0) / $units}]]
+      set centre [list [expr {($x0 + $x1) / 2.0 / $units}] [expr {($y0 + $y1) / 2.0 / $units}]]
+    } elseif {[regexp {(PLACED|FIXED) \( (-?[0-9]+) (-?[0-9]+) \) N\M} $line -> status x y] && !$special} {
+      if {$layer eq ""} {
+        error "pin $name in $def has no shape"
+      }
+      set location [list [expr {$x / $units + [lindex $centre 0]}] [expr {$y / $units + [lindex $centre 1]}]]
+      place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+      incr placed
+    }
+  }
+  close $stream
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+      error "pin [$bterm getName] is not placed in $def"
+    }
+  }
+  puts "pins: $placed placed as in $def"
+}
+
 # Views of several corners in one session, for repair at all of them
 proc read_corner_libraries {lefs corners} {
   foreach lef $lefs {

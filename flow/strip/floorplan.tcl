@@ -28,6 +28,9 @@ set cell_area [standard_cell_area $scan_map]
 set width [snap_up [expr {2 * $sram_width + $corridor_width}] $site_width]
 set keep_out [expr {2 * ($sram_width + $macro_halo) * (2 * $sram_height + 2 * $macro_halo)}]
 set height [snap_up [expr {($cell_area / $target_utilization + $keep_out) / $width}] $row_height]
+if {[info exists fixed_outline]} {
+  lassign $fixed_outline width height
+}
 initialize_floorplan -site $site -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
 make_kit_tracks
 

@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/common/kit.tcl
 source $::env(FLOW_DIR)/common/procs.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
+source $::env(FLOW_DIR)/common/spares.tcl
 source $::env(FLOW_DIR)/strip/settings.tcl
 
 read_corner_libraries $lefs [dict create slow $libs(slow)]
@@ -35,6 +36,14 @@ buffer_ports
 global_placement -density $place_density -timing_driven -routability_driven
 estimate_parasitics -placement
 repair_design_switching $::env(SDC_FILE) $test_ports
+
+# Spare cells, placed before the clock tree so that it reaches their flops
+if {[info exists spare_island_masters]} {
+  set core [[ord::get_db_block] getCoreArea]
+  place_spare_islands $spare_share $spare_island_masters \
+    [list [list 0 0 [microns [$core xMax]] [microns [$core yMax]]]] $macro_halo clk
+}
+
 detailed_placement
 improve_placement
 check_placement -verbose

@@ -73,3 +73,8 @@ set routed_setup_margin 0.15
 set routed_hold_margin 0.05
 set route_bottom_layer Metal1
 set route_top_layer Metal5
+
+# Speed grade 140 MHz (release 1.2)
+if {[info exists ::env(SRE_GRADE)]} {
+  source $::env(FLOW_DIR)/strip/grade_$::env(SRE_GRADE).tcl
+}

@@ -3,6 +3,7 @@
 
 source $::env(FLOW_DIR)/common/kit.tcl
 source $::env(FLOW_DIR)/common/procs.tcl
+source $::env(FLOW_DIR)/common/early_clock.tcl
 source $::env(FLOW_DIR)/top/settings.tcl
 
 read_corner_libraries $lefs [dict create slow $libs(slow) fast $libs(fast)]
@@ -18,6 +19,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # of their own trees from their views, so the trunk reaches each through the
 # side channels in step with the top's registers. The kit's Liberty limits
 # fanout to 8, and that binds the trees as well.
+# SRAMs whose reads need more of the cycle are left out of the tree and
+# clocked early afterwards.
+if {[info exists sram_clock_offsets]} {
+  set detached [detach_early_clock_pins $sram_clock_offsets]
+}
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
 set_propagated_clock [all_clocks]
 
@@ -26,6 +32,12 @@ set_propagated_clock [all_clocks]
 # constraints find only once the tree is built.
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
+
+# Early SRAM clocks
+if {[info exists sram_clock_offsets]} {
+  set offsets [attach_early_clock_pins $detached clk $early_clock_buffer $early_clock_buffer_delay]
+  write_list $::env(RESULTS)/early_clock.txt [lmap entry $offsets {join $entry ,}]
+}
 
 # Repair
 estimate_parasitics -placement

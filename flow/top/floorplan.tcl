@@ -46,6 +46,9 @@ foreach inst [concat $headers $staging $buckets $links] {
 set cell_area [standard_cell_area $scan_map]
 set strip_by_area [expr {($cell_area / $target_utilization + $sram_area) / $width}]
 set height [snap_up [expr {$column_top + max($east_column, $strip_by_area) + $north_margin}] $row_height]
+if {[info exists fixed_outline]} {
+  lassign $fixed_outline width height
+}
 initialize_floorplan -site $site -die_area [list 0 0 $width $height] \
   -core_area [list 0 0 $width [expr {$height - $north_margin}]]
 make_kit_tracks
@@ -116,8 +119,12 @@ for {set k 1} {$k < [llength $partitions]} {incr k} {
 
 # Pins
 # AXI, display, ring, clocks, resets and scan all enter at the north edge.
-set_io_pin_constraint -region top:* -pin_names [lmap bterm [$block getBTerms] {$bterm getName}]
-place_pins {*}$pin_layers -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
+if {[info exists fixed_pins]} {
+  place_pins_from_def $fixed_pins
+} else {
+  set_io_pin_constraint -region top:* -pin_names [lmap bterm [$block getBTerms] {$bterm getName}]
+  place_pins {*}$pin_layers -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
+}
 
 # Scan flops
 set swapped [swap_scan_flops $scan_map scan_en]

@@ -7,7 +7,11 @@ set link_macro RM_IHPSG13_1P_256x16_c2_bm_bist
 set staging_macro RM_IHPSG13_2P_512x32_c2_bm_bist
 set sram_macros [list $header_macro $bucket_macro $link_macro $staging_macro]
 set partition sre_strip
-set views $::env(RESULTS)/../strip/views
+set partition_results $::env(RESULTS)/../strip
+if {[info exists ::env(PARTITION_RESULTS)]} {
+  set partition_results $::env(PARTITION_RESULTS)
+}
+set views $partition_results/views
 
 set lefs [list $tech_lef $cell_lef]
 set gds_files [list $cell_gds]
@@ -23,7 +27,7 @@ foreach macro $sram_macros {
   lappend gds_files $gds
 }
 lappend lefs $views/$partition.lef
-lappend gds_files $::env(RESULTS)/../strip/final.gds
+lappend gds_files $partition_results/final.gds
 
 # floorplan
 set target_utilization 0.62
@@ -97,3 +101,8 @@ set routed_setup_margin 0.4
 set routed_hold_margin 0.05
 set route_bottom_layer Metal1
 set route_top_layer TopMetal2
+
+# Speed grade 140 MHz (release 1.2)
+if {[info exists ::env(SRE_GRADE)]} {
+  source $::env(FLOW_DIR)/top/grade_$::env(SRE_GRADE).tcl
+}
