@@ -1,0 +1,29 @@
+# Top settings of the 140 MHz grade (release 1.2)
+
+# floorplan
+# The grade is a drop-in for release 1.1: its outline, and every pin with
+# the shape and place that release 1.1's routed top gives it.
+set fixed_outline {1729.92 4010.58}
+set fixed_pins $::env(FIXED_PINS)
+
+# placement
+# Spare islands for metal-only changes, about 1% of the cells
+set spare_share 0.01
+set spare_island_masters {sg13g2_inv_2 sg13g2_inv_2 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1
+  sg13g2_nor2_1 sg13g2_mux2_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_sdfrbp_1}
+
+# clock tree
+# Image staging reads in up to 6.7 ns and the bucket heads in up to 6.4 ns
+# at the slow corner, which 7.14 ns less uncertainty, derate and the capture
+# flop's setup cannot hold. Their read clocks come early by about what the
+# placed paths missed, plus a margin. The staging macros' write port stays
+# on the tree.
+set sram_clock_offsets {
+  RM_IHPSG13_2P_512x32_c2_bm_bist A_CLK 0.75
+  RM_IHPSG13_1P_512x16_c2_bm_bist A_CLK 0.4
+}
+set early_clock_buffer sg13g2_buf_8
+set early_clock_buffer_delay 0.15
+
+# Utilization ceiling of the floorplan check after placement
+set utilization_ceiling 75.0
