@@ -70,3 +70,9 @@ equivalence-bad:
 .PHONY: equivalence-bgr
 equivalence-bgr:
 	$(call equivalence,bgr,$(BUILD)/bgr/final.v,$(EQCHECK_DIR)/bgr)
+
+# The routed netlists of the 140 MHz grade (grade/grade.mk) against the
+# grade's RTL
+.PHONY: equivalence-strip140 equivalence-top140
+equivalence-strip140 equivalence-top140: equivalence-%:
+	$(call equivalence,$*,$(BUILD)/$*/final.v,$(EQCHECK_DIR)/$*)
