@@ -14,6 +14,8 @@ if {$::clock_tree_built} {
 read_sdc $::env(SDC_FILE)
 if {$::env(STAGE) in {floorplan pdn place cts}} {
   estimate_parasitics -placement
+} elseif {$::env(STAGE) eq "final"} {
+  read_spef $::env(RESULTS)/final.spef
 } else {
   estimate_parasitics -global_routing
 }

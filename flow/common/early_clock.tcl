@@ -1,114 +1,134 @@
 # SRAM clock pins reached ahead of the registers
 
-# Before the tree: each listed clock pin leaves its net, so that the tree
-# builder does not balance it with the registers. offsets holds master, pin
-# and how much earlier than the registers' mean arrival the pin should see
-# the edge.
-proc detach_early_clock_pins {offsets} {
-  set detached {}
+# After the tree, each listed SRAM clock pin taps the tree further up the
+# branch that reaches it. offsets holds master, pin and how much earlier
+# than the registers' mean arrival the pin should see the edge. The pin gets
+# a buffer of its own beside it, driven from the net on its branch whose
+# arrival, plus buffer_delay, comes nearest to that. Measured once placed,
+# a pin that missed by more than 0.1 ns moves one net up or down its branch
+# where that comes nearer.
+proc clock_sram_pins_early {offsets clock buffer_master buffer_delay} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival $clock slow]
+
+  set taps {}
   foreach {master pin offset} $offsets {
     set instances [block_instances $master]
     if {![llength $instances]} {
       error "early clock: no instance of $master"
     }
     foreach inst $instances {
+      set name [$inst getName]
       set iterm [$inst findITerm $pin]
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "early clock: [$inst getName] has no connected pin $pin"
+        error "early clock: $name has no connected pin $pin"
       }
-      lappend detached [list [$inst getName] $pin $offset]
-      $iterm disconnect
-    }
-  }
-  return $detached
-}
 
-# Arrival of the rising edge at a pin at the slow corner, midway between
-# early and late
-proc slow_clock_arrival {pin clock} {
-  with_output_to_variable text {report_arrival -scene slow -digits 4 $pin}
-  set head "($clock ^) r "
-  set at [string first $head $text]
-  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-    error "early clock: no arrival of $clock at [get_full_name $pin]"
-  }
-  return [expr {($early + $late) / 2}]
-}
-
-# After the tree: each detached pin gets a buffer of its own beside it,
-# driven from the tree net whose arrival best gives the offset, among nets
-# with room for one more load. Nearer nets are preferred, since the wire to
-# the buffer adds delay. The buffer is assumed to add buffer_delay.
-proc attach_early_clock_pins {detached clock buffer_master buffer_delay} {
-  set block [ord::get_db_block]
-  set db [ord::get_db]
-  estimate_parasitics -placement
-  set mean [mean_clock_arrival $clock slow]
-
-  # Tree nets and the arrival at their drivers
-  set candidates {}
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        set net [$iterm getNet]
-        if {[llength [$net getITerms]] - 1 < 8} {
-          set arrival [slow_clock_arrival [get_pins [$inst getName]/[[$iterm getMTerm] getName]] $clock]
-          lappend candidates [list $net $arrival [$inst getLocation]]
+      # The branch: nets from the pin's own up to the root, with the arrival
+      # at each net's driver
+      set branch {}
+      set net [$iterm getNet]
+      while {$net ne "NULL"} {
+        set driver ""
+        foreach load [$net getITerms] {
+          if {[$load isOutputSignal]} {
+            set driver $load
+          }
+        }
+        if {$driver eq ""} {
+          break
+        }
+        set cell [$driver getInst]
+        set arrival [slow_clock_arrival [get_pins [$cell getName]/[[$driver getMTerm] getName]] $clock]
+        if {$arrival ne ""} {
+          lappend branch [list $net $arrival]
+        }
+        set input [$cell findITerm A]
+        if {$input eq "NULL"} {
+          break
+        }
+        set net [$input getNet]
+      }
+      set target [expr {$mean - $offset}]
+      set choice 0
+      for {set k 1} {$k < [llength $branch]} {incr k} {
+        if {abs([lindex $branch $k 1] + $buffer_delay - $target) < abs([lindex $branch $choice 1] + $buffer_delay - $target)} {
+          set choice $k
         }
       }
-    }
-  }
-  if {![llength $candidates]} {
-    error "early clock: no tree nets with room for a load"
-  }
 
-  set added {}
-  foreach entry $detached {
-    lassign $entry name pin offset
-    set inst [$block findInst $name]
-    set iterm [$inst findITerm $pin]
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set target [expr {$mean - $offset - $buffer_delay}]
-    set best ""
-    set best_cost 1e9
-    foreach candidate $candidates {
-      lassign $candidate net arrival location
-      lassign $location cx cy
-      set distance [microns [expr {abs($cx - $x) + abs($cy - $y)}]]
-      set cost [expr {abs($arrival - $target) + 0.0004 * $distance}]
-      if {$cost < $best_cost && [llength [$net getITerms]] - 1 < 8} {
-        set best $candidate
-        set best_cost $cost
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {[$box yMin] - [[$inst getBBox] yMin] < [[$inst getBBox] yMax] - [$box yMax]} {
+        set y [expr {[[$inst getBBox] yMin] - [dbu 8.0]}]
+      } else {
+        set y [expr {[[$inst getBBox] yMax] + [dbu 4.0]}]
       }
+      set index [llength $taps]
+      set buffer [odb::dbInst_create $block [$db findMaster $buffer_master] early_clock_$index]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block early_clock_$index]
+      $iterm disconnect
+      $iterm connect $output
+      [$buffer findITerm X] connect $output
+      [$buffer findITerm A] connect [lindex $branch $choice 0]
+      lappend taps [list $name $pin $offset $buffer $branch $choice]
     }
-    lassign $best net arrival
-    set buffer [odb::dbInst_create $block [$db findMaster $buffer_master] early_clock_[llength $added]]
-    $buffer setLocation $x [expr {[$box yMin] < [[$inst getBBox] yMin] + 1000 ? [[$inst getBBox] yMin] - [dbu 8.0] : [[$inst getBBox] yMax] + [dbu 4.0]}]
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block early_clock_[llength $added]]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
-    $iterm connect $output
-    lappend added [list $name $pin $offset [$net getName] $arrival]
   }
   detailed_placement
+  estimate_parasitics -placement
+
+  # One step along the branch where the first tap missed
+  set mean [mean_clock_arrival $clock slow]
+  set adjusted {}
+  foreach tap $taps {
+    lassign $tap name pin offset buffer branch choice
+    set miss [expr {[slow_clock_arrival [get_pins $name/$pin] $clock] - ($mean - $offset)}]
+    set step [expr {$miss > 0.1 ? 1 : ($miss < -0.1 ? -1 : 0)}]
+    set next [expr {$choice + $step}]
+    if {$step != 0 && $next >= 0 && $next < [llength $branch]} {
+      set input [$buffer findITerm A]
+      $input disconnect
+      $input connect [lindex $branch $next 0]
+      set choice $next
+    }
+    lappend adjusted [list $name $pin $offset $buffer]
+  }
   estimate_parasitics -placement
 
   # Offsets reached
   set mean [mean_clock_arrival $clock slow]
   set report {}
-  foreach entry $added {
-    lassign $entry name pin offset net
+  foreach tap $adjusted {
+    lassign $tap name pin offset buffer
     set arrival [slow_clock_arrival [get_pins $name/$pin] $clock]
+    if {$arrival eq ""} {
+      error "early clock: $name/$pin sees no rise of $clock"
+    }
+    set net [[[$buffer findITerm A] getNet] getName]
     puts [format "early clock: %s/%s from %s, %.3f ns before the registers' mean (asked %.2f)" \
             $name $pin $net [expr {$mean - $arrival}] $offset]
-    lappend report [list $name $pin $net [expr {$mean - $arrival}]]
+    lappend report [list $name $pin $net [format %.3f [expr {$mean - $arrival}]]]
   }
   set_dont_touch [get_cells early_clock_*]
   return $report
+}
+
+# Arrival at a pin of a rise that the clock's rising edge causes, at the
+# slow corner and midway between early and late. A pin behind an odd number
+# of inverters, or on another clock, gives an empty result.
+proc slow_clock_arrival {pin clock} {
+  with_output_to_variable text {report_arrival -scene slow -digits 4 $pin}
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0} {
+    return ""
+  }
+  if {[scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return ""
+  }
+  return [expr {($early + $late) / 2}]
 }

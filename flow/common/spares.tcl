@@ -94,10 +94,10 @@ proc place_spare_islands {share island_masters regions halo clock_net} {
       set x [expr {$x + [microns [$master getWidth]]}]
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
-        if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
+        if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ni {SIGNAL CLOCK}} {
           continue
         }
-        if {[$mterm getName] eq "CLK"} {
+        if {[$mterm getSigType] eq "CLOCK"} {
           $iterm connect $clock
         } else {
           lappend inputs $iterm

@@ -19,11 +19,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # of their own trees from their views, so the trunk reaches each through the
 # side channels in step with the top's registers. The kit's Liberty limits
 # fanout to 8, and that binds the trees as well.
-# SRAMs whose reads need more of the cycle are left out of the tree and
-# clocked early afterwards.
-if {[info exists sram_clock_offsets]} {
-  set detached [detach_early_clock_pins $sram_clock_offsets]
-}
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
 set_propagated_clock [all_clocks]
 
@@ -34,8 +29,10 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 
 # Early SRAM clocks
+# SRAMs whose reads need more of the cycle tap their branch of the tree
+# further up.
 if {[info exists sram_clock_offsets]} {
-  set offsets [attach_early_clock_pins $detached clk $early_clock_buffer $early_clock_buffer_delay]
+  set offsets [clock_sram_pins_early $sram_clock_offsets clk $early_clock_buffer $early_clock_buffer_delay]
   write_list $::env(RESULTS)/early_clock.txt [lmap entry $offsets {join $entry ,}]
 }
 

@@ -27,3 +27,11 @@ set early_clock_buffer_delay 0.15
 
 # Utilization ceiling of the floorplan check after placement
 set utilization_ceiling 75.0
+
+# placement
+# Read-data capture flops go beside their SRAM's output pins. Placement had
+# drawn a header store's flop 0.6 ns of wire away, where its read missed.
+set capture_macros {
+  RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
+  RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+}

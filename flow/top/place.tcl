@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/common/kit.tcl
 source $::env(FLOW_DIR)/common/procs.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
 source $::env(FLOW_DIR)/common/spares.tcl
+source $::env(FLOW_DIR)/common/capture.tcl
 source $::env(FLOW_DIR)/top/settings.tcl
 
 read_corner_libraries $lefs [dict create slow $libs(slow)]
@@ -64,6 +65,9 @@ insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $reset_pins -buffer_name part
 global_placement -density $place_density -timing_driven -routability_driven
 foreach blockage $channel_blockages {
   odb::dbBlockage_destroy $blockage
+}
+if {[info exists capture_macros]} {
+  pull_capture_flops $capture_macros $macro_halo
 }
 estimate_parasitics -placement
 repair_design_switching $::env(SDC_FILE) $test_ports
