@@ -21,11 +21,15 @@ ratios = []
 for item in root.iter("item"):
     category = (item.findtext("category") or "").strip("'")
     counts[category] = counts.get(category, 0) + 1
+    found = []
     for value in item.iter("value"):
         text = value.text or ""
-        match = re.match(r"\s*(?:float|text):\s*'?([0-9.eE+-]+)", text)
+        # the deck writes each ratio as "[#sum_m1_m2] float: 303.88"
+        match = re.match(r"\s*(?:\[[^\]]*\]\s*)?(?:float|text):\s*'?([0-9.eE+-]+)", text)
         if match:
-            ratios.append(float(match.group(1)))
+            found.append(float(match.group(1)))
+    if found:
+        ratios.append(max(found))
 
 items = sum(counts.values())
 for category, count in sorted(counts.items()):
