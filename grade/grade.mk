@@ -82,7 +82,7 @@ sed '1,/^\*D_NET/ s/^\*C_UNIT 1 PF$$/*C_UNIT $(SPEF_SCALE_$(1)) PF/' build/strip
 grep -q -m1 -x '\*C_UNIT $(SPEF_SCALE_$(1)) PF' build/strip140/views/final_$(1).spef
 env FLOW_DIR=$(CURDIR)/$(FLOW) RESULTS=$(CURDIR)/build/strip140 LEVEL=strip $(G140_ENV) \
   SDC_FILE=$(CURDIR)/constraints/sre_strip.sdc SRE_MODE=func SRE_VIEWS=1 CORNER=$(1) \
-  SPEF=$(CURDIR)/build/strip140/views/final_$(1).spef PROBE_NET=clk \
+  SPEF=$(CURDIR)/build/strip140/views/final_$(1).spef PROBE_NET=clknet_0_clk \
   LIBERTY=$(CURDIR)/build/strip140/views/sre_strip_$(1).lib \
   $(if $(filter slow,$(1)),LEF=$(CURDIR)/build/strip140/views/sre_strip.lef) \
   $(CHECK_TIMING) scripts/handoff_views.tcl > build/strip140/views_strip_$(1).log 2>&1 \
@@ -101,3 +101,30 @@ strip140-views: $(STRIP140_VIEWS)
 strip140: strip140-synth strip140-final strip140-gds strip140-views strip140-pictures
 top140: top140-synth top140-final top140-gds top140-pictures
 g140: strip140 top140
+
+# Hand-off package of the grade, built and checked by the hand-off rules of
+# release 1.1 with the grade's layouts and period
+G140_HANDOFF_VARIABLES := HANDOFF=build/handoff140 HANDOFF_CHECK=build/handoff140_check \
+  HANDOFF_SOURCE_strip=build/strip140 HANDOFF_TOP=build/top140 HANDOFF_FLOORPLAN_top=build/top140 \
+  $(STAGE_ENV_top140)
+
+.PHONY: g140-handoff g140-handoff-check g140-abstract-same g140-abstract-same-bad
+g140-handoff:
+	$(MAKE) --no-print-directory handoff $(G140_HANDOFF_VARIABLES)
+
+g140-handoff-check: g140-abstract-same
+	$(MAKE) --no-print-directory handoff-check $(G140_HANDOFF_VARIABLES)
+
+# The drop-in: the grade's top abstract against release 1.1's in outline,
+# pins and pin order
+g140-abstract-same:
+	$(call require,build/handoff140/sre_top.lef build/handoff/sre_top.lef,abstract comparison)
+	python3 scripts/compare_abstracts.py build/handoff/sre_top.lef build/handoff140/sre_top.lef
+
+# One pin of the grade's abstract moved by a track: must fail
+g140-abstract-same-bad:
+	$(call require,build/handoff140/sre_top.lef,abstract comparison)
+	mkdir -p build/handoff140_check/cases
+	awk '/PIN disp_valid$$/ { pin = 1 } pin && /^ *RECT / { $$2 = $$2 + 0.48; $$4 = $$4 + 0.48; pin = 0 } { print }' \
+	  build/handoff140/sre_top.lef > build/handoff140_check/cases/sre_top_moved_pin.lef
+	! python3 scripts/compare_abstracts.py build/handoff140/sre_top.lef build/handoff140_check/cases/sre_top_moved_pin.lef

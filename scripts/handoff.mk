@@ -11,6 +11,8 @@ HANDOFF_MODES := func shift
 HANDOFF_TOP := build/bgr
 HANDOFF_SOURCE_strip := build/strip
 HANDOFF_SOURCE_top = $(HANDOFF_TOP)
+# The layout whose floorplan read the partition's views
+HANDOFF_FLOORPLAN_top := build/top
 
 # The hand-off never starts a layout stage. It takes each level's files as
 # the last final stage left them, and stops when one is missing or older
@@ -87,20 +89,20 @@ handoff:
 	  done; \
 	  test ! $$source/final.gds -ot $$source/final.def || { echo "handoff: $$source/final.gds is older than final.def"; exit 1; }; \
 	done
-	@test ! $(HANDOFF_TOP)/final.gds -ot build/strip/final.gds || { echo "handoff: $(HANDOFF_TOP)/final.gds is older than the partition's"; exit 1; }
+	@test ! $(HANDOFF_TOP)/final.gds -ot $(HANDOFF_SOURCE_strip)/final.gds || { echo "handoff: $(HANDOFF_TOP)/final.gds is older than the partition's"; exit 1; }
 
 # The partition's abstract is handed off as the top read it. It is written
 # again, with the DEF held as it is, when it no longer matches the final
 # DEF, and the top must have been laid out against it as it is now. The
 # 1.1 ECO keeps the floorplan of the 1.0 top, so that top's record holds.
-	test -f build/strip/views.sum && tail -n +2 build/strip/views.sum | sha256sum --check --quiet > /dev/null 2>&1 \
-	  || $(MAKE) --no-print-directory -o build/strip/final.def strip-views
-	@grep ' build/strip/views/' build/top/floorplan.sum | sha256sum --check --quiet \
+	test -f $(HANDOFF_SOURCE_strip)/views.sum && tail -n +2 $(HANDOFF_SOURCE_strip)/views.sum | sha256sum --check --quiet > /dev/null 2>&1 \
+	  || $(MAKE) --no-print-directory -o $(HANDOFF_SOURCE_strip)/final.def $(notdir $(HANDOFF_SOURCE_strip))-views
+	@grep ' $(HANDOFF_SOURCE_strip)/views/' $(HANDOFF_FLOORPLAN_top)/floorplan.sum | sha256sum --check --quiet \
 	  || { echo "handoff: the top was laid out against other views of the partition"; exit 1; }
 
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/logs
-	cp build/strip/views/sre_strip.lef $(HANDOFF)/
+	cp $(HANDOFF_SOURCE_strip)/views/sre_strip.lef $(HANDOFF)/
 	$(call handoff_level,strip)
 	$(call handoff_level,top,BLOCK_SCAN="sre_strip $(CURDIR)/$(HANDOFF)/sre_strip_scan_order.csv")
 
