@@ -174,3 +174,5 @@ include eco/eco.mk
 include scripts/antenna.mk
 include grade/grade.mk
 include grade/checks.mk
+include tests/budget/budget.mk
+include scripts/clock_report.mk

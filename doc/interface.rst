@@ -562,6 +562,17 @@ read back what was written, and the limits on ``LIST_COUNT`` and
 Writes to RO registers (other than the clears above) and the unused bits of
 RW registers are ignored. Indices 0x0D to 0x3F answer ERROR.
 
+Release 1.2 adds a speed grade that runs ``clk`` at 7.14 ns (140.06 MHz)
+and drives the same panel, 60 frames a second of 526 line periods each. The
+largest ``LINE_BUDGET`` at either clock is one line period in core cycles,
+rounded down, because a larger budget admits lines that the engine cannot
+finish before the panel asks for them. At 125 MHz that is
+125 MHz / 60 / 526 = 3,960.7 cycles, hence 3,960, and in the grade it is
+140.056 MHz / 60 / 526 = 4,437.8 cycles, hence 4,437. Nothing else changes
+in the grade. The registers and their reset values (``LINE_BUDGET`` still
+resets to 3,960), the ports and every cycle count on this page are those
+of release 1.1.
+
 Resets
 ------
 

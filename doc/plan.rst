@@ -261,6 +261,11 @@ full-width images and four full-width rectangles cost 160 + 240 + 3,200 +
 admits. The smallest cost of 4 cycles also bounds the span generator, which
 must turn out a beat every 4 cycles for a line of small objects.
 
+The 140 MHz grade of release 1.2 drives the same panel, so its line period
+is 140.056 MHz / 60 / 526 = 4,437.8 cycles and its largest ``LINE_BUDGET``
+is 4,437. That admits six full-width images on a line, and six images with
+two full-width rectangles cost 160 + 240 + 3,840 + 160 = 4,400 cycles.
+
 When the next line's cost would exceed ``LINE_BUDGET``, the scheduler holds
 that line's new objects in the order of the specification, section Cost and
 admission. Objects already active are never held, so a line can still
