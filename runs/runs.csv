@@ -30,3 +30,11 @@ eco_bgr,bgr,edit,-0.050,-0.068,0.100,,,
 eco_bgr,bgr,final,0.444,0.000,0.055,,0,635221
 signoff_bgr,bgr,signoff,0.178,0.000,0.030,,0,635221
 release_1_1,both,signoff,0.178,0.000,0.030,,0,635221
+grade_140_strip,strip140,place,0.400,0.000,-0.583,,,511343
+grade_140_strip,strip140,grt,0.333,0.000,0.178,,,531187
+grade_140_strip,strip140,final,0.369,0.000,0.195,,,531420
+signoff_strip140_record,strip140,signoff,0.249,0.000,0.081,,,531420
+grade_140_top,top140,place,-0.465,-22.515,-0.632,,,637569
+grade_140_top,top140,grt,0.054,0.000,0.240,,,649884
+grade_140_top,top140,final,0.268,0.000,0.170,,,651422
+signoff_top140_record_failed,top140,signoff,0.032,0.000,0.060,,,651422

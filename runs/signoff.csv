@@ -14,6 +14,21 @@ sre_strip,setup_slack_ns,0.154324
 sre_strip,synth_cells,24436
 sre_strip,timed_endpoints,18319
 sre_strip,wire_length_um,1.75061e+06
+sre_strip_140,bench_px_per_cycle,16
+sre_strip_140,cell_area_um2,531420
+sre_strip_140,core_area_um2,1.16778e+06
+sre_strip_140,die_area_um2,1.16778e+06
+sre_strip_140,excepted_endpoints,444
+sre_strip_140,exceptions,10
+sre_strip_140,hold_slack_ns,0.081036
+sre_strip_140,max_delays_ns,3.57
+sre_strip_140,multicycles,7
+sre_strip_140,period_ns,7.14
+sre_strip_140,power_mw,33.0871
+sre_strip_140,setup_slack_ns,0.248902
+sre_strip_140,synth_cells,24139
+sre_strip_140,timed_endpoints,18319
+sre_strip_140,wire_length_um,1.72868e+06
 sre_top,bench_px_per_cycle,16
 sre_top,cell_area_um2,633739
 sre_top,core_area_um2,6.93144e+06

@@ -15,6 +15,7 @@ strip along the north edge.
 
 | release | commit | what | run |
 |---|---|---|---|
+| 1.2 (not made) | none yet | the 140 MHz speed grade of 1.1: the partition is signed off at 7.14 ns, the top is not (see below) | `runs/grade_140.rst` |
 | 1.1 | 1d3f9d3 | 1.0 with the blue-first pixel order (`CTRL.BGR`), added to the routed top as a functional ECO; hand-off views of every corner from that corner's parasitics | `runs/release_1v1.rst` |
 | 1.0 | dd44064 | the design as first signed off and handed over | `runs/release.rst` |
 
@@ -114,6 +115,28 @@ the goal that the locked limits set from the outline of the freeze:
 |---|---|---|---|
 | `sre_strip` | 1,669.92 x 699.30 | 1,669.92 x 699.30 | at most 1,168,000 |
 | `sre_top` | 1,729.92 x 4,014.36 | 1,729.92 x 4,010.58 | at most 6,945,000 |
+
+## The 140 MHz grade (release 1.2), work in progress
+
+The grade is release 1.1's function laid out again at 7.14 ns with the 1.1
+outlines, pins and pin order (`grade/`, `flow/*/grade_140.tcl`,
+`signoff/sre_*_140.toml`). Its state at commit a123788 and the commits
+after it, from the runs of `runs/grade_140.rst`:
+
+- closed: the grade's partition, `signoff run signoff/sre_strip_140.toml
+  --record`, SIGNOFF PASS (setup +0.249 ns, hold +0.081 ns, 33.1 mW); the
+  locked bench on the grade's RTL (16 of 16); the equivalence proofs of
+  both routed netlists of the grade; scan shift and the four-state check at
+  both levels; the floorplan checks; the budget run at `LINE_BUDGET` 4,437
+  (`runs/budget_140.rst`); the strict antenna check seen failing on a
+  planted fault (`runs/antenna_planted.rst`).
+- open: the grade's top, whose sign-off FAILS (`early_clock_*` buffers
+  share their nets' names, so the netlist cannot be read, and 16 pins miss
+  the slew limit by up to 1.3 ns); flat timing slow func -0.040 ns on a
+  reset recovery path; the hand-off package, IR, integration notes, review
+  rows G1 to G7, release run and CI of the grade. Release 1.2 is not made.
+
+Build the grade with `make strip140 top140` after `make strip top bgr`.
 
 ## What is closed and what is open
 
