@@ -9,7 +9,7 @@ found later by reading the plan, and row 13 by bench runs. Rows 14 to 16
 come from a review of the span bus width, a later change of architecture,
 by a reviewer who had no part in it (run record Span bus review: lane
 groups and wide images). Row 17 was found in the first layout of the
-release 1.1 ECO. Each fix went into the plan or the specification. Bench runs are named by the testbench's
+release 1.1 ECO. Rows G1 to G7 are the faults of the plan for the 140 MHz grade, with the state of the grade's runs. Each fix went into the plan or the specification. Bench runs are named by the testbench's
 ``+test=NAME`` and run records by their titles.
 
 .. list-table::
@@ -202,3 +202,57 @@ release 1.1 ECO. Each fix went into the plan or the specification. Bench runs ar
        the ports, and a write answered after it applies one frame later.
      - run record Release 1.1 ECO: blue-first pixel order on the routed
        top, and ``+test=core_reset``
+   * - G1
+     - The plan quoted 5.15 to 5.40 ns for SRAM reads. Image staging reads
+       in 6.56 to 6.70 ns and the bucket heads in 6.25 to 6.39 ns at the
+       slow corner, so at 7.14 ns both miss before any wire.
+     - serious
+     - Their read clocks come early, by a buffer beside each read clock pin
+       fed from the tree's own branch (0.75 and 0.4 ns asked), and the
+       capture flops stand beside the macros' outputs.
+     - run record The 140 MHz grade: the trial's SRAM read class, the
+       offsets built and the clock report; placed and routed timing of the
+       grade's top. Open: the grade's top is not signed off.
+   * - G2
+     - Port budgets scaled with the period would take time from the chip.
+     - serious
+     - The grade's locked limits keep 3.6 and 2.8 ns.
+     - ``signoff/sre_top_140.limits.toml``. Open: the sign-off of
+       ``sre_top_140`` that would time every ``axi_*`` and ``disp_*`` path
+       against them has not passed.
+   * - G3
+     - Both outlines are fixed while the grade adds registers, upsizing and
+       spare cells.
+     - serious
+     - Both outlines are 1.1's; the floorplan check reports utilization
+       against a ceiling of 75%.
+     - run record The 140 MHz grade: 68.3% and 54.0% at placement, 70.98%
+       and 55.17% at final; ``make -k g140-checks`` floorplan checks pass.
+   * - G4
+     - No locked bench run tests a ``LINE_BUDGET`` above 3,960.
+     - serious
+     - The specification derives 4,437 at 140.06 MHz; the grade has its own
+       budget run with six full-width images.
+     - run record Budget run of the 140 MHz grade, passing, and failing on
+       a panel line of 3,960 cycles.
+   * - G5
+     - A register on the span or stall bus breaks their bounds.
+     - minor
+     - No register was added on those buses.
+     - flat timing of the grade (run record The 140 MHz grade): span 4
+       cycles, stall 5. Open: flat timing fails in slow func by 0.040 ns
+       on a reset recovery path.
+   * - G6
+     - The one-cycle bounds of the ring handshake and reset crossings were
+       written as 8.0 ns.
+     - minor
+     - The constraints take them from ``SRE_PERIOD``.
+     - sign-off ``exceptions`` and ``sdc`` passed in the failed run of
+       ``sre_top_140`` and in the passing run of ``sre_strip_140``;
+       ``crossings`` at the top could not read the netlist (open).
+   * - G7
+     - Flat timing reads about 0.1 ns worse than the partition's sign-off.
+     - minor
+     - The partition closes with at least 0.1 ns.
+     - ``sre_strip_140`` signed off at +0.249 ns setup (run record The 140
+       MHz grade).
