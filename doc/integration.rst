@@ -832,3 +832,38 @@ Open items
 * Sign-off's comparison of the top's netlist with its RTL rests on random
   cycles for 15 of its compare points (the image fetcher's row counters).
   The equivalence checker proves the whole routed netlist.
+
+The 140 MHz grade (release 1.2, not yet released)
+-------------------------------------------------
+
+This section is preliminary: the grade's partition is signed off, its top
+is not (run record The 140 MHz grade). Figures name their runs there.
+
+* Clock: ``clk`` at 7.14 ns (140.06 MHz) in ``func``; uncertainty, OCV,
+  the shift and ring clocks and every other limit as at 125 MHz.
+* Port budgets: the chip keeps 3.6 ns for AXI and 2.8 ns for the display
+  port, as at 125 MHz, so the block's share falls to 3.54 and 4.34 ns
+  before uncertainty.
+* Line budget: the largest ``LINE_BUDGET`` is 4,437 cycles (the
+  specification, section Register ring). Six full-width images fit a line;
+  the image reads then reach 4,037 beats a line, 91% of the port's peak,
+  about 1,019 MB/s of 1,120 MB/s (run record Budget run of the 140 MHz
+  grade). An interconnect that cannot give that rate underflows the
+  display at this budget.
+* Power: the partition reads 33.1 mW at the grade's clock in its sign-off
+  (30.0 mW at 125 MHz). The top's figure is not yet signed off.
+* SRAM clock offsets at the top: image staging read clocks are asked 0.75
+  ns early and the bucket heads 0.4 ns early; the built tree gave 0.665,
+  0.944, 0.471 and 0.315 ns. The partition's SRAMs are on the tree, within
+  0.07 ns of their registers.
+* Spare cells for metal-only ECOs: islands of two ``sg13g2_inv_2``, two
+  ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one ``sg13g2_mux2_1``, one
+  ``sg13g2_buf_2``, one ``sg13g2_buf_4`` and one scan flop
+  ``sg13g2_sdfrbp_1``, spread evenly over the core and placed before the
+  clock tree: 30 islands (300 cells) in each partition and 40 (400 cells)
+  at the top, about 1% of the cells. Their inputs are tied low by
+  ``sg13g2_tielo`` cells on nets named ``spare_low_*``, and each flop's
+  clock pin is on ``clk``. An ECO names the spare instances (``spare_*``),
+  disconnects their inputs from the tie nets, connects them to the nets of
+  the change in the database, destroys the wires of the touched nets and
+  routes them again incrementally, so that no base layer changes.
