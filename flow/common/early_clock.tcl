@@ -67,7 +67,9 @@ proc clock_sram_pins_early {offsets clock buffer_master buffer_delay} {
         set y [expr {[[$inst getBBox] yMax] + [dbu 4.0]}]
       }
       set index [llength $taps]
-      set buffer [odb::dbInst_create $block [$db findMaster $buffer_master] early_clock_$index]
+      # The buffer and its output net are named apart: a Verilog netlist
+      # cannot hold an instance and a net of one name.
+      set buffer [odb::dbInst_create $block [$db findMaster $buffer_master] early_clock_buffer_$index]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       set output [odb::dbNet_create $block early_clock_$index]
@@ -113,7 +115,7 @@ proc clock_sram_pins_early {offsets clock buffer_master buffer_delay} {
             $name $pin $net [expr {$mean - $arrival}] $offset]
     lappend report [list $name $pin $net [format %.3f [expr {$mean - $arrival}]]]
   }
-  set_dont_touch [get_cells early_clock_*]
+  set_dont_touch [get_cells early_clock_buffer_*]
   return $report
 }
 

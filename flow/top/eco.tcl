@@ -13,70 +13,18 @@ add_shift_scenes {slow fast}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Metal1 beside the blocks
-# The router ran a signal wire on Metal1 for 165 um along an SRAM's lower
-# edge, 0.18 um from the macro's own wide Metal1, where the kit's rule M1.e
-# asks for 0.22 um. The abstracts don't show those lines. Each block gets
-# Metal1 obstructions on a band around its outline, and the nets that have
-# Metal1 in a band are routed again.
+# Nets that the router ran on Metal1 beside a block are routed again, with
+# the bands obstructed. Where the bands were in from global routing on, no
+# net is found.
+source $::env(FLOW_DIR)/top/block_bands.tcl
 set block [ord::get_db_block]
-set metal1 [[ord::get_db_tech] findLayer Metal1]
-set band [dbu 1.0]
-set bands {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set x1 [$box xMin]
-  set y1 [$box yMin]
-  set x2 [$box xMax]
-  set y2 [$box yMax]
-  lappend bands [list [expr {$x1 - $band}] [expr {$y1 - $band}] [expr {$x2 + $band}] $y1] \
-    [list [expr {$x1 - $band}] $y2 [expr {$x2 + $band}] [expr {$y2 + $band}]] \
-    [list [expr {$x1 - $band}] $y1 $x1 $y2] \
-    [list $x2 $y1 [expr {$x2 + $band}] $y2]
-}
-
-proc metal1_in_bands {net bands} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return 0
-  }
-  set shapes [odb::dbWireShapeItr]
-  set shape [odb::dbShape]
-  $shapes begin $wire
-  while {[$shapes next $shape]} {
-    if {[$shape isVia] || [[$shape getTechLayer] getName] ne "Metal1"} {
-      continue
-    }
-    foreach region $bands {
-      lassign $region x1 y1 x2 y2
-      if {[$shape xMax] > $x1 && [$shape xMin] < $x2 && [$shape yMax] > $y1 && [$shape yMin] < $y2} {
-        return 1
-      }
-    }
-  }
-  return 0
-}
-
-proc nets_with_metal1_in_bands {block bands} {
-  set found {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK RESET}} {
-      continue
-    }
-    if {[metal1_in_bands $net $bands]} {
-      lappend found $net
-    }
-  }
-  return $found
-}
+set bands [block_metal1_bands $block [dbu 1.0]]
 
 set nets [nets_with_metal1_in_bands $block $bands]
 puts "eco: [llength $nets] nets with Metal1 beside a block: [lmap net $nets {$net getName}]"
 
-foreach region $bands {
-  odb::dbObstruction_create $block $metal1 {*}$region
+if {![info exists early_metal1_bands]} {
+  add_metal1_obstructions $block $bands
 }
 
 if {[llength $nets]} {

@@ -35,3 +35,11 @@ set capture_macros {
   RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
   RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 }
+
+# global route
+# The routing ECO that clears Metal1 beside the blocks rerouted 318 nets
+# after the routed repair. At the north-west corner some then went east
+# round the header stores, 1.8 mm of wire for 0.28 mm of distance, and a
+# repeater there saw 2.1 ns of slew. The bands go in before global routing
+# instead, so that the routed repair sees the routes that stay.
+set early_metal1_bands 1

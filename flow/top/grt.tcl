@@ -52,6 +52,12 @@ global_connect
 detailed_placement
 check_placement -verbose
 
+# Metal1 bands around the blocks
+if {[info exists early_metal1_bands]} {
+  source $::env(FLOW_DIR)/top/block_bands.tcl
+  add_metal1_obstructions $block [block_metal1_bands $block [dbu 1.0]]
+}
+
 set reports $::env(RESULTS)/reports
 file mkdir $reports
 global_route -congestion_iterations $congestion_iterations -congestion_report_file $reports/grt_congestion.rpt -verbose
