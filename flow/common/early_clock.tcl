@@ -99,37 +99,6 @@ proc clock_sram_pins_early {offsets clock buffer_master buffer_delay} {
     }
     lappend adjusted [list $name $pin $offset $buffer]
   }
-
-  # Tree buffers left driving nothing
-  # A leaf buffer whose only load was the SRAM pin would stay in the tree,
-  # loading its branch, with an output net that extraction leaves out.
-  foreach tap $taps {
-    set net [lindex $tap 4 0 0]
-    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-      set driver ""
-      set loads 0
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver $iterm
-        } else {
-          incr loads
-        }
-      }
-      if {$loads || $driver eq ""} {
-        break
-      }
-      set cell [$driver getInst]
-      set input [$cell findITerm A]
-      if {$input eq "NULL"} {
-        break
-      }
-      set upstream [$input getNet]
-      puts "early clock: [$cell getName] drives nothing once its SRAM pin moved, and is removed"
-      odb::dbInst_destroy $cell
-      odb::dbNet_destroy $net
-      set net $upstream
-    }
-  }
   estimate_parasitics -placement
 
   # Offsets reached

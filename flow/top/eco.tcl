@@ -46,6 +46,62 @@ if {[llength $nets]} {
   }
 }
 
+# Clock buffers that drive nothing
+# The early clock step moves each early SRAM clock pin off the leaf net that
+# was its only load, which leaves that leaf buffer idle. The buffers are
+# removed here on the routed database, and the nets that fed them routed
+# again. Removed at the clock tree stage instead, they sent the rest of the
+# run another way, and the reset recovery paths missed by 0.652 ns.
+if {[info exists remove_idle_clock_buffers]} {
+  set idle {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output $iterm
+      }
+    }
+    if {$output eq "" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      lappend idle $inst
+    }
+  }
+  puts "eco: [llength $idle] clock buffers drive nothing: [lmap inst $idle {$inst getName}]"
+
+  if {[llength $idle]} {
+    global_route -start_incremental
+    set feeds {}
+    foreach inst $idle {
+      lappend feeds [[$inst findITerm A] getNet]
+      set net [[$inst findITerm X] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+    foreach net [lsort -unique $feeds] {
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental -congestion_iterations $congestion_iterations
+    filler_placement $fill_cells
+    set reports $::env(RESULTS)/reports
+    file mkdir $reports
+    detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+      -output_drc $reports/eco_drc.rpt -verbose 1
+    set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
+    if {$antennas > 0} {
+      repair_antennas $antenna_cell -ratio_margin $antenna_margin
+      detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+        -output_drc $reports/eco_drc.rpt -verbose 1
+      check_antennas -report_file $reports/eco_antenna.rpt
+    }
+  }
+}
+
 set left [nets_with_metal1_in_bands $block $bands]
 if {[llength $left]} {
   error "eco: Metal1 still beside a block on [llength $left] nets: [lmap net $left {$net getName}]"

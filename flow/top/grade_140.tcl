@@ -43,3 +43,6 @@ set capture_macros {
 # repeater there saw 2.1 ns of slew. The bands go in before global routing
 # instead, so that the routed repair sees the routes that stay.
 set early_metal1_bands 1
+
+# routing ECO
+set remove_idle_clock_buffers 1
