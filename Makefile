@@ -125,27 +125,30 @@ strip: strip-synth strip-final strip-gds strip-views strip-pictures
 top: top-synth top-final top-gds top-pictures
 early: $(addprefix early-,$(LEVELS))
 functional: $(addprefix functional-,$(LEVELS))
-# Two lanes side by side: the functional groups on the RTL, and the layouts
-# with their checks, the 1.1 ECO and its bench runs
-CI_FUNCTIONAL := functional-strip functional-top
+# Two lanes side by side: the functional groups on the RTL with the grade's
+# RTL checks, and the layouts with their checks, the 1.1 ECO and its bench
+# runs, then both levels of the grade, which take the ECO's pins
+CI_FUNCTIONAL := functional-strip functional-top g140-budget-bench g140-check-xcheck
 CI_LAYOUT := strip top early-strip early-top strip-check-floorplan top-check-floorplan \
 	gate-strip gate-top equivalence-strip equivalence-top \
-	bgr bgr-check-floorplan equivalence-bgr bgr-bench bgr-bench-old-rtl
+	bgr bgr-check-floorplan equivalence-bgr bgr-bench bgr-bench-old-rtl \
+	strip140 top140 g140-check-floorplan equivalence-strip140 equivalence-top140
 ci:
 	scripts/ci.sh $(CI_FUNCTIONAL) -- $(CI_LAYOUT)
 FORCE:
 
 # The whole sign-off: each level rebuilt to GDS, the sign-off command on the
 # partition, on the 1.0 top and on the top with the 1.1 ECO (whose levels
-# checks read the partition's verdict), our own checks of all three, and
-# the 1.1 hand-off package. Run it with -k, so that one miss does not hide
+# checks read the partition's verdict), our own checks of all three, the
+# 1.1 hand-off package, and the same for both levels of the 140 MHz grade
+# (signoff-1.2). Run it with -k, so that one miss does not hide
 # the rest.
 # SIGNOFF_FLAGS takes --release and --record.
 SIGNOFF_CORES ?= 12
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-1.0 signoff-strip signoff-top signoff-bgr
 signoff: signoff-strip signoff-top signoff-bgr checks bgr-checks strip-check-floorplan top-check-floorplan \
-	equivalence-strip equivalence-top equivalence-bgr handoff handoff-check
+	equivalence-strip equivalence-top equivalence-bgr handoff handoff-check signoff-1.2
 signoff-1.0: signoff-strip signoff-top checks strip-check-floorplan top-check-floorplan \
 	equivalence-strip equivalence-top
 signoff-strip: strip strip-views
@@ -158,7 +161,7 @@ signoff-bgr: bgr | signoff-strip
 include scripts/handoff.mk
 
 # Layout pictures kept in the repository
-FIGURES := $(foreach level,$(LEVELS),doc/figures/sre_$(level).png doc/figures/sre_$(level)_small.png)
+FIGURES := $(foreach level,$(LEVELS) strip140 top140,doc/figures/sre_$(level).png doc/figures/sre_$(level)_small.png)
 .PHONY: figures
 figures: $(FIGURES)
 doc/figures/sre_%.png: build/%/final.png
@@ -175,4 +178,5 @@ include scripts/antenna.mk
 include grade/grade.mk
 include grade/checks.mk
 include tests/budget/budget.mk
+include tests/trace/trace.mk
 include scripts/clock_report.mk

@@ -128,3 +128,15 @@ g140-abstract-same-bad:
 	awk '/PIN disp_valid$$/ { pin = 1 } pin && /^ *RECT / { $$2 = $$2 + 0.48; $$4 = $$4 + 0.48; pin = 0 } { print }' \
 	  build/handoff140/sre_top.lef > build/handoff140_check/cases/sre_top_moved_pin.lef
 	! python3 scripts/compare_abstracts.py build/handoff140/sre_top.lef build/handoff140_check/cases/sre_top_moved_pin.lef
+
+# Sign-off of the grade: the sign-off command on both levels, the grade's
+# own checks, both equivalence proofs, the budget run, the clock reports of
+# both routed levels and the hand-off package, checked against release 1.1's
+.PHONY: signoff-1.2 signoff-strip140 signoff-top140
+signoff-1.2: signoff-strip140 signoff-top140 g140-checks equivalence-strip140 equivalence-top140 \
+	g140-budget-bench clock-report-strip140 clock-report-top140 g140-handoff-check
+signoff-strip140: strip140 strip140-views
+	signoff run signoff/sre_strip_140.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
+signoff-top140: top140 | signoff-strip140
+	signoff run signoff/sre_top_140.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
+g140-abstract-same: | handoff g140-handoff

@@ -24,11 +24,10 @@ frames with the images last and the display paced as the panel paces it,
 the model and fails on any underflow, and the counters are read back at
 the end. ``make g140-budget-bench`` runs it at 7.14 ns on ``BUDGET_RTL``,
 the grade's RTL where the grade's make file defines it and release 1.1's
-patched RTL otherwise. The figures below were first taken on release 1.1's RTL, before the
-grade had an RTL change, and taken again on the grade's RTL of commit
-a123788 (its three changes, run record The 140 MHz grade); both runs
-printed the lines below, save one figure named under the bad run.1's RTL, because
-the grade had no RTL change yet.
+patched RTL otherwise. The figures below were first taken on release 1.1's
+RTL, before the grade had an RTL change, and taken again on the grade's RTL
+of commit a123788 (its three changes, run record The 140 MHz grade). Both
+runs printed the lines below.
 
 .. code-block:: text
 
@@ -89,18 +88,18 @@ errors only. It does:
 .. code-block:: text
 
    [1034340.0 ns] ERROR: line period of 4208 cycles, over the panel's line of 3960
-   [1097971.0 ns] ERROR: display underflow: frame 2 line 1 beat 0 missing   (1.1's RTL; 1098021.0 ns on the grade's)
+   [1097971.0 ns] ERROR: display underflow: frame 2 line 1 beat 0 missing   (both RTLs)
    [2524301.0 ns] images last, display paced every 3960 cycles: worst line period 7454 cycles over 47 lines
    [2526028.0 ns] errors by cause: 1280 display underflow, 1 line period, 0 other
    BENCH FAIL (1281 errors)
    PASS g140-budget-bench-bad: +period_ns=7.14 +seed=5 +panel_period=3960 fails on underflow and line period alone (1280 and 1 errors), as it must
 
-On the grade's RTL the first underflow comes 50 ns (7 cycles) later than
-on 1.1's, while every other line of both runs is the same. The grade's
-RTL therefore changes when a starved line's beats reach the display by a
-few cycles; the locked bench and the good run, where no line is starved,
-see no difference. The cause was not traced in this run and is listed as
-open in the grade's run record.
+The first underflow is at the same time on both RTLs. An earlier version of
+this record gave the grade's as 1,098,021.0 ns, 7 cycles later. That line
+is the eighth underflow error of the same starved line, the last one that
+the target's summary prints, and it was misread as the first. The port
+traces of both budget runs are the same on both RTLs in every cycle
+(``make g140-trace-compare``, described in ``tests/trace/README.rst``).
 
 The target was also seen to fail when the bench passed (the good run's
 arguments) and when a watchdog of 1,200 us cut the bad run short. Each
