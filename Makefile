@@ -128,7 +128,7 @@ functional: $(addprefix functional-,$(LEVELS))
 # Two lanes side by side: the functional groups on the RTL with the grade's
 # RTL checks, and the layouts with their checks, the 1.1 ECO and its bench
 # runs, then both levels of the grade, which take the ECO's pins
-CI_FUNCTIONAL := functional-strip functional-top g140-budget-bench g140-check-xcheck
+CI_FUNCTIONAL := functional-strip functional-top g140-budget-bench g140-check-xcheck g140-trace-compare
 CI_LAYOUT := strip top early-strip early-top strip-check-floorplan top-check-floorplan \
 	gate-strip gate-top equivalence-strip equivalence-top \
 	bgr bgr-check-floorplan equivalence-bgr bgr-bench bgr-bench-old-rtl \

@@ -103,8 +103,10 @@ top140: top140-synth top140-final top140-gds top140-pictures
 g140: strip140 top140
 
 # Hand-off package of the grade, built and checked by the hand-off rules of
-# release 1.1 with the grade's layouts and period
-G140_HANDOFF_VARIABLES := HANDOFF=build/handoff140 HANDOFF_CHECK=build/handoff140_check \
+# release 1.1 with the grade's layouts and period. The partition's clk port
+# net has under 1 fF of wire, too little for the scale check to read to 0.5%,
+# so the check reads the tree's root net, as the grade's own views do.
+G140_HANDOFF_VARIABLES := HANDOFF=build/handoff140 HANDOFF_CHECK=build/handoff140_check HANDOFF_PROBE_NET_strip=clknet_0_clk \
   HANDOFF_SOURCE_strip=build/strip140 HANDOFF_TOP=build/top140 HANDOFF_FLOORPLAN_top=build/top140 \
   $(STAGE_ENV_top140)
 
@@ -134,7 +136,7 @@ g140-abstract-same-bad:
 # both routed levels and the hand-off package, checked against release 1.1's
 .PHONY: signoff-1.2 signoff-strip140 signoff-top140
 signoff-1.2: signoff-strip140 signoff-top140 g140-checks equivalence-strip140 equivalence-top140 \
-	g140-budget-bench clock-report-strip140 clock-report-top140 g140-handoff-check
+	g140-budget-bench g140-trace-compare clock-report-strip140 clock-report-top140 g140-handoff-check
 signoff-strip140: strip140 strip140-views
 	signoff run signoff/sre_strip_140.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
 signoff-top140: top140 | signoff-strip140
