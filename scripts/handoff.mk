@@ -19,6 +19,11 @@ HANDOFF_FLOORPLAN_top := build/top
 # than the database that it belongs to.
 HANDOFF_FROM_FINAL := final.odb final.def final.gds final.v final.spef scan_chains.csv
 
+# The scale check reads the wire capacitance of this net in each model
+# session's log.
+HANDOFF_PROBE_NET_strip := clk
+HANDOFF_PROBE_NET_top := clk
+
 # The kit's OpenRCX rules are nominal only, and sign-off times the slow
 # corner with their capacitance scaled by 1.12 and the fast one by 0.88. The
 # corner files carry that scale in their capacitance unit, and each corner's
@@ -67,7 +72,7 @@ grep -q -m1 -x '\*C_UNIT $(SPEF_SCALE_$(corner)) PF' $(HANDOFF)/sre_$(1)_$(corne
 $(foreach corner,$(HANDOFF_CORNERS),
 $(call handoff_session,$(1),scripts/handoff_views.tcl,views_$(1)_$(corner),\
   SDC_FILE=$(CURDIR)/constraints/sre_$(1).sdc SRE_MODE=func SRE_VIEWS=1 CORNER=$(corner) \
-  SPEF=$(CURDIR)/$(HANDOFF)/sre_$(1)_$(corner).spef PROBE_NET=clk \
+  SPEF=$(CURDIR)/$(HANDOFF)/sre_$(1)_$(corner).spef PROBE_NET=$(HANDOFF_PROBE_NET_$(1)) \
   LIBERTY=$(CURDIR)/$(HANDOFF)/sre_$(1)_$(corner).lib $(call handoff_views_$(1),$(corner))))
 $(call views_scale_check,$(1),$(HANDOFF)/logs)
 $(foreach mode,$(HANDOFF_MODES),

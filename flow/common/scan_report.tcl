@@ -36,6 +36,38 @@ proc pass_through {inst} {
 
 # Scan data inputs, partition scan inputs and scan output ports that a net
 # reaches through buffers and inverters, each with its inversion count
+# The port or cell that a scan enable pin comes from, through buffers and
+# inverters. The grade's top reaches some flops through 33 of them, past
+# the depth at which clock_root stops.
+proc enable_root {iterm} {
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set iterm [$driver findITerm A]
+    if {$iterm eq "NULL"} {
+      return [$driver getName]
+    }
+  }
+  return ""
+}
+
 proc scan_loads {net} {
   set found {}
   set queue [list [list $net 0]]
@@ -167,7 +199,7 @@ foreach scan_in $scan_inputs {
           lappend clocks $clock
         }
         set enable [$inst findITerm scan_en]
-        if {$enable eq "NULL" || [clock_root $enable] ne "scan_en"} {
+        if {$enable eq "NULL" || [enable_root $enable] ne "scan_en"} {
           lappend problems "$scan_in: the scan enable of [$inst getName] does not come from scan_en"
         }
         set net [[$inst findITerm $out_pin] getNet]
@@ -185,7 +217,7 @@ foreach scan_in $scan_inputs {
   set enable_roots [lsort -unique [lmap flop $flops {
     set inst [$block findInst [lindex $flop 0]]
     if {$inst eq "NULL"} continue
-    clock_root [$inst findITerm SCE]
+    enable_root [$inst findITerm SCE]
   }]]
   if {[llength $enable_roots] && $enable_roots ne "scan_en"} {
     lappend problems "$scan_in: scan enables from [join $enable_roots {, }]"
@@ -195,7 +227,12 @@ foreach scan_in $scan_inputs {
 }
 
 # Every scan flop of the level on exactly one chain
+# Spare flops for metal-only ECOs stay off the chains, with their scan
+# inputs tied, until an ECO uses them.
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[$inst findITerm SCD] ne "NULL" && ![dict exists $chained [$inst getName]]} {
     lappend problems "[$inst getName] is a scan flop on no chain"
   }
