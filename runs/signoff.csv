@@ -43,6 +43,20 @@ sre_top,setup_slack_ns,0.177704
 sre_top,synth_cells,30925
 sre_top,timed_endpoints,24897
 sre_top,wire_length_um,2.4839e+06
+sre_top_140,bench_px_per_cycle,16
+sre_top_140,cell_area_um2,651132
+sre_top_140,core_area_um2,6.93144e+06
+sre_top_140,die_area_um2,6.93798e+06
+sre_top_140,excepted_endpoints,3003
+sre_top_140,exceptions,13
+sre_top_140,hold_slack_ns,0.047138
+sre_top_140,max_delays_ns,10.71
+sre_top_140,period_ns,7.14
+sre_top_140,power_mw,42.1639
+sre_top_140,setup_slack_ns,0.263378
+sre_top_140,synth_cells,30860
+sre_top_140,timed_endpoints,24947
+sre_top_140,wire_length_um,2.78147e+06
 sre_top_bgr,bench_px_per_cycle,16
 sre_top_bgr,cell_area_um2,635221
 sre_top_bgr,core_area_um2,6.93144e+06
