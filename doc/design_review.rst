@@ -211,15 +211,17 @@ release 1.1 ECO. Rows G1 to G7 are the faults of the plan for the 140 MHz grade,
        fed from the tree's own branch (0.75 and 0.4 ns asked), and the
        capture flops stand beside the macros' outputs.
      - run record The 140 MHz grade: the trial's SRAM read class, the
-       offsets built and the clock report; placed and routed timing of the
-       grade's top. Open: the grade's top is not signed off.
+       offsets built, and ``make clock-report-top140`` (staging read clocks
+       1.02 and 1.16 ns, bucket heads 0.55 and 0.64 ns ahead of their
+       capture registers, every SRAM port's paths met at both corners);
+       ``sre_top_140`` sign-off ``slack`` at +0.263 ns.
    * - G2
      - Port budgets scaled with the period would take time from the chip.
      - serious
      - The grade's locked limits keep 3.6 and 2.8 ns.
-     - ``signoff/sre_top_140.limits.toml``. Open: the sign-off of
-       ``sre_top_140`` that would time every ``axi_*`` and ``disp_*`` path
-       against them has not passed.
+     - ``signoff/sre_top_140.limits.toml``; sign-off ``sdc`` and
+       ``slack`` of ``sre_top_140`` time every ``axi_*`` and ``disp_*``
+       path against them, in both modes (run record The 140 MHz grade).
    * - G3
      - Both outlines are fixed while the grade adds registers, upsizing and
        spare cells.
@@ -227,7 +229,9 @@ release 1.1 ECO. Rows G1 to G7 are the faults of the plan for the 140 MHz grade,
      - Both outlines are 1.1's; the floorplan check reports utilization
        against a ceiling of 75%.
      - run record The 140 MHz grade: 68.3% and 54.0% at placement, 70.98%
-       and 55.17% at final; ``make -k g140-checks`` floorplan checks pass.
+       and 55.1% at final; ``make g140-check-floorplan`` passes. Open: two
+       ``VDD`` strap ends of the top differ from 1.1's
+       (``make g140-abstract-same``).
    * - G4
      - No locked bench run tests a ``LINE_BUDGET`` above 3,960.
      - serious
@@ -239,17 +243,17 @@ release 1.1 ECO. Rows G1 to G7 are the faults of the plan for the 140 MHz grade,
      - A register on the span or stall bus breaks their bounds.
      - minor
      - No register was added on those buses.
-     - flat timing of the grade (run record The 140 MHz grade): span 4
-       cycles, stall 5. Open: flat timing fails in slow func by 0.040 ns
-       on a reset recovery path.
+     - ``make g140-check-flat-timing`` (run record The 140 MHz grade):
+       span 4 cycles, stall 5, every hop at least +4.47 ns setup at the
+       slow corner; flat timing passes in both modes at both corners.
    * - G6
      - The one-cycle bounds of the ring handshake and reset crossings were
        written as 8.0 ns.
      - minor
      - The constraints take them from ``SRE_PERIOD``.
-     - sign-off ``exceptions`` and ``sdc`` passed in the failed run of
-       ``sre_top_140`` and in the passing run of ``sre_strip_140``;
-       ``crossings`` at the top could not read the netlist (open).
+     - sign-off ``exceptions``, ``sdc`` and ``crossings`` of
+       ``sre_strip_140`` and ``sre_top_140`` (run record The 140 MHz
+       grade).
    * - G7
      - Flat timing reads about 0.1 ns worse than the partition's sign-off.
      - minor

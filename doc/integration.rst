@@ -833,11 +833,14 @@ Open items
   cycles for 15 of its compare points (the image fetcher's row counters).
   The equivalence checker proves the whole routed netlist.
 
-The 140 MHz grade (release 1.2, not yet released)
--------------------------------------------------
+The 140 MHz grade (release 1.2)
+-------------------------------
 
-This section is preliminary: the grade's partition is signed off, its top
-is not (run record The 140 MHz grade). Figures name their runs there.
+The grade is a drop-in for release 1.1: the same outline, ports, pin
+shapes and pin order, laid out again at 7.14 ns. Its hand-off package is
+built by ``make g140-handoff`` into ``build/handoff140``, with the same
+files and checks as 1.1's. Figures name their runs in the run record The
+140 MHz grade.
 
 * Clock: ``clk`` at 7.14 ns (140.06 MHz) in ``func``; uncertainty, OCV,
   the shift and ring clocks and every other limit as at 125 MHz.
@@ -850,12 +853,18 @@ is not (run record The 140 MHz grade). Figures name their runs there.
   about 1,019 MB/s of 1,120 MB/s (run record Budget run of the 140 MHz
   grade). An interconnect that cannot give that rate underflows the
   display at this budget.
-* Power: the partition reads 33.1 mW at the grade's clock in its sign-off
-  (30.0 mW at 125 MHz). The top's figure is not yet signed off.
-* SRAM clock offsets at the top: image staging read clocks are asked 0.75
-  ns early and the bucket heads 0.4 ns early; the built tree gave 0.665,
-  0.944, 0.471 and 0.315 ns. The partition's SRAMs are on the tree, within
-  0.07 ns of their registers.
+* Power: each partition reads 33.1 mW at the grade's clock in its
+  sign-off (30.0 mW at 125 MHz), and the top's own logic 42.2 mW, about
+  175 mW for the block. The top's sign-off counts the partitions only by
+  their views, so the sum is an estimate. Static IR drop: partition 0.20%,
+  top 0.14%, against 1.0% and 1.5%.
+* SRAM clock offsets at the top, slow corner: the image staging read
+  clocks arrive 1.02 and 1.16 ns, and the bucket heads 0.55 and 0.64 ns,
+  ahead of the registers that capture their data; the header and link
+  stores are within 0.08 ns of theirs. The staging write clocks stay on
+  the tree. The top's tree has an insertion delay of 2.08 to 2.56 ns and
+  0.48 ns of skew. The partition's SRAMs are on its tree, within 0.07 ns
+  of their registers.
 * Spare cells for metal-only ECOs: islands of two ``sg13g2_inv_2``, two
   ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one ``sg13g2_mux2_1``, one
   ``sg13g2_buf_2``, one ``sg13g2_buf_4`` and one scan flop
@@ -867,3 +876,13 @@ is not (run record The 140 MHz grade). Figures name their runs there.
   disconnects their inputs from the tie nets, connects them to the nets of
   the change in the database, destroys the wires of the touched nets and
   routes them again incrementally, so that no base layer changes.
+* Supply straps: two of the top's TopMetal2 straps end elsewhere than in
+  release 1.1. The ``VDD`` strap at y = 6 um starts at x = 50.3 um instead
+  of 0, and the one at y = 750 um runs from 0 to 1,640.1 um instead of
+  125.9 to 1,715.7 um. Every other strap, and every signal pin, is as in
+  1.1. The chip's grid must not join ``VDD`` at those ends.
+* Scan: the grade's chains are as in 1.1 (6 in each partition, 33 at the
+  top), and the spare flops are on no chain. ``scan_en`` reaches some
+  display output flops through 33 buffers, so the chip's tester should
+  allow the shift clock's full period for it (the shift mode meets timing
+  with +1.21 ns at the slow corner).

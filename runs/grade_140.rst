@@ -1,10 +1,10 @@
 The 140 MHz grade (release 1.2), state of the work
 ==================================================
 
-This record holds what the grade's runs gave up to commit a123788 and the
-commits after it that this record names. Release 1.2 is not made: the top
-of the grade is not signed off, and the items under Open below are the
-reason.
+This record holds what the grade's runs gave, from the trial to the layouts
+of commit 3555d2f, whose sign-off and release run are in the run record
+Release 1.2 from a clean checkout. Figures of the final layouts name the
+runs of this session (build folder rebuilt from committed files).
 
 Trial: where 140 MHz fails
 --------------------------
@@ -61,17 +61,35 @@ SRAM clock offsets
 ------------------
 
 Offsets asked for: staging macros' read clocks 0.75 ns early, bucket heads
-0.4 ns early. The early clock step (``flow/common/early_clock.tcl``) wrote
-the offsets it built (ns early against the mean register arrival, from the
-tree as built): staging even 0.665, staging odd 0.944, bucket head 0
-0.471, bucket head 1 0.315. The clock report (``make clock-report-top140``)
-read, at the slow corner, bucket-head read offsets of -0.563 and -0.640 ns
-against their capture registers, header stores within +-0.07 ns, insertion
-delay 2.08 to 2.56 ns and skew 0.480 ns; it then failed, since four clock
-drivers had no parasitics (the name fault below). The partition's report
-(``make clock-report-strip140``) passed at both corners: insertion 0.427
-to 0.528 ns, skew 0.101 ns, every SRAM port within 0.07 ns of its
-registers.
+0.4 ns early. The early clock step (``flow/common/early_clock.tcl``) built,
+in ns early against the registers' mean arrival on the placed tree: staging
+even 0.664, staging odd 0.943, bucket head 0 0.470, bucket head 1 0.314.
+Each early pin leaves its old leaf buffer without a load; the routed ECO
+stage removes those four buffers and routes their feeding nets again.
+
+The clock report of the routed top (``make clock-report-top140``, slow
+corner, offsets against the registers that capture the read data) passed
+at both corners:
+
+========================================  ===========  ===========  ==============
+SRAM read clock                            arrival ns   offset ns    setup out ns
+========================================  ===========  ===========  ==============
+staging even ``A_CLK``                     1.489        -1.021       +0.566
+staging odd ``A_CLK``                      1.189        -1.164       +0.578
+bucket head 0                              1.676        -0.552       +0.439
+bucket head 1                              1.831        -0.640       +0.561
+header stores (four)                       2.09-2.44    -0.075 to    +0.589 to
+                                                        +0.052       +0.907
+link stores (two)                          2.07-2.09    -0.060 to    +1.207 to
+                                                        -0.029       +1.233
+========================================  ===========  ===========  ==============
+
+The staging macros' write clocks (``B_CLK``) stay on the tree. Register
+clock pins: 4,998, insertion delay 2.076 to 2.560 ns (mean 2.196), skew
+0.484 ns (0.420 over the middle 98%); at the fast corner 0.849 to 0.999 ns
+and 0.149 ns. The partition's report (``make clock-report-strip140``)
+passed at both corners: insertion 0.427 to 0.528 ns, skew 0.101 ns, every
+SRAM port within 0.07 ns of its registers.
 
 Slack at each stage against 1.1 (flow, slow corner, setup WNS in ns)
 --------------------------------------------------------------------
@@ -82,49 +100,60 @@ stage      strip 1.1    strip grade   top 1.1   top grade
 place      +0.50        +0.400        +0.395    -0.465
 cts        (n/a)        +0.347        +0.446    +0.399
 grt        +0.23        +0.333        -0.306    +0.054
-final      +0.34        +0.369        +0.455    +0.268
-sign-off   +0.154       +0.249        +0.178    +0.032 (run failed)
+final      +0.34        +0.369        +0.455    +0.383
+sign-off   +0.154       +0.249        +0.178    +0.263
 =========  ===========  ============  ========  ===========
 
-Hold at the fast corner, final: partition +0.090, top +0.085 ns.
-Utilization at final: partition 70.98%, top 55.17%. Spare cells are
-placed at both levels before the clock tree (about 1% of the cells, by
+Hold at sign-off (fast corner): partition +0.081, top +0.047 ns. Utilization
+at final: partition 70.98%, top 55.1%. Spare cells are placed at both
+levels before the clock tree (about 1% of the cells, by
 ``flow/common/spares.tcl``).
 
 Sign-off
 --------
 
-- ``signoff run signoff/sre_strip_140.toml --record -j 4`` (this session):
-  SIGNOFF PASS sre_strip_140, 29 passed; setup +0.249 ns (at least 0.1 is
-  asked, review G7), hold +0.081 ns, power 33.1 mW, 24,139 cells after
-  synthesis. Its figures are in ``runs/signoff.csv``.
-- ``signoff run signoff/sre_top_140.toml --record -j 10`` (this session,
-  top built at commit e5261d8 with the flow's eco stage of 1.1): SIGNOFF
-  FAIL. 21 groups passed, among them slack (setup +0.032, hold +0.060),
-  levels, goals, drc, lvs, bench, coverage and mutants. Failed:
+- ``signoff run signoff/sre_strip_140.toml --record -j 8``: SIGNOFF PASS
+  sre_strip_140, 29 passed; setup +0.249 ns (at least 0.1 is asked, review
+  G7), hold +0.081 ns, 33.1 mW, IR drop 0.20%, 24,139 cells after
+  synthesis, mutants 93% and 100% in control, coverage 100% of lines and
+  99.2% of branches.
+- ``signoff run signoff/sre_top_140.toml --record --only`` every check but
+  ``drc`` (``-j 8``, own ``--out``): setup +0.263 ns, hold +0.047 ns,
+  42.2 mW at the top (the partitions by their views, so an estimate), IR
+  drop 0.14%, 30,860 cells after synthesis, ``frozen`` and ``goals``
+  passing. It failed ``lvs`` and ``levels`` only because the rebuilt build
+  folder held no sign-off of the partition yet; the partition's run above
+  came after it. These figures are in ``runs/signoff.csv``.
+- The whole run of the top with ``--record`` and the kit's extra DRC rules,
+  and the release run, are in the run record Release 1.2 from a clean
+  checkout.
 
-  - gatesim, equiv, rtl, structure, crossings, frozen, power, ir: the
-    netlist could not be read, since the early clock step names each of
-    its buffers as its output net (``early_clock_0``), which a Verilog
-    netlist cannot hold. This is a defect of ``flow/common/early_clock.tcl``.
-  - parasitics: the same nets (``early_clock_0``, 1 and 3) have no
-    parasitics.
-  - electrical: 16 pins over the slew limit at the slow corner, worst
-    2.325 ns against 1 ns on a scan output's path (``rebuffer7886`` is a
-    single-drive buffer that timing repair put on a long wire; 353.6 fF
-    against 300). The flow's own final report lists the same pins
-    (2.09 ns), so the flow let them through.
+Own checks of the grade, on the final layouts of this session:
 
-- Own checks of the grade (``make -k g140-checks``, this session): scan
-  shift passes on all 6 partition and 33 top chains; the four-state check
-  passes at both levels; the floorplan checks pass; flat timing passes in
-  fast func, slow shift and fast shift and FAILS in slow func by -0.040 ns
-  on a reset recovery path (``u_core_reset.released`` to
-  ``u_axi_rd.fill[1][1]``). The span bound (4 cycles, every hop at least
-  +4.716 ns) and the stall bound (5 cycles) hold.
+- ``make g140-checks``: scan shift through all 6 partition chains and 33
+  top chains; the four-state check at both levels; the floorplan checks;
+  flat timing in both modes at both corners:
+
+  ==========  ==========  ==========  ===========  ===========
+  mode        setup slow  hold slow   setup fast   hold fast
+  ==========  ==========  ==========  ===========  ===========
+  func        +0.173      +0.190      +2.226       +0.048
+  shift       +1.375      +0.190      +4.801       +0.048
+  ==========  ==========  ==========  ===========  ===========
+
+  A beat reaches P3's input register 4 cycles after issue (every hop at
+  least +4.721 ns setup and +0.865 ns hold at the slow corner), and the
+  issue register is held 5 cycles after P3 raises its stall (every hop at
+  least +4.468 ns).
+- ``make equivalence-strip140 equivalence-top140``: both routed netlists
+  proved equal to the grade's RTL.
+- ``make g140-trace-compare``: every port of ``sre_top`` the same in every
+  cycle on release 1.1's RTL and on the grade's, in the budget run's good
+  and bad runs (``tests/trace/README.rst``).
 - Budget run of the grade (``runs/budget_140.rst``): passes, and fails on
   the bad input as it must.
-- The strict antenna check failing on a planted fault: ``runs/antenna_planted.rst``.
+- The strict antenna check failing on a planted fault:
+  ``runs/antenna_planted.rst``.
 
 What failed on the way
 ----------------------
@@ -134,26 +163,61 @@ What failed on the way
 - A first early clock method detached the SRAM clock pins and hung them
   on new buffers; the offsets came out far from those asked. The method in
   use walks up the pin's own branch of the tree.
-- An ECO stage that sized up the buffers on nets over 80% of the slew or
-  load limit was tried on the routed top of this session. It sized 34
-  buffers and rerouted 144 nets, and the final report then showed new and
-  worse slew misses (2.63 ns on ``rebuffer14829``), so it was not kept.
+- The early clock step named each buffer as its output net
+  (``early_clock_0``), which a Verilog netlist cannot hold, so the first
+  sign-off of the top could not read the netlist (gatesim, equiv, rtl,
+  structure, crossings, frozen, power, ir and parasitics failed). The
+  buffers are now ``early_clock_buffer_N``.
+- The same sign-off found 16 pins over the slew limit (worst 2.325 ns on a
+  scan output's path). Their nets had been routed straight at the route
+  stage (``net7856``, 520 um), and the routing ECO that clears Metal1
+  beside the blocks rerouted 318 nets after the routed repair; at the
+  north-west corner some then went east round the header stores (1.8 mm
+  of wire for 0.28 mm). An ECO that sized up the buffers on those nets
+  made it worse (2.63 ns on ``rebuffer14829``) and was not kept. The cure
+  was at the cause: for the grade the Metal1 bands go in before global
+  routing, so the routed repair sees the routes that stay. The final
+  report then showed no slew or load miss outside the SRAM outputs.
+- The four leaf buffers that the early clock step leaves idle were first
+  removed at the clock tree stage. That sent the rest of the run another
+  way: repair at global route strung buffers on the reset recovery paths
+  and final slack fell from +0.383 to -0.652 ns. They are removed in the
+  routed ECO stage instead, which leaves the run before it unchanged.
+- The first flat timing of the grade failed slow func by 0.040 ns on a
+  reset recovery path (``u_core_reset.released`` to
+  ``u_axi_rd.fill[1][1]``); on the final layouts it passes by +0.173 ns.
+  The reset distribution remains the grade's most fragile class (below).
+- The hand-off's scale check could not read the partition's ``clk`` port
+  net (under 1 fF of wire); the grade's hand-off reads the tree's root net.
+  The scan description check failed the spare scan flops and lost the
+  scan enable after 32 stages; both are fixed in
+  ``flow/common/scan_report.tcl``.
 
 Open
 ----
 
-- The top of the grade is not signed off (above). Next steps: name the
-  early clock buffers apart from their nets at the clock tree stage, and
-  mend the slew misses at the cause (timing repair's chains of single-drive
-  buffers on long wires) before the sign-off is run again.
-- Flat timing slow func -0.040 ns on the reset recovery path.
-- The grade's RTL starts the first underflowing line of the budget run's
-  bad input 7 cycles later than 1.1's RTL (``runs/budget_140.rst``); the
-  cause is not traced.
-- Not run in this session: the grade's hand-off package and its checks,
-  static IR at the top of the grade, the integration notes' section for
-  the grade, the review rows G1 to G7, the release run of 1.0, 1.1 and
-  1.2, and CI with the grade.
+- The grade's top abstract differs from release 1.1's in the shapes of
+  ``VDD``. Two of the top's 136 TopMetal2 strap segments end elsewhere:
+  the ``VDD`` strap at y = 6 um runs from x = 50.3 um instead of 0, and
+  the one at y = 750 um from 0 to 1,640.1 um instead of 125.9 to
+  1,715.7 um (``make g140-abstract-same`` fails on it). Outline, signal
+  pins and pin order are equal. The straps differ already at the power
+  grid stage. The grid script, the floorplan, the macros' places and the
+  partition's supply pins are the same as 1.1's, but the partition, laid
+  out afresh, has other obstructions in its abstract, and the grid
+  generator placed its vias near P3 elsewhere (its warnings about vias
+  it could not insert differ there). The generator appears to end a strap
+  at its last via, so these two moved. Copying 1.1's strap ends, or running every strap to
+  the die's edge in both releases, would cure it; neither was done. The
+  chip must not join ``VDD`` at the ends that moved.
+- The grade's reset and scan enable distributions are strings of repair
+  buffers rather than trees. In the run that failed (above),
+  ``u_core_reset.released`` reached the image fetcher's registers through
+  about twenty buffers, and on the final top ``scan_en`` reaches 76
+  display output flops through 33. On the final layouts the reset
+  recovery paths keep +1.06 ns in flat timing at the slow corner, but a
+  small change upstream moved them from met to -0.652 ns. A reset tree
+  built for its fanout would make them robust; not done.
 - SV-276 (``kept_pairs`` in the partition's drain read past its end at
   LANES = 4): the grade leaves the partition's RTL unchanged. The warning
   names an index that the code reaches only in a branch taken when

@@ -38,3 +38,6 @@ grade_140_top,top140,place,-0.465,-22.515,-0.632,,,637569
 grade_140_top,top140,grt,0.054,0.000,0.240,,,649884
 grade_140_top,top140,final,0.268,0.000,0.170,,,651422
 signoff_top140_record_failed,top140,signoff,0.032,0.000,0.060,,,651422
+grade_140_top_bands,top140,grt,0.054,0.000,0.240,,,649884
+grade_140_top_bands,top140,final,0.383,0.000,0.161,,0,651132
+signoff_top140_record_nodrc,top140,signoff,0.263,0.000,0.047,,,651132

@@ -116,27 +116,67 @@ the goal that the locked limits set from the outline of the freeze:
 | `sre_strip` | 1,669.92 x 699.30 | 1,669.92 x 699.30 | at most 1,168,000 |
 | `sre_top` | 1,729.92 x 4,014.36 | 1,729.92 x 4,010.58 | at most 6,945,000 |
 
-## The 140 MHz grade (release 1.2), work in progress
+## Release 1.2: the 140 MHz grade
 
-The grade is release 1.1's function laid out again at 7.14 ns with the 1.1
-outlines, pins and pin order (`grade/`, `flow/*/grade_140.tcl`,
-`signoff/sre_*_140.toml`). Its state at commit a123788 and the commits
-after it, from the runs of `runs/grade_140.rst`:
+The chip is also built in a version that runs its AXI fabric and the engine
+on one 140 MHz clock. Release 1.2 is release 1.1's function laid out again
+at 7.14 ns at both levels, with the top's outline, ports, pin shapes and pin
+order unchanged, so that the chip can take either grade in the same place.
+The grade's sources are release 1.1's patched copy plus `grade/rtl.patch`;
+`rtl/`, `tb/` and the stage scripts keep their content for 1.0 and 1.1, and
+the grade's settings sit in `flow/*/grade_140.tcl` behind `SRE_GRADE=140`.
+Its record is `runs/grade_140.rst`.
 
-- closed: the grade's partition, `signoff run signoff/sre_strip_140.toml
-  --record`, SIGNOFF PASS (setup +0.249 ns, hold +0.081 ns, 33.1 mW); the
-  locked bench on the grade's RTL (16 of 16); the equivalence proofs of
-  both routed netlists of the grade; scan shift and the four-state check at
-  both levels; the floorplan checks; the budget run at `LINE_BUDGET` 4,437
-  (`runs/budget_140.rst`); the strict antenna check seen failing on a
-  planted fault (`runs/antenna_planted.rst`).
-- open: the grade's top, whose sign-off FAILS (`early_clock_*` buffers
-  share their nets' names, so the netlist cannot be read, and 16 pins miss
-  the slew limit by up to 1.3 ns); flat timing slow func -0.040 ns on a
-  reset recovery path; the hand-off package, IR, integration notes, review
-  rows G1 to G7, release run and CI of the grade. Release 1.2 is not made.
+<img src="doc/figures/sre_top140_small.png" alt="routed top of the 140 MHz grade" width="210">
 
-Build the grade with `make strip140 top140` after `make strip top bgr`.
+### What changed, and why
+
+- RTL (`grade/rtl.patch`): the active list's read is registered one cycle
+  ahead, the line budget is compared with and without the image drain
+  charge in parallel, and the loader keeps `state == FETCH` in a register
+  of its own. Each came from a path that missed at 7.14 ns. No register on
+  the span, stall or drain buses, and no port, reset value or cycle count
+  at the ports, changed: every port is the same in every cycle on both
+  RTLs in both budget runs (`make g140-trace-compare`,
+  `tests/trace/README.rst`).
+- SRAM reads: the image staging and bucket-head reads take 6.25 to 6.70 ns
+  at the slow corner, so their read clocks come early, from a buffer beside
+  each pin fed from further up its own branch of the tree (staging about
+  1.0 and 1.2 ns, bucket heads 0.55 and 0.64 ns ahead of their capture
+  registers), and read-data capture flops stand beside the macros' outputs.
+- Layout: spare-cell islands at both levels (about 1% of the cells, for
+  metal-only ECOs), Metal1 bands round the blocks from global routing on,
+  and the leaf buffers that the early clocks leave idle removed by the
+  routed ECO stage.
+- Sign-off: `signoff/sre_strip_140.toml` and `signoff/sre_top_140.toml`
+  with the grade's locked limits; the top's `[frozen]` keeps release 1.1's
+  ports, pins, pin order and outline. The top reads the grade's partition
+  by its per-corner views.
+- The specification derives the grade's largest `LINE_BUDGET`, 4,437, from
+  the panel's line at 140.06 MHz, with a budget run of its own
+  (`runs/budget_140.rst`).
+
+Build the grade with `make strip top bgr strip140 top140` (the grade takes
+1.1's routed pins), and sign it off with `make -k signoff-1.2`.
+
+### Targets of the grade against release 1.1
+
+| target | 1.1 (8.0 ns) | 1.2 (7.14 ns) | run |
+|---|---|---|---|
+| setup slack at sign-off, slow corner | partition +0.154 ns, top +0.178 ns | partition +0.249 ns (at least 0.1 asked), top +0.263 ns | `runs/signoff.csv` |
+| hold slack at sign-off, fast corner | partition +0.023 ns, top +0.030 ns | partition +0.081 ns, top +0.047 ns | `runs/signoff.csv` |
+| flat timing, func, slow / fast | +0.059 ns setup | +0.173 ns setup, +0.048 ns hold (shift +1.375 ns) | `make g140-check-flat-timing` |
+| span and stall bounds | 4 and 5 cycles | 4 and 5 cycles (every hop +4.72 and +4.47 ns setup) | `make g140-check-flat-timing` |
+| AXI and display port budgets | 3.6 and 2.8 ns | 3.6 and 2.8 ns, unchanged | `signoff/sre_top_140.limits.toml` |
+| largest `LINE_BUDGET` | 3,960 | 4,437, budget run passes | `runs/budget_140.rst` |
+| utilization at placement (ceiling 75%) | | partition 68.3%, top 54.0% | `make g140-check-floorplan` |
+| static IR drop (1.0% / 1.5%) | partition 0.15%, top 0.12% | partition 0.20%, top 0.14% | `runs/signoff.csv` (`ir`) |
+| power | partition 30.0 mW, top 157.7 mW with the partitions | partition 33.1 mW, top's own logic 42.2 mW | `runs/signoff.csv` |
+| cells after synthesis | 24,436 and 31,124 | 24,139 and 30,860 | `runs/signoff.csv` |
+| clock tree, top, slow | | insertion 2.08 to 2.56 ns, skew 0.48 ns | `make clock-report-top140` |
+| testbench, mutants, coverage (top) | 12 of 12 runs pass on RTL and netlists; mutants 28 and 18; 99.1% of lines | the locked bench at 7.14 ns, `bench` 16 of 16 items and `gatesim` 24 of 24; mutants 28 and 18; 99.1% of lines, 98.6% of branches | sign-off `bench`, `gatesim`, `mutants`, `coverage` |
+| equivalence | proved | both routed netlists proved | `make equivalence-strip140 equivalence-top140` |
+| abstract against 1.1 | | outline, signal pins and pin order equal; two `VDD` strap ends differ (open) | `make g140-abstract-same` |
 
 ## What is closed and what is open
 
