@@ -155,6 +155,21 @@ Own checks of the grade, on the final layouts of this session:
 - The strict antenna check failing on a planted fault:
   ``runs/antenna_planted.rst``.
 
+The partition's SV-276 warning
+------------------------------
+
+Synthesis warns in every log that ``kept_pairs`` in the partition's drain
+can be read past its end at LANES = 4 (SV-276, ``sre_drain.sv`` line 119).
+The grade leaves the partition's RTL unchanged, and the read is harmless.
+At LANES = 4 the drain has two pairs a group, so ``answer_pair`` is one
+bit wide and ``kept_pairs`` has one entry. The read
+``kept_pairs[answer_pair - 1'b1]`` stands in the branch taken only when
+``answer_pair`` is not 0, that is when it is 1, and its index is then 0.
+The index that passes the end (1, from 0 - 1 in one bit) belongs to the
+value 0, which takes the other branch. The two values are all that the
+signal can hold, so no cycle reads past the end. The warning comes from
+the tool judging the index expression without the branch condition.
+
 What failed on the way
 ----------------------
 
@@ -218,9 +233,4 @@ Open
   recovery paths keep +1.06 ns in flat timing at the slow corner, but a
   small change upstream moved them from met to -0.652 ns. A reset tree
   built for its fanout would make them robust; not done.
-- SV-276 (``kept_pairs`` in the partition's drain read past its end at
-  LANES = 4): the grade leaves the partition's RTL unchanged. The warning
-  names an index that the code reaches only in a branch taken when
-  ``answer_pair`` is not 0; at LANES = 4 the only index is 0, so that
-  branch never reads past the end. This is from reading the code, not
-  from a proof.
+
