@@ -180,9 +180,8 @@ Build the grade with `make strip top bgr strip140 top140` (the grade takes
 
 ## What is closed and what is open
 
-The state below is that of commit 1d3f9d3 and its release run. Later
-commits touch documents and records only, and add the strict antenna
-check.
+The two lists below are the state of releases 1.0 and 1.1, at commit
+1d3f9d3 and its release run; the grade's state follows them.
 
 Closed:
 - the specification (`doc/interface.rst`, with the pixel order of 1.1), the
@@ -261,6 +260,27 @@ Open and unchecked:
 - the Liberty views hold functional mode only, and no chip-level tool has
   read the views.
 
+The 140 MHz grade (release 1.2), at commit 3555d2f:
+
+- closed: both levels signed off with `--record` (SIGNOFF PASS
+  `sre_strip_140`; `sre_top_140` in a run of every check but DRC, and in
+  the whole run given in `runs/release_1v2.rst`); the locked bench on the
+  grade's RTL and both netlists at 7.14 ns; both equivalence proofs; scan
+  shift, the four-state check, flat timing in both modes at both corners
+  with both bus bounds, and the floorplan checks; the budget run at 4,437
+  and its bad input; the port traces equal to 1.1's; the clock reports of
+  both routed levels; static IR at the grade's power; the strict antenna
+  check seen failing on a planted fault (`runs/antenna_planted.rst`); the
+  SV-276 read shown harmless (`runs/grade_140.rst`).
+- open: two `VDD` TopMetal2 strap ends of the grade's top differ from
+  1.1's, so the abstract comparison with 1.1 fails on `VDD` (outline,
+  signal pins and pin order are equal); the reset and scan enable
+  distributions are strings of repair buffers, which met timing but moved
+  by a whole nanosecond on a small upstream change; CI runs the grade's
+  layouts, RTL checks, floorplan checks and equivalence proofs, and leaves
+  out its sign-off runs, scan shift, flat timing, clock reports and
+  hand-off, which `make -k signoff-1.2` runs.
+
 `signoff/pending` is empty: no item of any level fails.
 
 ## Hand-off package
@@ -281,12 +301,14 @@ changed in 1.1 and what was checked of each view and how, and what was not.
 ## Sign-off
 
 Sign-off is the `signoff` command installed on this machine, configured in
-`signoff/sre_strip.toml`, `signoff/sre_top.toml` (the 1.0 top) and
-`signoff/sre_top_bgr.toml` (the top with the 1.1 ECO), with the locked
-limits in `signoff/*.limits.toml`. Only SIGNOFF PASS counts as signed off.
-The project's own checks (`make checks bgr-checks`, `make gate-strip
-gate-top`, `make equivalence-strip equivalence-top equivalence-bgr`, `make
-handoff-check`) cover what the command does not measure.
+`signoff/sre_strip.toml`, `signoff/sre_top.toml` (the 1.0 top),
+`signoff/sre_top_bgr.toml` (the top with the 1.1 ECO), and
+`signoff/sre_strip_140.toml` and `signoff/sre_top_140.toml` (the grade),
+with the locked limits in `signoff/*.limits.toml`. Only SIGNOFF PASS counts
+as signed off. The project's own checks (`make checks bgr-checks
+g140-checks`, `make gate-strip gate-top`, the `equivalence-*` proofs, the
+clock reports, `make g140-trace-compare` and `make handoff-check`) cover
+what the command does not measure.
 
 ## Building
 
@@ -299,7 +321,7 @@ platform in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: functional sign-off groups beside both levels through routing, early sign-off, floorplan checks, the flow gate, equivalence, the 1.1 ECO and its bench runs, ending on a pass and fail count |
+| `.ci/run` | the test command: functional sign-off groups and the grade's RTL checks beside both levels through routing, early sign-off, floorplan checks, the flow gate, equivalence, the 1.1 ECO and its bench runs, and both levels of the grade with their floorplan checks and equivalence proofs, ending on a pass and fail count |
 | `make strip`, `make top` | one level from RTL to GDS, pictures and (for the partition) its LEF and Liberty views; together they build 1.0 |
 | `make bgr` | release 1.1: the patched RTL's synthesis, the ECO stage on the 1.0 top and the top's final stage in `build/bgr`, GDS and pictures |
 | `make bgr-bench`, `make bgr-bench-old-rtl` | the 1.1 bench run on the patched RTL, and on 1.0's RTL, where it must fail |
@@ -310,8 +332,15 @@ platform in `$FLOW_HOME`.
 | `make feed-points feed-ir` | the top's static IR drop with the sparse feeds of `runs/ir_feed.rst` |
 | `make density` | the kit's density rules on each level's GDS; fails until the chip's fill is in |
 | `make antenna-strict-top antenna-strict-bgr` | the kit's antenna deck, made stricter at run time, on each top's GDS |
-| `make -k signoff` | both levels and the ECO to GDS, the sign-off command on the partition, the 1.0 top and the ECO's top, the checks above, equivalence and the 1.1 hand-off package; `SIGNOFF_FLAGS=--release` for the release bars |
+| `make -k signoff` | both levels and the ECO to GDS, the sign-off command on the partition, the 1.0 top and the ECO's top, the checks above, equivalence and the 1.1 hand-off package, and `signoff-1.2`; `SIGNOFF_FLAGS=--release` for the release bars |
 | `make -k signoff-1.0` | the same for release 1.0 alone, without the ECO and the hand-off |
+| `make strip140 top140` | both levels of the 140 MHz grade, after `make strip top bgr` |
+| `make -k signoff-1.2` | the grade's sign-off: the command on both levels, `g140-checks`, both equivalence proofs, the budget run, the port trace comparison, both clock reports and the hand-off package, checked against 1.1's abstract |
+| `make g140-checks` | scan shift, four-state check, flat timing and floorplan checks of the grade |
+| `make g140-budget-bench`, `make g140-budget-bench-bad` | the grade's budget run at `LINE_BUDGET` 4,437, and with a panel line too short, where it must fail |
+| `make g140-trace-compare`, `make g140-trace-compare-bad` | every port of the top in every cycle on 1.1's and the grade's RTL, and a planted one-cycle difference that must be found |
+| `make clock-report-strip140 clock-report-top140` | insertion delay, skew and each SRAM clock offset of a routed level at both corners (`clock-report-bad` must fail) |
+| `make g140-handoff g140-handoff-check` | the grade's hand-off package in `build/handoff140`, its checks, and its abstract against 1.1's |
 | `signoff run signoff/sre_top_bgr.toml` | the whole sign-off of one level, after `make bgr` (`sre_top.toml` after `make top`) |
 
 `build/` is a link to a folder outside the checkout, so a fresh clone starts
