@@ -52,7 +52,7 @@ sre_top_140,exceptions,13
 sre_top_140,hold_slack_ns,0.047138
 sre_top_140,max_delays_ns,10.71
 sre_top_140,period_ns,7.14
-sre_top_140,power_mw,42.1639
+sre_top_140,power_mw,174.512
 sre_top_140,setup_slack_ns,0.263378
 sre_top_140,synth_cells,30860
 sre_top_140,timed_endpoints,24947
