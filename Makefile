@@ -125,16 +125,19 @@ strip: strip-synth strip-final strip-gds strip-views strip-pictures
 top: top-synth top-final top-gds top-pictures
 early: $(addprefix early-,$(LEVELS))
 functional: $(addprefix functional-,$(LEVELS))
-# Two lanes side by side: the functional groups on the RTL with the grade's
-# RTL checks, and the layouts with their checks, the 1.1 ECO and its bench
-# runs, then both levels of the grade, which take the ECO's pins
-CI_FUNCTIONAL := functional-strip functional-top g140-budget-bench g140-check-xcheck g140-trace-compare
+# Three lanes side by side: the functional groups on the RTL with the
+# grade's RTL checks; the layouts with their checks, the 1.1 ECO, its bench
+# runs and the port traces of 1.1 against the grade, which take the ECO's
+# sources; and the grade's partition. The grade's top needs the ECO's
+# routed pins, so it would follow the second lane and take CI past its 30
+# minutes; make -k signoff-1.2 builds and checks it.
+CI_FUNCTIONAL := functional-strip functional-top g140-budget-bench g140-check-xcheck
 CI_LAYOUT := strip top early-strip early-top strip-check-floorplan top-check-floorplan \
 	gate-strip gate-top equivalence-strip equivalence-top \
-	bgr bgr-check-floorplan equivalence-bgr bgr-bench bgr-bench-old-rtl \
-	strip140 top140 g140-check-floorplan equivalence-strip140 equivalence-top140
+	bgr bgr-check-floorplan equivalence-bgr bgr-bench bgr-bench-old-rtl g140-trace-compare
+CI_GRADE := strip140 strip140-check-floorplan equivalence-strip140
 ci:
-	scripts/ci.sh $(CI_FUNCTIONAL) -- $(CI_LAYOUT)
+	scripts/ci.sh $(CI_FUNCTIONAL) -- $(CI_LAYOUT) -- $(CI_GRADE)
 FORCE:
 
 # The whole sign-off: each level rebuilt to GDS, the sign-off command on the
