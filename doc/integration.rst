@@ -853,11 +853,9 @@ files and checks as 1.1's. Figures name their runs in the run record The
   about 1,019 MB/s of 1,120 MB/s (run record Budget run of the 140 MHz
   grade). An interconnect that cannot give that rate underflows the
   display at this budget.
-* Power: each partition reads 33.1 mW at the grade's clock in its
-  sign-off (30.0 mW at 125 MHz), and the top's own logic 42.2 mW, about
-  175 mW for the block. The top's sign-off counts the partitions only by
-  their views, so the sum is an estimate. Static IR drop: partition 0.20%,
-  top 0.14%, against 1.0% and 1.5%.
+* Power: the block reads 174.5 mW on the workload at the grade's clock
+  (157.7 mW at 125 MHz), each partition 33.1 mW of it (30.0 mW). Static IR
+  drop: partition 0.20%, top 0.14%, against 1.0% and 1.5%.
 * SRAM clock offsets at the top, slow corner: the image staging read
   clocks arrive 1.02 and 1.16 ns, and the bucket heads 0.55 and 0.64 ns,
   ahead of the registers that capture their data; the header and link

@@ -2,7 +2,7 @@ The 140 MHz grade (release 1.2), state of the work
 ==================================================
 
 This record holds what the grade's runs gave, from the trial to the layouts
-of commit 3555d2f, whose sign-off and release run are in the run record
+of commit 8ce09cc, whose release run is in the run record
 Release 1.2 from a clean checkout. Figures of the final layouts name the
 runs of this session (build folder rebuilt from committed files).
 
@@ -117,16 +117,15 @@ Sign-off
   G7), hold +0.081 ns, 33.1 mW, IR drop 0.20%, 24,139 cells after
   synthesis, mutants 93% and 100% in control, coverage 100% of lines and
   99.2% of branches.
-- ``signoff run signoff/sre_top_140.toml --record --only`` every check but
-  ``drc`` (``-j 8``, own ``--out``): setup +0.263 ns, hold +0.047 ns,
-  42.2 mW at the top (the partitions by their views, so an estimate), IR
-  drop 0.14%, 30,860 cells after synthesis, ``frozen`` and ``goals``
-  passing. It failed ``lvs`` and ``levels`` only because the rebuilt build
-  folder held no sign-off of the partition yet; the partition's run above
-  came after it. These figures are in ``runs/signoff.csv``.
-- The whole run of the top with ``--record`` and the kit's extra DRC rules,
-  and the release run, are in the run record Release 1.2 from a clean
-  checkout.
+- ``signoff run signoff/sre_top_140.toml --record -j 8``, the whole run
+  with the kit's extra DRC rules (DRC 1,365 s): SIGNOFF PASS sre_top_140,
+  31 passed, ``frozen``, ``levels`` and ``goals`` among them; setup +0.263
+  ns, hold +0.047 ns, 174.5 mW for the block on the workload, IR drop
+  0.14%, 30,860 cells after synthesis. A run of every check but DRC before
+  it failed ``lvs`` and ``levels`` only because the rebuilt build folder
+  held no sign-off of the partition yet, and counted the partitions'
+  power as nothing (42.2 mW). The figures are in ``runs/signoff.csv``.
+- The release run is in the run record Release 1.2 from a clean checkout.
 
 Own checks of the grade, on the final layouts of this session:
 

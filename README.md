@@ -171,7 +171,7 @@ Build the grade with `make strip top bgr strip140 top140` (the grade takes
 | largest `LINE_BUDGET` | 3,960 | 4,437, budget run passes | `runs/budget_140.rst` |
 | utilization at placement (ceiling 75%) | | partition 68.3%, top 54.0% | `make g140-check-floorplan` |
 | static IR drop (1.0% / 1.5%) | partition 0.15%, top 0.12% | partition 0.20%, top 0.14% | `runs/signoff.csv` (`ir`) |
-| power | partition 30.0 mW, top 157.7 mW with the partitions | partition 33.1 mW, top's own logic 42.2 mW | `runs/signoff.csv` |
+| power on the workload | partition 30.0 mW, top 157.7 mW with the partitions | partition 33.1 mW, top 174.5 mW with the partitions | `runs/signoff.csv` |
 | cells after synthesis | 24,436 and 31,124 | 24,139 and 30,860 | `runs/signoff.csv` |
 | clock tree, top, slow | | insertion 2.08 to 2.56 ns, skew 0.48 ns | `make clock-report-top140` |
 | testbench, mutants, coverage (top) | 12 of 12 runs pass on RTL and netlists; mutants 28 and 18; 99.1% of lines | the locked bench at 7.14 ns, `bench` 16 of 16 items and `gatesim` 24 of 24; mutants 28 and 18; 99.1% of lines, 98.6% of branches | sign-off `bench`, `gatesim`, `mutants`, `coverage` |
@@ -260,11 +260,11 @@ Open and unchecked:
 - the Liberty views hold functional mode only, and no chip-level tool has
   read the views.
 
-The 140 MHz grade (release 1.2), at commit 3555d2f:
+The 140 MHz grade (release 1.2), at commit 8ce09cc:
 
-- closed: both levels signed off with `--record` (SIGNOFF PASS
-  `sre_strip_140`; `sre_top_140` in a run of every check but DRC, and in
-  the whole run given in `runs/release_1v2.rst`); the locked bench on the
+- closed: both levels signed off in whole runs with `--record` (SIGNOFF
+  PASS `sre_strip_140`, 29 passed, and `sre_top_140`, 31 passed, with the
+  kit's extra DRC rules) and in the release run (`runs/release_1v2.rst`); the locked bench on the
   grade's RTL and both netlists at 7.14 ns; both equivalence proofs; scan
   shift, the four-state check, flat timing in both modes at both corners
   with both bus bounds, and the floorplan checks; the budget run at 4,437
