@@ -1,5 +1,5 @@
-The 140 MHz grade (release 1.2), state of the work
-==================================================
+The 140 MHz grade (release 1.2)
+===============================
 
 This record holds what the grade's runs gave, from the trial to the layouts
 of commit 8ce09cc, whose release run is in the run record
