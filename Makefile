@@ -128,13 +128,13 @@ functional: $(addprefix functional-,$(LEVELS))
 # Three lanes side by side: the functional groups on the RTL with the
 # grade's RTL checks; the layouts with their checks, the 1.1 ECO, its bench
 # runs and the port traces of 1.1 against the grade, which take the ECO's
-# sources; and the grade's partition. The grade's top needs the ECO's
-# routed pins, so it would follow the second lane and take CI past its 30
-# minutes; make -k signoff-1.2 builds and checks it.
+# sources; and the grade's partition. The grade's top takes the ECO's
+# routed pins and the grade partition's views, so it follows both.
 CI_FUNCTIONAL := functional-strip functional-top g140-budget-bench g140-check-xcheck
 CI_LAYOUT := strip top early-strip early-top strip-check-floorplan top-check-floorplan \
 	gate-strip gate-top equivalence-strip equivalence-top \
-	bgr bgr-check-floorplan equivalence-bgr bgr-bench bgr-bench-old-rtl g140-trace-compare
+	bgr bgr-check-floorplan equivalence-bgr bgr-bench bgr-bench-old-rtl g140-trace-compare \
+	after-lane-3 top140 g140-check-floorplan equivalence-top140
 CI_GRADE := strip140 strip140-check-floorplan equivalence-strip140
 ci:
 	scripts/ci.sh $(CI_FUNCTIONAL) -- $(CI_LAYOUT) -- $(CI_GRADE)

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Runs the CI steps as make targets in lanes that go side by side, the steps
 # of each lane one after another, keeps going after a failure, and ends with
-# one summary line. Lanes are separated by "--" on the command line.
+# one summary line. Lanes are separated by "--" on the command line, and a
+# step after-lane-N holds its lane until lane N has ended.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -13,6 +14,14 @@ lane() {
   local passed=0 failed=0 failures="" step start verdict
   {
     for step in "$@"; do
+      # after-lane-N waits for lane N to end, for steps that need its builds
+      if [ "${step#after-lane-}" != "$step" ]; then
+        while [ ! -f "build/ci/lane_${step#after-lane-}.result" ]; do
+          sleep 5
+        done
+        echo "=== lane ${step#after-lane-} has ended"
+        continue
+      fi
       start=$(date +%s)
       echo "=== $step"
       if make --no-print-directory "$step" > "build/ci/$step.log" 2>&1; then
@@ -33,6 +42,7 @@ lane() {
 }
 
 # Lanes
+rm -f build/ci/lane_*.result
 number=0
 steps=()
 pids=()
@@ -41,7 +51,6 @@ for argument in "$@" --; do
   if [ "$argument" = "--" ]; then
     if [ ${#steps[@]} -gt 0 ]; then
       number=$((number + 1))
-      rm -f "build/ci/lane_$number.result"
       lane "$number" "${steps[@]}" &
       pids+=($!)
     fi

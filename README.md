@@ -276,12 +276,11 @@ The 140 MHz grade (release 1.2), at commit 8ce09cc:
   1.1's, so the abstract comparison with 1.1 fails on `VDD` (outline,
   signal pins and pin order are equal); the reset and scan enable
   distributions are strings of repair buffers, which met timing but moved
-  by a whole nanosecond on a small upstream change; CI runs the grade's
-  partition layout with its floorplan check and equivalence proof, the
-  budget run, the four-state check and the port traces, and leaves out
-  the grade's top (it needs the 1.1 ECO's routed pins and would take CI
-  past 30 minutes), the sign-off runs, scan shift, flat timing, clock
-  reports and the hand-off, which `make -k signoff-1.2` runs.
+  by a whole nanosecond on a small upstream change; CI runs both of the grade's
+  layouts with their floorplan checks and equivalence proofs, the budget
+  run, the four-state check and the port traces, and leaves out the
+  grade's sign-off runs, scan shift, flat timing, clock reports and
+  hand-off, which `make -k signoff-1.2` runs.
 
 `signoff/pending` is empty: no item of any level fails.
 
@@ -323,7 +322,7 @@ platform in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the test command: in three lanes, functional sign-off groups and the grade's RTL checks; both levels through routing, early sign-off, floorplan checks, the flow gate, equivalence, the 1.1 ECO, its bench runs and the port traces; and the grade's partition with its floorplan check and equivalence proof; ending on a pass and fail count |
+| `.ci/run` | the test command: in three lanes, functional sign-off groups and the grade's RTL checks; both levels through routing, early sign-off, floorplan checks, the flow gate, equivalence, the 1.1 ECO, its bench runs and the port traces; and the grade's partition, whose top follows in the second lane once the ECO and the partition are built, with their floorplan checks and equivalence proofs; ending on a pass and fail count |
 | `make strip`, `make top` | one level from RTL to GDS, pictures and (for the partition) its LEF and Liberty views; together they build 1.0 |
 | `make bgr` | release 1.1: the patched RTL's synthesis, the ECO stage on the 1.0 top and the top's final stage in `build/bgr`, GDS and pictures |
 | `make bgr-bench`, `make bgr-bench-old-rtl` | the 1.1 bench run on the patched RTL, and on 1.0's RTL, where it must fail |
