@@ -280,7 +280,9 @@ The 140 MHz grade (release 1.2), at commit 8ce09cc:
   layouts with their floorplan checks and equivalence proofs, the budget
   run, the four-state check and the port traces, and leaves out the
   grade's sign-off runs, scan shift, flat timing, clock reports and
-  hand-off, which `make -k signoff-1.2` runs.
+  hand-off, which `make -k signoff-1.2` runs. `.ci/run` from a fresh
+  clone of commit 42c61d0 with an empty HOME passed 26 of 26 steps in
+  1,007 s, in three lanes, while the release run shared the machine.
 
 `signoff/pending` is empty: no item of any level fails.
 
