@@ -114,7 +114,7 @@ G140_HANDOFF_VARIABLES := HANDOFF=build/handoff140 HANDOFF_CHECK=build/handoff14
 g140-handoff:
 	$(MAKE) --no-print-directory handoff $(G140_HANDOFF_VARIABLES)
 
-g140-handoff-check: g140-abstract-same
+g140-handoff-check: | g140-handoff
 	$(MAKE) --no-print-directory handoff-check $(G140_HANDOFF_VARIABLES)
 
 # The drop-in: the grade's top abstract against release 1.1's in outline,
@@ -132,11 +132,13 @@ g140-abstract-same-bad:
 	! python3 scripts/compare_abstracts.py build/handoff140/sre_top.lef build/handoff140_check/cases/sre_top_moved_pin.lef
 
 # Sign-off of the grade: the sign-off command on both levels, the grade's
-# own checks, both equivalence proofs, the budget run, the clock reports of
-# both routed levels and the hand-off package, checked against release 1.1's
+# own checks, both equivalence proofs, the budget run, the port traces, the
+# clock reports of both routed levels, and the hand-off package with its
+# checks and its abstract against release 1.1's
 .PHONY: signoff-1.2 signoff-strip140 signoff-top140
 signoff-1.2: signoff-strip140 signoff-top140 g140-checks equivalence-strip140 equivalence-top140 \
-	g140-budget-bench g140-trace-compare clock-report-strip140 clock-report-top140 g140-handoff-check
+	g140-budget-bench g140-trace-compare clock-report-strip140 clock-report-top140 g140-handoff-check \
+	g140-abstract-same
 signoff-strip140: strip140 strip140-views
 	signoff run signoff/sre_strip_140.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
 signoff-top140: top140 | signoff-strip140
