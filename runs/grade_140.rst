@@ -104,6 +104,13 @@ final      +0.34        +0.369        +0.455    +0.383
 sign-off   +0.154       +0.249        +0.178    +0.263
 =========  ===========  ============  ========  ===========
 
+The top's placed slack misses the aim of 5% of the period (0.357 ns). Its
+worst paths at placement are the staging reads (-0.465 ns, from
+``u_image_fetch.u_staging_odd.u_macro`` to ``rd_data[4]``), which the early
+read clocks built with the tree exist to mend, and which are met from the
+tree on (+0.399 ns). Placement times them with an ideal clock, so no
+placement run could show them within 5%; every other class was within it.
+
 Hold at sign-off (fast corner): partition +0.081, top +0.047 ns. Utilization
 at final: partition 70.98%, top 55.1%. Spare cells are placed at both
 levels before the clock tree (about 1% of the cells, by
