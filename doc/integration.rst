@@ -877,8 +877,10 @@ files and checks as 1.1's. Figures name their runs in the run record The
 * Supply straps: two of the top's TopMetal2 straps end elsewhere than in
   release 1.1. The ``VDD`` strap at y = 6 um starts at x = 50.3 um instead
   of 0, and the one at y = 750 um runs from 0 to 1,640.1 um instead of
-  125.9 to 1,715.7 um. Every other strap, and every signal pin, is as in
-  1.1. The chip's grid must not join ``VDD`` at those ends.
+  125.9 to 1,715.7 um. One Metal5 edge shape of ``VDD`` on the west edge
+  stands at y = 742.18 um instead of 14.32 um. ``VSS``, every other strap
+  and every signal pin are as in 1.1. The chip's grid must not join
+  ``VDD`` at those ends.
 * Scan: the grade's chains are as in 1.1 (6 in each partition, 33 at the
   top), and the spare flops are on no chain. ``scan_en`` reaches some
   display output flops through 33 buffers, so the chip's tester should

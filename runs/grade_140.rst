@@ -218,19 +218,29 @@ Open
 ----
 
 - The grade's top abstract differs from release 1.1's in the shapes of
-  ``VDD``. Two of the top's 136 TopMetal2 strap segments end elsewhere:
-  the ``VDD`` strap at y = 6 um runs from x = 50.3 um instead of 0, and
-  the one at y = 750 um from 0 to 1,640.1 um instead of 125.9 to
-  1,715.7 um (``make g140-abstract-same`` fails on it). Outline, signal
-  pins and pin order are equal. The straps differ already at the power
-  grid stage. The grid script, the floorplan, the macros' places and the
-  partition's supply pins are the same as 1.1's, but the partition, laid
-  out afresh, has other obstructions in its abstract, and the grid
-  generator placed its vias near P3 elsewhere (its warnings about vias
-  it could not insert differ there). The generator appears to end a strap
-  at its last via, so these two moved. Copying 1.1's strap ends, or running every strap to
-  the die's edge in both releases, would cure it; neither was done. The
-  chip must not join ``VDD`` at the ends that moved.
+  ``VDD`` (``make g140-abstract-same`` fails on it). Two of the top's 136
+  TopMetal2 strap segments end elsewhere: the ``VDD`` strap at y = 6 um
+  runs from x = 50.3 um instead of 0, and the one at y = 750 um from 0 to
+  1,640.1 um instead of 125.9 to 1,715.7 um. The abstract's edge shapes
+  follow them (``0 4 2 8`` is gone, ``0 748 2 752`` is new), and one
+  Metal5 edge shape of ``VDD`` stands at y = 742.18 um instead of
+  14.32 um. ``VSS``, the outline, every signal pin and the pin order are
+  equal. The straps differ already at the power grid stage. The grid
+  script, the floorplan, the macros' places and the partition's supply
+  pins are the same as 1.1's, but the partition, laid out afresh, has
+  other obstructions in its abstract, and the grid generator placed its
+  vias near P3 elsewhere (its warnings about vias it could not insert
+  differ there). It ends a strap at its last via (the y = 6 um strap of
+  the grade starts at the edge of its first via), so these ends moved.
+
+  One attempt, not kept: a script run after the grid generator set the two
+  TopMetal2 straps to 1.1's ends and removed the vias beyond them. The
+  straps then equalled 1.1's, but the grid generator had already written
+  the pins' shapes from its own straps, so the router reported three
+  ``VDD`` pin shapes as not drawn, and the Metal5 edge shape was left as
+  it was. A full cure sets the pins' shapes and the Metal5 strap too, or
+  runs every strap to the die's edge in both releases; neither was done.
+  The chip must not join ``VDD`` at the ends that moved.
 - The grade's reset and scan enable distributions are strings of repair
   buffers rather than trees. In the run that failed (above),
   ``u_core_reset.released`` reached the image fetcher's registers through

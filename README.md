@@ -280,9 +280,11 @@ The 140 MHz grade (release 1.2), at commit 8ce09cc:
   both routed levels; static IR at the grade's power; the strict antenna
   check seen failing on a planted fault (`runs/antenna_planted.rst`); the
   SV-276 read shown harmless (`runs/grade_140.rst`).
-- open: two `VDD` TopMetal2 strap ends of the grade's top differ from
-  1.1's, so the abstract comparison with 1.1 fails on `VDD` (outline,
-  signal pins and pin order are equal); the reset and scan enable
+- open: two `VDD` TopMetal2 strap ends and one Metal5 edge shape of the
+  grade's top differ from 1.1's, so the abstract comparison with 1.1
+  fails on `VDD` (outline, `VSS`, signal pins and pin order are equal);
+  one attempt to set the straps to 1.1's ends was not kept
+  (`runs/grade_140.rst`); the reset and scan enable
   distributions are strings of repair buffers, which met timing but moved
   by a whole nanosecond on a small upstream change; CI runs both of the grade's
   layouts with their floorplan checks and equivalence proofs, the budget
