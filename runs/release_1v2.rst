@@ -42,8 +42,8 @@ time.
    FAIL abstract comparison: 1 pins with other shapes, for example ['VDD']
    make: *** [grade/grade.mk:124: g140-abstract-same] Error 1
 
-Every item passed but one. The grade's top abstract differs from 1.1's in
-two ``VDD`` strap ends (run record The 140 MHz grade, Open), so
+Every item that ran passed but one. The grade's top abstract differs from
+1.1's in three ``VDD`` shapes (run record The 140 MHz grade, Open), so
 ``g140-abstract-same`` failed, and make then skipped
 ``g140-handoff-check``, which depended on it at that commit. Commit e8796eb
 takes that dependency away; ``make g140-handoff-check`` in the working

@@ -15,17 +15,20 @@ strip along the north edge.
 
 | release | commit | what | run |
 |---|---|---|---|
-| 1.2 | 8ce09cc | the 140 MHz speed grade of 1.1, a drop-in for the chip: both levels laid out again and signed off at 7.14 ns; two `VDD` strap ends of the top differ from 1.1's (open) | `runs/release_1v2.rst` |
+| 1.2 | 8ce09cc | the 140 MHz speed grade of 1.1, a drop-in for the chip: both levels laid out again and signed off at 7.14 ns; three `VDD` shapes of the top differ from 1.1's (open) | `runs/release_1v2.rst` |
 | 1.1 | 1d3f9d3 | 1.0 with the blue-first pixel order (`CTRL.BGR`), added to the routed top as a functional ECO; hand-off views of every corner from that corner's parasitics | `runs/release_1v1.rst` |
 | 1.0 | dd44064 | the design as first signed off and handed over | `runs/release.rst` |
 
 **Release 1.2 is commit 8ce09cc.** `make -k signoff SIGNOFF_FLAGS=--release`
 in a fresh clone of it, with an empty build folder, rebuilt all five
 layouts byte for byte, ended in SIGNOFF PASS at the 1.0 partition and top,
-the 1.1 top and both levels of the grade, and passed every own check but
-one in 63 minutes: the comparison of the grade's top abstract with 1.1's
-fails on two `VDD` strap ends (`runs/release_1v2.rst`, and the grade's
-section below). Release 1.2 is handed over with that listed as open.
+the 1.1 top and both levels of the grade, in 63 minutes. Every own check
+that ran passed but one: the comparison of the grade's top abstract with
+1.1's fails on `VDD` (two strap ends and one edge shape), and make then
+skipped the grade package's own checks, which passed in the working
+checkout after the dependency was taken away (`runs/release_1v2.rst`, and
+the grade's section below). Release 1.2 is handed over with the `VDD`
+shapes listed as open.
 
 **Release 1.1 is commit 1d3f9d3.** `make -k signoff
 SIGNOFF_FLAGS=--release` in a fresh clone of that commit, with an empty
