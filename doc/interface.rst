@@ -496,8 +496,8 @@ read back what was written, and the limits on ``LIST_COUNT`` and
    * - 0x00
      - ``ID``
      - RO
-     - 0x53524501
-     - identifies the engine
+     - see below
+     - identifies the engine: 0x53524501 in releases 1.0 and 1.1 and in release 1.2, and 0x53524502 in the 140 MHz grade from release 1.3
    * - 0x01
      - ``CTRL``
      - RW
@@ -572,6 +572,45 @@ finish before the panel asks for them. At 125 MHz that is
 in the grade. The registers and their reset values (``LINE_BUDGET`` still
 resets to 3,960), the ports and every cycle count on this page are those
 of release 1.1.
+
+Engine ID
+---------
+
+``ID`` is a constant. ``ID[31:8]`` is 0x535245 in every release. ``ID[7:0]``
+names the engine's clock grade from release 1.3 on: 0x01 for the 125 MHz
+engine and 0x02 for the 140 MHz grade. Release 1.2, the first cut of the
+grade, still reads 0x01, so ``ID`` tells the grades apart only from
+release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - ``clk``
+     - ``ID``
+     - largest ``LINE_BUDGET``
+   * - 1.0, 1.1
+     - 8.0 ns (125 MHz)
+     - 0x53524501
+     - 3,960
+   * - 1.2
+     - 7.14 ns (140.06 MHz)
+     - 0x53524501
+     - 4,437
+   * - 1.3
+     - 7.14 ns (140.06 MHz)
+     - 0x53524502
+     - 4,437
+
+Nothing else changes in release 1.3: every other register, reset value,
+port and cycle count is that of release 1.2. A read of ``ID`` answers OK
+with the value above. A write to ``ID`` is ignored and answers OK with
+data 0, like every write to any register. An unmapped index (0x0D to
+0x3F, such as address 0x34 or 0x80 on the ring) answers ERROR with data 0
+in every release. Firmware reads
+``ID`` once after reset and takes the largest ``LINE_BUDGET`` and the peak
+AXI read rate of the grade from ``ID[7:0]``; a value of ``ID[7:0]`` that it
+does not know is to be taken as the 125 MHz engine.
 
 Resets
 ------
