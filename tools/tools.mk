@@ -33,3 +33,5 @@ endef
 # The stages that need the tool's own commands source LAYOUT_HOOKS.
 PNR = $(LAYPNR) -exit -no_splash -threads $(LAYOUT_THREADS)
 LAYOUT_HOOKS := tools/layout_hooks.tcl
+# The metal-only ECO's routing session sources ECO_HOOKS.
+ECO_HOOKS := tools/eco_hooks.tcl
