@@ -180,6 +180,9 @@ include eco/eco.mk
 include scripts/antenna.mk
 include grade/grade.mk
 include grade/checks.mk
+include eco/id.mk
+include eco/id_bench.mk
 include tests/budget/budget.mk
 include tests/trace/trace.mk
 include scripts/clock_report.mk
+include scripts/masks.mk
