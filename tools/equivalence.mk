@@ -76,3 +76,8 @@ equivalence-bgr:
 .PHONY: equivalence-strip140 equivalence-top140
 equivalence-strip140 equivalence-top140: equivalence-%:
 	$(call equivalence,$*,$(BUILD)/$*/final.v,$(EQCHECK_DIR)/$*)
+
+# The routed netlist of the release 1.3 ECO (eco/id.mk) against the patched RTL
+.PHONY: equivalence-top140id
+equivalence-top140id:
+	$(call equivalence,top140id,$(BUILD)/top140id/final.v,$(EQCHECK_DIR)/top140id)
