@@ -81,3 +81,11 @@ equivalence-strip140 equivalence-top140: equivalence-%:
 .PHONY: equivalence-top140id
 equivalence-top140id:
 	$(call equivalence,top140id,$(BUILD)/top140id/final.v,$(EQCHECK_DIR)/top140id)
+
+# Release 1.2's routed netlist against the 1.3 RTL: must fail on the ID
+.PHONY: equivalence-top140id-bad
+equivalence-top140id-bad:
+	! $(MAKE) --no-print-directory -s equivalence-top140id-run EQCHECK_BAD_NETLIST=$(BUILD)/top140/final.v
+.PHONY: equivalence-top140id-run
+equivalence-top140id-run:
+	$(call equivalence,top140id,$(EQCHECK_BAD_NETLIST),$(EQCHECK_DIR)/top140id_bad)
