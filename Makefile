@@ -126,15 +126,18 @@ top: top-synth top-final top-gds top-pictures
 early: $(addprefix early-,$(LEVELS))
 functional: $(addprefix functional-,$(LEVELS))
 # Three lanes side by side: the functional groups on the RTL with the
-# grade's RTL checks; the layouts with their checks, the 1.1 ECO, its bench
-# runs and the port traces of 1.1 against the grade, which take the ECO's
-# sources; and the grade's partition. The grade's top takes the ECO's
-# routed pins and the grade partition's views, so it follows both.
-CI_FUNCTIONAL := functional-strip functional-top g140-budget-bench g140-check-xcheck
+# grade's RTL checks and the 1.3 bench runs; the layouts with their checks,
+# the 1.1 ECO, its bench runs and the port traces of 1.1 against the grade,
+# which take the ECO's sources; and the grade's partition. The grade's top
+# takes the ECO's routed pins and the grade partition's views, so it follows
+# both, and the 1.3 ECO stage with its frozen and goals checks follows the
+# grade's top.
+CI_FUNCTIONAL := functional-strip functional-top g140-budget-bench g140-check-xcheck id-bench id-bench-old-rtl
 CI_LAYOUT := strip top early-strip early-top strip-check-floorplan top-check-floorplan \
 	gate-strip gate-top equivalence-strip equivalence-top \
 	bgr bgr-check-floorplan equivalence-bgr bgr-bench bgr-bench-old-rtl g140-trace-compare \
-	after-lane-3 top140 g140-check-floorplan equivalence-top140
+	after-lane-3 top140 g140-check-floorplan equivalence-top140 \
+	id id-check-floorplan equivalence-top140id id-frozen
 CI_GRADE := strip140 strip140-check-floorplan equivalence-strip140
 ci:
 	scripts/ci.sh $(CI_FUNCTIONAL) -- $(CI_LAYOUT) -- $(CI_GRADE)
@@ -143,15 +146,15 @@ FORCE:
 # The whole sign-off: each level rebuilt to GDS, the sign-off command on the
 # partition, on the 1.0 top and on the top with the 1.1 ECO (whose levels
 # checks read the partition's verdict), our own checks of all three, the
-# 1.1 hand-off package, and the same for both levels of the 140 MHz grade
-# (signoff-1.2). Run it with -k, so that one miss does not hide
-# the rest.
+# 1.1 hand-off package, the same for both levels of the 140 MHz grade
+# (signoff-1.2), and for the 1.3 ECO of the grade's top (signoff-1.3). Run
+# it with -k, so that one miss does not hide the rest.
 # SIGNOFF_FLAGS takes --release and --record.
 SIGNOFF_CORES ?= 12
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-1.0 signoff-strip signoff-top signoff-bgr
 signoff: signoff-strip signoff-top signoff-bgr checks bgr-checks strip-check-floorplan top-check-floorplan \
-	equivalence-strip equivalence-top equivalence-bgr handoff handoff-check signoff-1.2
+	equivalence-strip equivalence-top equivalence-bgr handoff handoff-check signoff-1.2 signoff-1.3
 signoff-1.0: signoff-strip signoff-top checks strip-check-floorplan top-check-floorplan \
 	equivalence-strip equivalence-top
 signoff-strip: strip strip-views

@@ -111,3 +111,85 @@ id-final: $(ID_TOP)/final.def
 id-gds: $(ID_TOP)/final.gds
 id-pictures: $(ID_TOP)/final.png
 id: top140id-synth id-final id-gds id-pictures
+
+# Own checks of the ECO's top, as for the grade
+ID_CHECKS := $(CHECKS)/id
+.PHONY: id-checks id-check-scan id-check-xcheck id-check-flat-timing id-check-floorplan id-paths
+id-checks: id-check-scan id-check-xcheck id-check-flat-timing id-check-floorplan id-paths
+
+id-check-scan:
+	$(call scan_shift,$(ID_CHECKS)/scan_top,build/strip140/final.v $(ID_TOP)/final.v,$(MODELS_top),$(SCAN_RECORDS_top140))
+
+id-check-xcheck: $(ID_SRC)/patched
+	$(call xcheck,$(ID_CHECKS)/xcheck_top,$(RTL_top140id),$(MODELS_top),tests/xcheck/xcheck_top_tb.sv)
+
+id-check-flat-timing:
+	$(MAKE) --no-print-directory check-flat-timing SRE_PERIOD=7.14 CHECKS=$(ID_CHECKS) \
+	  FLAT_TOP_NETLIST=$(ID_TOP)/final.v FLAT_TOP_SPEF=$(ID_TOP)/final.spef \
+	  FLAT_STRIP_NETLIST=build/strip140/final.v FLAT_STRIP_SPEF=build/strip140/final.spef
+
+id-check-floorplan:
+	env FLOW_DIR=$(CURDIR)/$(FLOW) RESULTS=$(CURDIR)/$(ID_TOP) LEVEL=top STAGE=final $(STAGE_ENV_top140) \
+	  $(CHECK) scripts/check_floorplan.tcl > $(ID_TOP)/check_final.log 2>&1 || { cat $(ID_TOP)/check_final.log; exit 1; }
+	grep '^check_floorplan' $(ID_TOP)/check_final.log
+
+# Slack of the paths into access_rdata[0] and [1] at each corner, from the
+# top's scaled parasitics and the partition's view of that corner
+id-paths:
+	$(call require,$(ID_TOP)/final.odb $(ID_TOP)/final.spef,ECO paths)
+	mkdir -p $(ID_CHECKS)
+	for corner in slow fast; do \
+	  scale=$$(case $$corner in slow) echo $(SPEF_SCALE_slow);; fast) echo $(SPEF_SCALE_fast);; esac); \
+	  sed "1,/^\*D_NET/ s/^\*C_UNIT 1 PF$$/*C_UNIT $$scale PF/" $(ID_TOP)/final.spef > $(ID_CHECKS)/top_$$corner.spef; \
+	  grep -q -m1 -x "\*C_UNIT $$scale PF" $(ID_CHECKS)/top_$$corner.spef || { echo "FAIL id paths: no unit to scale"; exit 1; }; \
+	  env FLOW_DIR=$(CURDIR)/$(FLOW) RESULTS=$(CURDIR)/$(ID_TOP) LEVEL=top CORNER=$$corner $(STAGE_ENV_top140) \
+	    SDC_FILE=$(CURDIR)/constraints/sre_top.sdc SRE_MODE=func SPEF=$(CURDIR)/$(ID_CHECKS)/top_$$corner.spef \
+	    OUT=$(CURDIR)/$(ID_CHECKS)/paths_$$corner.csv REPORT=$(CURDIR)/$(ID_CHECKS)/paths_$$corner.rpt \
+	    $(CHECK_TIMING) eco/id_paths.tcl > $(ID_CHECKS)/paths_$$corner.log 2>&1 || { tail -20 $(ID_CHECKS)/paths_$$corner.log; exit 1; }; \
+	done
+	cat $(ID_CHECKS)/paths_slow.csv; tail -n +2 $(ID_CHECKS)/paths_fast.csv
+
+# Hand-off package of release 1.3, built and checked by the hand-off rules
+# from the ECO's layout. The partition and the floorplan are the grade's.
+ID_HANDOFF := build/handoff140id
+ID_HANDOFF_VARIABLES := HANDOFF=$(ID_HANDOFF) HANDOFF_CHECK=build/handoff140id_check HANDOFF_PROBE_NET_strip=clknet_0_clk \
+  HANDOFF_SOURCE_strip=build/strip140 HANDOFF_TOP=$(ID_TOP) HANDOFF_FLOORPLAN_top=build/top140 \
+  $(STAGE_ENV_top140)
+
+.PHONY: id-handoff id-handoff-check id-abstract-same id-scan-same
+id-handoff:
+	$(MAKE) --no-print-directory handoff $(ID_HANDOFF_VARIABLES)
+
+id-handoff-check: | id-handoff
+	$(MAKE) --no-print-directory handoff-check $(ID_HANDOFF_VARIABLES)
+
+# The drop-in: outline, pins, pin order and supply shapes of the 1.3 top's
+# abstract against release 1.2's, and so against release 1.1's
+id-abstract-same: | g140-handoff id-handoff
+	$(call require,build/handoff140/sre_top.lef $(ID_HANDOFF)/sre_top.lef,abstract comparison)
+	python3 scripts/compare_abstracts.py build/handoff140/sre_top.lef $(ID_HANDOFF)/sre_top.lef
+
+# The scan description of 1.3 is 1.2's, file for file
+id-scan-same: | g140-handoff id-handoff
+	$(call require,build/handoff140/sre_top_scan_order.csv $(ID_HANDOFF)/sre_top_scan_order.csv,scan description)
+	@for file in $$(cd build/handoff140 && ls *scan*); do \
+	  cmp build/handoff140/$$file $(ID_HANDOFF)/$$file || { echo "FAIL id-scan-same: $$file differs from 1.2's"; exit 1; }; \
+	  echo "same as 1.2: $$file"; \
+	done
+	@echo "PASS id-scan-same"
+
+# The change's size and what it keeps, as CI judges them
+.PHONY: id-frozen
+id-frozen: $(ID_TOP)/final.def top140id-synth
+	signoff run signoff/sre_top_140_id.toml --only frozen,goals --out build/signoff/id_frozen -j 4
+
+# Sign-off of release 1.3: the sign-off command on the ECO's top, whose
+# levels check reads the grade partition's verdict, the own checks, the
+# equivalence proof and its bad case, the bench runs, the start checksum's
+# stop, the mask comparison with its bad cases, and the hand-off package
+# with its checks, its abstract and its scan description against 1.2's
+.PHONY: signoff-1.3 signoff-top140id
+signoff-1.3: signoff-top140id id-checks equivalence-top140id equivalence-top140id-bad id-benches id-start-bad \
+	id-masks masks-bad id-handoff-check id-abstract-same id-scan-same
+signoff-top140id: id top140id-synth | signoff-strip140
+	signoff run signoff/sre_top_140_id.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)

@@ -53,7 +53,7 @@ done
 endef
 
 .PHONY: id-bench id-bench-old-rtl id-locked-bench-rtl id-locked-bench-netlist id-benches
-id-benches: id-bench id-bench-old-rtl id-locked-bench-rtl id-locked-bench-netlist
+id-benches: id-bench id-bench-old-rtl id-locked-bench-rtl id-locked-bench-netlist id-bench-judges-bad
 
 id-bench: $(ID_SRC)/patched
 	$(call id_bench_run,$(ID_BENCH)/new_rtl,$(RTL_top140id),$(ID_SRC),simulate)
@@ -67,7 +67,20 @@ id-locked-bench-rtl: $(ID_SRC)/patched $(G140_SRC)/patched
 	$(call id_bench_run,$(ID_BENCH)/locked_rtl,$(RTL_top140id),$(G140_SRC),simulate)
 	$(call id_bench_fail_on_id,$(ID_BENCH)/locked_rtl,id-locked-bench-rtl: the grade's bench fails on the 1.3 RTL by the ID read alone,53524502,53524501)
 
+# The model takes the design's package, which a netlist lacks
 id-locked-bench-netlist: $(G140_SRC)/patched
 	$(call require,build/strip140/final.v $(ID_TOP)/final.v,locked bench on the ECO's netlist)
-	$(call id_bench_run,$(ID_BENCH)/locked_netlist,build/strip140/final.v $(ID_TOP)/final.v,$(G140_SRC),simulate_netlist)
+	$(call id_bench_run,$(ID_BENCH)/locked_netlist,$(G140_SRC)/rtl/common/sre_pkg.sv build/strip140/final.v $(ID_TOP)/final.v,$(G140_SRC),simulate_netlist)
 	$(call id_bench_fail_on_id,$(ID_BENCH)/locked_netlist,id-locked-bench-netlist: the grade's bench fails on the ECO's netlist by the ID read alone,53524502,53524501)
+
+# Each judge on the other kind of run: must fail
+.PHONY: id-bench-judges-bad id-judge-fail-on-passing id-judge-pass-on-failing
+id-bench-judges-bad:
+	$(call require,$(ID_BENCH)/new_rtl/shapes/sim.log $(ID_BENCH)/old_rtl/shapes/sim.log,bench judges)
+	! $(MAKE) --no-print-directory id-judge-fail-on-passing
+	! $(MAKE) --no-print-directory id-judge-pass-on-failing
+	@echo "PASS id-bench-judges-bad: each judge fails on the other kind of run"
+id-judge-fail-on-passing:
+	$(call id_bench_fail_on_id,$(ID_BENCH)/new_rtl,fail-on-ID judge on the passing runs,53524501,53524502)
+id-judge-pass-on-failing:
+	$(call id_bench_pass,$(ID_BENCH)/old_rtl,pass judge on the failing runs)
