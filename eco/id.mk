@@ -193,3 +193,9 @@ signoff-1.3: signoff-top140id id-checks equivalence-top140id equivalence-top140i
 	id-masks masks-bad id-handoff-check id-abstract-same id-scan-same
 signoff-top140id: id top140id-synth | signoff-strip140
 	signoff run signoff/sre_top_140_id.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
+
+# Masks of release 1.3 against release 1.2's: only Metal1 to Metal5 and
+# their vias may change, and nothing in the partition or any other cell
+.PHONY: id-masks
+id-masks:
+	$(call compare_masks,build/top140/final.gds,$(ID_TOP)/final.gds,$(CHECKS)/masks_1v3)

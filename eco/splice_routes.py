@@ -32,6 +32,51 @@ def segments(block):
     return {' '.join(path.split()) for path in paths if path.strip()}
 
 
+def shapes(paths):
+    """Wire segments as (layer, axis, fixed coordinate, low, high), and vias
+    and patches as they stand, from a net's paths."""
+    wires = []
+    others = set()
+    for path in paths:
+        tokens = re.findall(r'\(\s*([-\d*]+)\s+([-\d*]+)(?:\s+[-\d]+)?\s*\)|RECT\s*\(([^)]*)\)|(\S+)', path)
+        layer = None
+        point = None
+        for x, y, rect, word in tokens:
+            if word:
+                if layer is None:
+                    layer = word
+                elif point is not None:
+                    others.add(('via', word, point))
+                continue
+            if rect:
+                others.add(('rect', layer, point, ' '.join(rect.split())))
+                continue
+            new = (point[0] if x == '*' else int(x), point[1] if y == '*' else int(y)) if point else (int(x), int(y))
+            if point is not None and new != point:
+                if new[0] == point[0]:
+                    wires.append((layer, 'x', new[0], min(point[1], new[1]), max(point[1], new[1])))
+                else:
+                    wires.append((layer, 'y', new[1], min(point[0], new[0]), max(point[0], new[0])))
+            point = new
+    return wires, others
+
+
+def kept(old_paths, new_paths):
+    """Old wires, vias and patches that the new wiring no longer covers."""
+    old_wires, old_others = shapes(old_paths)
+    new_wires, new_others = shapes(new_paths)
+    lost = len(old_others - new_others)
+    for layer, axis, fixed, low, high in old_wires:
+        spans = sorted((a, b) for l, x, f, a, b in new_wires if (l, x, f) == (layer, axis, fixed))
+        reach = low
+        for a, b in spans:
+            if a <= reach:
+                reach = max(reach, b)
+        if reach < high:
+            lost += 1
+    return lost, len(old_wires) + len(old_others)
+
+
 def main():
     edit_def, route_def, touched_file, changes_file, out = sys.argv[1:6]
     head, order, edit_entries, tail = net_entries(edit_def)
@@ -59,12 +104,11 @@ def main():
         pins = len(re.findall(r'\(\s*\S+\s+\S+\s*\)', new.split('+', 1)[0]))
         if pins > 1 and not segments(new):
             sys.exit(f'splice: {plain} was not routed')
-        kept = ''
+        kept_note = ''
         if changes.get(plain) == 'extended':
-            old = segments(edit_entries[name])
-            missing = old - segments(new)
-            kept = 'wire kept' if not missing else f'{len(missing)} of {len(old)} old paths moved'
-        report.append(f'{plain},{changes.get(plain, "?")},{len(segments(new))},{kept}')
+            lost, total = kept(segments(edit_entries[name]), segments(new))
+            kept_note = 'wire kept' if not lost else f'{lost} of {total} old shapes moved'
+        report.append(f'{plain},{changes.get(plain, "?")},{len(segments(new))},{kept_note}')
         edit_entries[name] = new
 
     with open(out, 'w') as handle:
