@@ -178,10 +178,12 @@ id-scan-same: | g140-handoff id-handoff
 	done
 	@echo "PASS id-scan-same"
 
-# The change's size and what it keeps, as CI judges them
+# The change's size and what it keeps, as CI judges them. The locked
+# goals of the grade need the placement's areas and the bench's
+# throughput, so those two checks run too.
 .PHONY: id-frozen
-id-frozen: $(ID_TOP)/final.def top140id-synth
-	signoff run signoff/sre_top_140_id.toml --only frozen,goals --out build/signoff/id_frozen -j 4
+id-frozen: $(ID_TOP)/final.def top140id-synth id-src
+	signoff run signoff/sre_top_140_id.toml --only frozen,goals,placement,bench --out build/signoff/id_frozen -j 4
 
 # Sign-off of release 1.3: the sign-off command on the ECO's top, whose
 # levels check reads the grade partition's verdict, the own checks, the
