@@ -9,7 +9,7 @@ found later by reading the plan, and row 13 by bench runs. Rows 14 to 16
 come from a review of the span bus width, a later change of architecture,
 by a reviewer who had no part in it (run record Span bus review: lane
 groups and wide images). Row 17 was found in the first layout of the
-release 1.1 ECO. Rows G1 to G7 are the faults of the plan for the 140 MHz grade, with the state of the grade's runs. Each fix went into the plan or the specification. Bench runs are named by the testbench's
+release 1.1 ECO. Rows G1 to G7 are the faults of the plan for the 140 MHz grade, with the state of the grade's runs, and rows E1 to E5 those of the plan for the metal-only ECO of release 1.3. Each fix went into the plan or the specification. Bench runs are named by the testbench's
 ``+test=NAME`` and run records by their titles.
 
 .. list-table::
@@ -261,3 +261,67 @@ release 1.1 ECO. Rows G1 to G7 are the faults of the plan for the 140 MHz grade,
      - The partition closes with at least 0.1 ns.
      - ``sre_strip_140`` signed off at +0.249 ns setup (run record The 140
        MHz grade).
+   * - E1
+     - A decode of ``access_index`` == ``INDEX_ID`` alone, forcing read bits
+       0 and 1, would give a write to ``ID`` the answer data 2, change
+       ``access_rdata`` before ``perform``, and with fewer index bits answer
+       the unmapped address 0x80 with data 2.
+     - serious
+     - ``sel`` = ``perform`` and not ``access_write`` and all six index bits
+       zero, at the D inputs of ``access_rdata[0]`` (D0 and not ``sel``)
+       and ``[1]`` (D1 or ``sel``); 13 spare gates and two spare buffers in
+       five islands.
+     - ``make id-bench`` (12 of 12 on the patched RTL), sign-off
+       ``gatesim`` of ``sre_top_140_id`` (24 of 24, the ECO's netlist
+       included), ``make id-locked-bench-rtl id-locked-bench-netlist``
+       (every run fails on the ``ID`` reads alone; the write answers, the
+       unmapped addresses and the register reads after each reset pass),
+       ``make equivalence-top140id`` (EQUIVALENT; 1.2's netlist against the
+       same RTL is NOT-EQUIVALENT on the two bits). Run record Release 1.3
+       ECO: the grade's engine ID.
+   * - E2
+     - Rerouting a touched net whole can move top-metal shapes, a
+       neighbour or a clock leaf whose hold margin no cell may repair, and a
+       spare input tapped beyond a TopMetal1 segment sees an antenna that no
+       Metal5 jumper mends.
+     - serious
+     - Every untouched net is held with its shapes while the 34 touched
+       nets are routed on Metal1 to Metal5; a net that gains a load keeps
+       its wire and is extended; the stage stops on a touched net with
+       top-metal wire (none had).
+     - Sign-off ``frozen`` of ``sre_top_140_id`` (base layers, clock tree,
+       ports, pins, pin order, outline, TopMetal1/TopMetal2 and their vias)
+       and ``goals`` (no cell added, removed, resized or moved; 34 nets
+       rerouted, at most 36); fast-corner hold +0.067 ns as in 1.2;
+       antenna 0 violations. Run record Release 1.3 ECO: the grade's engine
+       ID.
+   * - E3
+     - A rebuild of 1.2 in place of the layout that went to masks could
+       move a cell or change the partition unseen.
+     - serious
+     - The stage stops unless both start DEFs have the sha256 of 1.2's
+       release run; a mask comparison of the merged GDS with 1.2's.
+     - ``make id-start-bad`` (the stop on a changed start), ``make
+       id-masks`` (only Metal1 to Metal5 and Via1 to Via4 changed, every
+       cell and placement the same) and ``make masks-bad`` (Activ,
+       TopMetal1, a partition shape and a moved cell each fail).
+   * - E4
+     - A bench patch and goals by the change's author could let E1's fault
+       through and measure nothing.
+     - serious
+     - The bench patch was written from the specification alone and
+       changes only the expected ``ID``; the locked bench runs on the ECO;
+       the goals were committed before the first ECO run.
+     - Commits 74d2bef (bench patch) before 055cefc (RTL patch) and
+       e52f025 (stage), and 32b9b46 (goals) before the stage's first run;
+       ``make id-locked-bench-rtl id-locked-bench-netlist`` as in E1.
+   * - E5
+     - The new paths are ``ring_clk`` to ``clk`` crossings, not core
+       paths.
+     - minor
+     - The plan says so; they fall under the handshake's bound of one core
+       period.
+     - Sign-off ``crossings``, ``exceptions`` and ``constrained`` of
+       ``sre_top_140_id``; ``make id-paths``: the ``ring_clk`` paths into
+       ``access_rdata[0]`` and ``[1]`` meet with +1.310 and +1.470 ns at
+       the slow corner.

@@ -888,3 +888,56 @@ files and checks as 1.1's. Figures name their runs in the run record The
   the median and up to 34 (1.1's top: 914, up to 27), so the chip's
   tester should allow the shift clock's full period for it (the shift
   mode meets timing with +1.21 ns at the slow corner).
+
+Engine ID (release 1.3)
+-----------------------
+
+Release 1.3 is release 1.2 with one change: the 140 MHz grade reads ``ID`` =
+0x53524502. ``ID[7:0]`` names the clock grade, and firmware reads it once
+after reset to choose the largest ``LINE_BUDGET`` and the peak AXI read
+rate that it plans for (specification, section Engine ID):
+
+=========  ==========================  ==============  ======================
+release    ``clk``                     ``ID``          largest ``LINE_BUDGET``
+=========  ==========================  ==============  ======================
+1.0, 1.1   8.0 ns (125 MHz)            0x53524501      3,960
+1.2        7.14 ns (140.06 MHz)        0x53524501      4,437
+1.3        7.14 ns (140.06 MHz)        0x53524502      4,437
+=========  ==========================  ==============  ======================
+
+``ID`` is read over the register ring like any register, at byte address
+0x00 of node 0x20. A chip with release 1.2 cannot be told from one with 1.1
+by ``ID``; firmware that must run on it needs another source for the
+grade.
+
+The change is metal-only on 1.2's routed top. Every cell, fill cell, tie
+cell and antenna diode keeps its master and place, the partition is 1.2's,
+and the outline, pins, pin order, supply shapes, scan chains and scan
+description are 1.2's (``make id-abstract-same id-scan-same``). The masks
+that change are Metal1 to Metal5 and Via1 to Via4 at the top; every base
+layer, TopMetal1, TopVia1, TopMetal2, TopVia2 and everything inside the
+partition are 1.2's (``make id-masks``). The hand-off package is built by
+``make id-handoff`` into ``build/handoff140id`` and checked like 1.2's.
+
+The logic takes 15 spare cells of the top in five islands (run record
+Release 1.3 ECO: the grade's engine ID): five ``sg13g2_nor2_1``, four
+``sg13g2_nand2_1``, two ``sg13g2_inv_2``, two ``sg13g2_mux2_1``, one
+``sg13g2_buf_2`` and one ``sg13g2_buf_4``, in islands 29, 36, 37, 38 and 39
+of the north strip. Spares left after 1.3:
+
+==============  ======================  ======================
+cell            top (40 islands)        each partition (30)
+==============  ======================  ======================
+inv_2           78 of 80                60
+nand2_1         76 of 80                60
+nor2_1          75 of 80                60
+mux2_1          38 of 40                30
+buf_2           39 of 40                30
+buf_4           39 of 40                30
+sdfrbp_1        40 of 40                30
+==============  ======================  ======================
+
+A spare whose pins lie under another net's Metal2 wire, or beside its
+Metal1, could not be reached by three new nets at once; 145 of the top's
+400 spares are so placed. The next change should expect to pass those
+over, as 1.3 did.
