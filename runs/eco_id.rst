@@ -240,6 +240,26 @@ mW, was the top's own logic without the partitions. None of these figures
 was committed. The partition's sign-off was run again on its present GDS,
 and then the top's.
 
+The second whole run, on the partition's present GDS after its own run
+passed (``sre_strip_140``: SIGNOFF PASS, 30 passed, 900 s), ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS sre_top_140_id: 31 passed; not applicable: rebuilt, faults, record
+   PASS  frozen       10 of 10 items passed
+   PASS  goals        7 of 7 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  drc          3 of 3 items passed (the kit's extra rules included)
+   PASS  gatesim      24 of 24 items passed
+
+It took 1,459 s and wrote the top's 14 figures into ``runs/signoff.csv``:
+setup slack +0.263 ns at the slow corner, hold +0.047 ns at the fast corner,
+174.5 mW on the workload, 31,684 cells after synthesis, all as release
+1.2's but the cell count of the patched RTL's synthesis (30,860 in 1.2),
+which only the equivalence proof reads. ``crossings``, ``exceptions`` and
+``constrained`` passed with the grade's constraints unchanged: the new
+``ring_clk`` paths fall under the handshake's bound of one core period.
+
 ``frozen``: ports, pins, pin order, outline, base layers (every cell of 1.2
 in its place, fill and diodes too), the clock tree and the top-metal layers
 unchanged. ``goals``: ``cells_added``, ``cells_removed``, ``cells_resized``

@@ -57,6 +57,20 @@ sre_top_140,setup_slack_ns,0.263378
 sre_top_140,synth_cells,30860
 sre_top_140,timed_endpoints,24947
 sre_top_140,wire_length_um,2.78147e+06
+sre_top_140_id,bench_px_per_cycle,16
+sre_top_140_id,cell_area_um2,651132
+sre_top_140_id,core_area_um2,6.93144e+06
+sre_top_140_id,die_area_um2,6.93798e+06
+sre_top_140_id,excepted_endpoints,3003
+sre_top_140_id,exceptions,13
+sre_top_140_id,hold_slack_ns,0.047138
+sre_top_140_id,max_delays_ns,10.71
+sre_top_140_id,period_ns,7.14
+sre_top_140_id,power_mw,174.514
+sre_top_140_id,setup_slack_ns,0.263378
+sre_top_140_id,synth_cells,31684
+sre_top_140_id,timed_endpoints,24947
+sre_top_140_id,wire_length_um,2.78447e+06
 sre_top_bgr,bench_px_per_cycle,16
 sre_top_bgr,cell_area_um2,635221
 sre_top_bgr,core_area_um2,6.93144e+06
