@@ -7,7 +7,7 @@ design as first signed off. Every later release changes a released layout
 the way a block owner changes a design after hand-off: the frozen RTL and
 stage scripts keep their content, so that every earlier release still
 rebuilds from this checkout, and the change stands in patches and stages
-of its own. Releases 1.0 to 1.2 were each signed off by a release run from
+of its own. Releases 1.0 to 1.3 were each signed off by a release run from
 a fresh clone of their commit.
 
 Release 1.0
@@ -538,6 +538,27 @@ As with 1.1, the RTL and testbench changes are patches in ``eco/``
 grade's sources, and the grade's layouts keep 1.2's content. The ECO has
 its own sign-off configuration, ``sre_top_140_id``, with the grade's
 locked limits. Its run record is Release 1.3 ECO: the grade's engine ID.
+
+Release 1.3 is commit aee56df. ``make -k signoff SIGNOFF_FLAGS=--release``
+in a fresh clone of it, with an empty ``build/``, ended with exit 0 after
+6,141 s, with SIGNOFF PASS at all six levels (1.0's partition and top, the
+1.1 top, both levels of the grade and the 1.3 top) and every own check
+passing; all six routed DEFs were those of the working checkout (run
+record Release 1.3 from a clean checkout). The 1.3 top's sign-off with
+``--record`` (the kit's extra DRC rules included) passed 31 checks, with
+``frozen``, ``goals`` and ``levels`` among them, in 1,459 s. CI from a fresh
+clone passed 32 of 32 steps in 1,330 s, the ECO stage with ``frozen`` and
+``goals`` included.
+
+Closed in 1.3: the engine ID of the grade, with every item of its plan
+(the specification, the bench patch before the RTL patch and the stage,
+goals before the first run, the start checksums, the metal-only change,
+sign-off, the equivalence proof, the locked bench on the ECO, the mask
+comparison, the hand-off package and the review rows E1 to E5). Open in
+1.3: the four mutants that survive the grade's bench and so the 1.3
+bench, and the 145 spare cells of the top that lie under or beside other
+nets' wires (run record Release 1.3 ECO: the grade's engine ID, section
+Weaknesses); the open items of 1.2 stand.
 
 .. list-table::
    :header-rows: 1

@@ -201,3 +201,23 @@ signoff-top140id: id top140id-synth | signoff-strip140
 .PHONY: id-masks
 id-masks:
 	$(call compare_masks,build/top140/final.gds,$(ID_TOP)/final.gds,$(CHECKS)/masks_1v3)
+
+# Close-ups of the spares that the change uses, highlighted over the drawn
+# layers, and the pictures kept in the repository
+$(ID_TOP)/used_spares.txt: $(ID_TOP)/eco.def
+	tail -n +2 $(ID_TOP)/id_spares.csv | cut -d, -f3 > $@
+
+$(ID_TOP)/eco_cells_1.png: $(ID_TOP)/final.gds $(ID_TOP)/used_spares.txt eco/picture.py
+	$(GDS_MERGE) eco/picture.py -rd gds=$(ID_TOP)/final.gds -rd def=$(ID_TOP)/final.def \
+	  -rd cells=$(ID_TOP)/used_spares.txt -rd lyp=$(KIT_DIR)/sg13g2.lyp -rd out=$(ID_TOP)/eco_cells \
+	  > $(ID_TOP)/picture_cells.log 2>&1 || { tail -20 $(ID_TOP)/picture_cells.log; exit 1; }
+
+id-pictures: $(ID_TOP)/eco_cells_1.png
+figures: doc/figures/sre_top140id.png doc/figures/sre_top140id_small.png doc/figures/sre_top140id_cells.png
+doc/figures/sre_top140id.png: $(ID_TOP)/final.png
+	mkdir -p doc/figures
+	cp $< $@
+doc/figures/sre_top140id_small.png: $(ID_TOP)/final.png
+	cp $(ID_TOP)/final_small.png $@
+doc/figures/sre_top140id_cells.png: $(ID_TOP)/eco_cells_1.png
+	cp $< $@

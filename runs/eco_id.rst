@@ -260,6 +260,11 @@ which only the equivalence proof reads. ``crossings``, ``exceptions`` and
 ``constrained`` passed with the grade's constraints unchanged: the new
 ``ring_clk`` paths fall under the handshake's bound of one core period.
 
+In the release run of commit aee56df (run record Release 1.3 from a clean
+checkout) the 1.3 top ended in SIGNOFF PASS with the release bars, 32
+passed, with ``record``, ``frozen``, ``goals`` and ``levels`` passing, and
+its DEF was 49f427f2, as here.
+
 ``frozen``: ports, pins, pin order, outline, base layers (every cell of 1.2
 in its place, fill and diodes too), the clock tree and the top-metal layers
 unchanged. ``goals``: ``cells_added``, ``cells_removed``, ``cells_resized``

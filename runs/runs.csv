@@ -45,3 +45,4 @@ signoff_top140_record,top140,signoff,0.263,0.000,0.047,,0,651132
 grade_140_top_supply_pins,top140,final,0.383,0.000,0.161,,0,651132
 signoff_top140_supply_pins_record,top140,signoff,0.263,0.000,0.047,,0,651132
 signoff_top140id_record,top140id,signoff,0.263,0.000,0.047,,0,651132
+release_1v3,top140id,signoff,0.263,0.000,0.047,,0,651132

@@ -9,50 +9,56 @@ line and is placed four times in a column, and the top `sre_top`, which holds
 the display list, the scheduler, the span generator and the chip's ports in a
 strip along the north edge.
 
-<img src="doc/figures/sre_top140_small.png" alt="routed top of the 140 MHz grade: shared logic and its ten SRAMs in the north strip, four partitions below" width="210">
+<img src="doc/figures/sre_top140id_small.png" alt="routed top of release 1.3: shared logic and its ten SRAMs in the north strip, four partitions below" width="210">
 
-Routed top of release 1.2 from the `--record` sign-off run on commit 3884476
-(run record The 140 MHz grade), rebuilt byte for byte by the release run.
+Routed top of release 1.3 (`make id`, DEF sha256 49f427f2), the same in
+the working checkout, in CI's fresh clone and in the release run. It
+looks as 1.2's: the change is 15 spare cells and 34 nets in the north
+strip (`doc/figures/sre_top140id_cells.png`).
 
 ## Targets and results
 
-The figures are those of release 1.2's release run (commit fba1284), for the
-140 MHz grade at 7.14 ns. Release 1.1's, from its own release run (commit
-1d3f9d3), stand beside them where they differ or the grade's records give none.
+The figures are those of release 1.3's release run (commit aee56df, run
+record Release 1.3 from a clean checkout), the 140 MHz grade at 7.14 ns;
+its `--record` run gave the same sign-off figures. Its partition is release 1.2's. Release 1.1's
+figures, from its own release run (commit 1d3f9d3), stand beside them where
+they differ or the grade's records give none.
 
-| target | required | 1.2 (7.14 ns) | 1.1 (8.0 ns) | run |
+| target | required | 1.3 (7.14 ns) | 1.1 (8.0 ns) | run |
 |---|---|---|---|---|
-| core clock | 7.14 ns (8.0 ns in 1.1) at the slow corner (1.08 V, 125 C), 250 ps uncertainty, 5% OCV | at sign-off: partition +0.249 ns (at least 0.1 asked), top +0.263 ns. Flat +0.173 ns in functional mode | partition +0.154 ns, top +0.178 ns. Flat +0.059 ns | `runs/signoff.csv`, `make g140-check-flat-timing`, 1.1: Flat timing of the routed top |
-| hold | 50 ps uncertainty, slow and fast | at sign-off, fast corner: partition +0.081 ns, top +0.047 ns. Flat +0.048 ns | partition +0.023 ns, top +0.030 ns. Flat +0.029 ns | `runs/signoff.csv`, `make g140-check-flat-timing`, 1.1: Flat timing of the routed top |
-| scan shift mode | 20 MHz, slow and fast | flat +1.375 ns setup | top +1.382 ns at sign-off, flat +1.834 ns setup and +0.029 ns hold | `make g140-check-flat-timing`, 1.1: Release 1.1 from a clean checkout, Flat timing of the routed top |
-| span latency | beat in P3 at most 5 cycles after issue | 4 cycles, every hop at least +4.72 ns setup | every hop at least +5.09 ns setup, +0.79 ns hold | `make g140-check-flat-timing`, 1.1: Flat timing of the routed top |
-| stall latency | issue held within 5 cycles | 5 cycles, every hop at least +4.47 ns setup | every hop at least +3.55 ns setup, +0.54 ns hold | `make g140-check-flat-timing`, 1.1: Flat timing of the routed top |
+| core clock | 7.14 ns (8.0 ns in 1.1) at the slow corner (1.08 V, 125 C), 250 ps uncertainty, 5% OCV | at sign-off: partition +0.249 ns (at least 0.1 asked), top +0.263 ns. Flat +0.173 ns in functional mode | partition +0.154 ns, top +0.178 ns. Flat +0.059 ns | `runs/signoff.csv`, `make id-check-flat-timing`, 1.1: Flat timing of the routed top |
+| hold | 50 ps uncertainty, slow and fast | at sign-off, fast corner: partition +0.081 ns, top +0.047 ns. Flat +0.048 ns | partition +0.023 ns, top +0.030 ns. Flat +0.029 ns | `runs/signoff.csv`, `make id-check-flat-timing`, 1.1: Flat timing of the routed top |
+| scan shift mode | 20 MHz, slow and fast | flat +1.310 ns setup (1.2: +1.375), now on the new `held_addr` path under its 7.14 ns bound | top +1.382 ns at sign-off, flat +1.834 ns setup and +0.029 ns hold | `make id-check-flat-timing`, 1.1: Release 1.1 from a clean checkout |
+| span latency | beat in P3 at most 5 cycles after issue | 4 cycles, every hop at least +4.72 ns setup | every hop at least +5.09 ns setup, +0.79 ns hold | `make id-check-flat-timing`, 1.1: Flat timing of the routed top |
+| stall latency | issue held within 5 cycles | 5 cycles, every hop at least +2.27 ns setup | every hop at least +3.55 ns setup, +0.54 ns hold | `make id-check-flat-timing`, 1.1: Flat timing of the routed top |
 | port budgets | AXI 3.6 ns, display stream 2.8 ns | unchanged | | `signoff/sre_top_140.limits.toml` |
 | throughput | 16 pixels per cycle (goal `bench_px_per_cycle` >= 15.9) | 16 | 16.00 on `+test=workload` | `runs/signoff.csv` |
 | line budget | lines costed at `LINE_BUDGET` render within it, paced as the panel paces the display | largest `LINE_BUDGET` 4,437, budget run passes | 3,960, worst line 3,731 cycles with five full-width images, no underflow | Budget run of the 140 MHz grade, 1.1: `+test=budget` |
-| outline | at most 7 mm2, about 1:2.5 (goal at most 6,945,000 um2) | 1,729.92 x 4,010.58 um, 6,937,983 um2, 1:2.32, equal to 1.1's | | `make g140-abstract-same`, `runs/signoff.csv` (`goals`) |
+| engine ID | `ID[7:0]` names the clock grade | 0x53524502 (1.0 to 1.2: 0x53524501) | 0x53524501 | `make id-benches` |
+| metal-only change | no cell added, removed, resized or moved; Metal1 to Metal5 only | 0, 0, 0, 0; 34 nets rerouted (at most 36); only Metal1 to Metal5 and Via1 to Via4 changed | | sign-off `frozen`, `goals`; `make id-masks` |
+| outline | at most 7 mm2, about 1:2.5 (goal at most 6,945,000 um2) | 1,729.92 x 4,010.58 um, 6,937,983 um2, 1:2.32, equal to 1.1's | | `make id-abstract-same`, `runs/signoff.csv` (`goals`) |
 | partition | 62% starting utilization (goal at most 1,168,000 um2) | 1,669.92 x 699.30 um as 1.1's, 68.3% at placement (ceiling 75%), top 54.0% | 61.9% at floorplan, 70.9% routed | `make g140-check-floorplan`, `runs/signoff.csv` |
 | channels | at most 30 um | 30 um between partitions and at the sides, in 1.1's outlines | | `make g140-check-floorplan` |
 | layers | partition Metal1 to Metal5, grid on Metal5 and TopMetal1, top up to TopMetal2 | as required | | `signoff/*.limits.toml` |
 | static IR drop | partition 1.0%, top 1.5% | partition 0.20%, top 0.14% | partition 0.15%, top 0.12% | `runs/signoff.csv` (`ir`) |
 | power | (no limit) | partition 33.1 mW, top 174.5 mW with the partitions, on the workload | 30.0 mW and 157.7 mW | `runs/signoff.csv` |
-| cells | about 120,000 | 24,139 a partition and 30,860 at the top after synthesis | 24,436 and 31,124 | `runs/signoff.csv` |
-| testbench | self-checking, at most twelve runs | the locked bench at 7.14 ns, `bench` 16 of 16 items, `gatesim` 24 of 24 | 12 of 12 runs pass on the RTL and both levels' netlists | sign-off `bench`, `gatesim` |
+| cells | about 120,000 | 24,139 a partition and 30,860 at the top after synthesis (31,684 for the patched RTL, which only the proof reads) | 24,436 and 31,124 | `runs/signoff.csv` |
+| testbench | self-checking, at most twelve runs | the 1.3 bench at 7.14 ns, `bench` 16 of 16 items, `gatesim` 24 of 24 | 12 of 12 runs pass on the RTL and both levels' netlists | sign-off `bench`, `gatesim` |
 | mutants, coverage | 26 of 30 and 14 of 20 in control, 90% of lines and branches | top: mutants 28 and 18, 99.1% of lines, 98.6% of branches | partition: mutants 28 and 20, 100% and 99.2% | sign-off `mutants`, `coverage` |
-| equivalence | last netlist equal to the RTL | both routed netlists proved | | `make equivalence-strip140 equivalence-top140` |
-| scan | chains of at most 1,000 flops | 6 partition chains and 33 top chains shift their length | partition chains of 724 to 725 flops, 24 of the top's 33 through the partitions | `make g140-checks`, 1.1: `make check-scan bgr-check-scan` |
-| drop-in for 1.1 | ports, pins, pin order and outline as 1.1's | outline, the 350 signal pins, pin order and the 2,721 supply pin shapes equal | | `make g140-abstract-same` |
+| equivalence | last netlist equal to the RTL | the ECO's routed netlist proved against the patched RTL, the partition's against the grade's | | `make equivalence-top140id equivalence-strip140` |
+| scan | chains of at most 1,000 flops | 6 partition chains and 33 top chains shift their length, as 1.2's | partition chains of 724 to 725 flops, 24 of the top's 33 through the partitions | `make id-check-scan`, 1.1: `make check-scan bgr-check-scan` |
+| drop-in for 1.1 | ports, pins, pin order and outline as 1.1's | outline, the 350 signal pins, pin order and the 2,721 supply pin shapes equal to 1.2's, and so to 1.1's | | `make id-abstract-same`, `make g140-abstract-same` |
 
 ## Releases
 
 | release | commit | what | run |
 |---|---|---|---|
-| 1.3 | pending | the 140 MHz grade reads `ID` = 0x53524502: a metal-only ECO of 1.2's routed top from 15 of its spare cells, on Metal1 to Metal5 and their vias | Release 1.3 ECO: the grade's engine ID |
+| 1.3 | aee56df | the 140 MHz grade reads `ID` = 0x53524502: a metal-only ECO of 1.2's routed top from 15 of its spare cells, on Metal1 to Metal5 and their vias | Release 1.3 from a clean checkout, Release 1.3 ECO: the grade's engine ID |
 | 1.2 | fba1284 | the 140 MHz speed grade of 1.1, a drop-in for the chip: both levels laid out again and signed off at 7.14 ns, with the top's outline, pins, pin order and supply straps as 1.1's (first cut 8ce09cc, whose top had three `VDD` shapes other than 1.1's) | Release 1.2 from a clean checkout |
 | 1.1 | 1d3f9d3 | 1.0 with the blue-first pixel order (`CTRL.BGR`), added to the routed top as a functional ECO; hand-off views of every corner from that corner's parasitics | Release 1.1 from a clean checkout |
 | 1.0 | dd44064 | the design as first signed off and handed over | Release 1.0 from a clean checkout |
 
-Only SIGNOFF PASS counts as signed off. Every level of releases 1.0 to 1.2
+Only SIGNOFF PASS counts as signed off. Every level of releases 1.0 to 1.3
 reached it in a release run from a fresh clone of the release's commit, and
 `signoff/pending` is empty: no item of any level fails.
 
