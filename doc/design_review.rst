@@ -245,8 +245,9 @@ release 1.1 ECO. Rows G1 to G7 are the faults of the plan for the 140 MHz grade,
      - minor
      - No register was added on those buses.
      - ``make g140-check-flat-timing`` (run record The 140 MHz grade):
-       span 4 cycles, stall 5, every hop at least +4.47 ns setup at the
-       slow corner; flat timing passes in both modes at both corners.
+       span 4 cycles, stall 5, every hop of the span bus at least +4.72
+       ns and of the stall chain at least +2.27 ns setup at the slow
+       corner; flat timing passes in both modes at both corners.
    * - G6
      - The one-cycle bounds of the ring handshake and reset crossings were
        written as 8.0 ns.

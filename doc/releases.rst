@@ -426,7 +426,7 @@ Targets of the grade against release 1.1
      - ``make g140-check-flat-timing``
    * - span and stall bounds
      - 4 and 5 cycles
-     - 4 and 5 cycles (every hop +4.72 and +4.47 ns setup)
+     - 4 and 5 cycles (every hop at least +4.72 and +2.27 ns setup)
      - ``make g140-check-flat-timing``
    * - AXI and display port budgets
      - 3.6 and 2.8 ns

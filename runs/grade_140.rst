@@ -172,8 +172,10 @@ commit 3884476, with the same figures):
 
   A beat reaches P3's input register 4 cycles after issue (every hop at
   least +4.721 ns setup and +0.865 ns hold at the slow corner), and the
-  issue register is held 5 cycles after P3 raises its stall (every hop at
-  least +4.468 ns).
+  issue register is held 5 cycles after P3 raises its stall (every hop
+  between partitions at least +4.425 ns, and +2.274 ns from the top's stall
+  register to the issue register; this record first gave +4.468 ns for
+  the whole chain, which left out those two hops).
 - ``make equivalence-strip140 equivalence-top140``: both routed netlists
   proved equal to the grade's RTL.
 - ``make g140-trace-compare``: every port of ``sre_top`` the same in every
