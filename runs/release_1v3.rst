@@ -84,6 +84,9 @@ the issue register (151 registers), in 1.2 and 1.3 alike; the record The
 CI from a fresh clone of commit 2e339b5, whose code is that of the release,
 with an empty ``HOME`` (``.ci/run``): 32 of 32 steps in 1,330 s, while the
 1.3 top's ``--record`` sign-off ran beside it. Its ECO DEF was 49f427f2 too.
+Again from a fresh clone of commit 68b3229, which adds only documents and
+the picture rules to the release, with nothing beside it: 32 of 32 in
+1,186 s.
 
 What the run does not cover: it is one pass at a fixed thread count and
 was not repeated; the kit's extra DRC rules are left out as said above; the
