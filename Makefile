@@ -29,7 +29,17 @@ SDC_INCLUDE_DIR := /opt/signoff
 # RTL
 RTL_common := rtl/common/sre_pkg.sv $(filter-out %/sre_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
 RTL_strip := $(RTL_common) $(sort $(wildcard rtl/strip/*.sv))
-RTL_top := $(RTL_strip) $(sort $(wildcard rtl/top/*.sv))
+RTL_FILES_strip := $(RTL_strip)
+RTL_FILES_top := $(RTL_strip) $(sort $(wildcard rtl/top/*.sv))
+
+# Releases 1.0 to 1.3 were built from the base sources as they were before
+# release 1.3.1's repairs. Their copy, build/base1v0/src, is rtl/, model/ and
+# tb/ with eco/base_1v0.patch applied, and the 1.0 top is synthesized from
+# it. The partition's sources are the same in both.
+BASE_1V0_PATCH := eco/base_1v0.patch
+BASE_1V0_SRC := $(BUILD)/base1v0/src
+RTL_top := $(RTL_strip) $(patsubst %,$(BASE_1V0_SRC)/%,$(sort $(wildcard rtl/top/*.sv)))
+
 
 # Partition
 DESIGN_strip := sre_strip
@@ -85,6 +95,7 @@ $(BUILD)/$(1)/synth/$(DESIGN_$(1)).v: $(BUILD)/$(1)/synth/inputs.sha256
 $(1)-synth: $(BUILD)/$(1)/synth/$(DESIGN_$(1)).v
 endef
 $(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
+$(BUILD)/top/synth/inputs.sha256: $(BASE_1V0_SRC)/patched
 
 # Layout stages, each level from its synthesized netlist
 -include flow/layout.mk
@@ -101,7 +112,7 @@ $(addprefix early-,$(LEVELS)): early-%: $(EARLY_INPUT)
 
 # Sign-off groups that need only the sources
 .PHONY: $(addprefix functional-,$(LEVELS))
-$(addprefix functional-,$(LEVELS)): functional-%:
+$(addprefix functional-,$(LEVELS)): functional-%: $(BASE_1V0_SRC)/patched
 	signoff run signoff/sre_$*.toml --only lock,design,bench,coverage,mutants --out build/signoff/functional_$* -j 4
 
 # The CI gate on each routed level: constraints, macros, supplies, routing,
@@ -156,9 +167,9 @@ signoff: signoff-strip signoff-top signoff-bgr checks bgr-checks strip-check-flo
 	equivalence-strip equivalence-top equivalence-bgr handoff handoff-check signoff-1.2 signoff-1.3 signoff-1.4
 signoff-1.0: signoff-strip signoff-top checks strip-check-floorplan top-check-floorplan \
 	equivalence-strip equivalence-top
-signoff-strip: strip strip-views
+signoff-strip: strip strip-views $(BASE_1V0_SRC)/patched
 	signoff run signoff/sre_strip.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
-signoff-top: top | signoff-strip
+signoff-top: top $(BASE_1V0_SRC)/patched | signoff-strip
 	signoff run signoff/sre_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
 signoff-bgr: bgr | signoff-strip
 	signoff run signoff/sre_top_bgr.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)

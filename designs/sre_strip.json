@@ -48,23 +48,23 @@
       "rtl/strip/sre_span_decode.sv",
       "rtl/strip/sre_span_fifo.sv",
       "rtl/strip/sre_strip.sv",
-      "rtl/top/sre_active_list.sv",
-      "rtl/top/sre_axi_rd.sv",
-      "rtl/top/sre_disp_out.sv",
-      "rtl/top/sre_image_fetch.sv",
-      "rtl/top/sre_issue.sv",
-      "rtl/top/sre_loader.sv",
-      "rtl/top/sre_regs.sv",
-      "rtl/top/sre_ring_node.sv",
-      "rtl/top/sre_scheduler.sv",
-      "rtl/top/sre_span_gen.sv",
-      "rtl/top/sre_top.sv",
-      "model/sre_model_pkg.sv",
-      "tb/sre_tb_pkg.sv",
-      "tb/sre_axi_slave.sv",
-      "tb/sre_ring_host.sv",
-      "tb/sre_display_sink.sv",
-      "tb/sre_tb.sv"
+      "build/base1v0/src/rtl/top/sre_active_list.sv",
+      "build/base1v0/src/rtl/top/sre_axi_rd.sv",
+      "build/base1v0/src/rtl/top/sre_disp_out.sv",
+      "build/base1v0/src/rtl/top/sre_image_fetch.sv",
+      "build/base1v0/src/rtl/top/sre_issue.sv",
+      "build/base1v0/src/rtl/top/sre_loader.sv",
+      "build/base1v0/src/rtl/top/sre_regs.sv",
+      "build/base1v0/src/rtl/top/sre_ring_node.sv",
+      "build/base1v0/src/rtl/top/sre_scheduler.sv",
+      "build/base1v0/src/rtl/top/sre_span_gen.sv",
+      "build/base1v0/src/rtl/top/sre_top.sv",
+      "build/base1v0/src/model/sre_model_pkg.sv",
+      "build/base1v0/src/tb/sre_tb_pkg.sv",
+      "build/base1v0/src/tb/sre_axi_slave.sv",
+      "build/base1v0/src/tb/sre_ring_host.sv",
+      "build/base1v0/src/tb/sre_display_sink.sv",
+      "build/base1v0/src/tb/sre_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -87,7 +87,7 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
-  "model": "model/sre_model_pkg.sv",
+  "model": "build/base1v0/src/model/sre_model_pkg.sv",
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x64_c2_bm_bist",

@@ -30,7 +30,7 @@ MACROS_top140id := $(MACROS_top)
 RESETS_top140id := $(RESETS_top)
 BLOCKS_top140id := $(BLOCKS_top)
 BLOCK_LIBS_top140id := $(BLOCK_LIBS_top140)
-RTL_top140id := $(patsubst %,$(ID_SRC)/%,$(RTL_top))
+RTL_top140id := $(patsubst %,$(ID_SRC)/%,$(RTL_FILES_top))
 SYNTH_LIBS_top140id = $(SYNTH_LIBS_top140)
 SYNTH_LEFS_top140id = $(SYNTH_LEFS_top)
 SYNTH_INPUTS_top140id := $(G140)/settings.sha256

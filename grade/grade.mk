@@ -6,7 +6,7 @@
 
 G140 := $(BUILD)/g140
 G140_SRC := $(G140)/src
-G140_PATCHES := eco/bgr_rtl.patch eco/bgr_bench.patch $(wildcard grade/rtl.patch)
+G140_PATCHES := $(BASE_1V0_PATCH) eco/bgr_rtl.patch eco/bgr_bench.patch $(wildcard grade/rtl.patch)
 G140_ENV := SRE_PERIOD=7.14 SRE_GRADE=140
 
 # Settings that every stage of the grade reads
@@ -36,7 +36,7 @@ SDC_$(1)140 := $(SDC_$(1))
 MACROS_$(1)140 := $(MACROS_$(1))
 RESETS_$(1)140 := $(RESETS_$(1))
 BLOCKS_$(1)140 := $(BLOCKS_$(1))
-RTL_$(1)140 := $(patsubst %,$(G140_SRC)/%,$(RTL_$(1)))
+RTL_$(1)140 := $(patsubst %,$(G140_SRC)/%,$(RTL_FILES_$(1)))
 SYNTH_LIBS_$(1)140 = $(CELL_LIB_slow) $(call macro_libs,$(1),slow_1p08V_125C) $(BLOCK_LIBS_$(1)140)
 SYNTH_LEFS_$(1)140 = $(SYNTH_LEFS_$(1))
 SYNTH_INPUTS_$(1)140 := $(G140)/settings.sha256

@@ -4,7 +4,7 @@
 
 LP_SRC := $(BUILD)/g140lp/src
 LP_RTL_PATCHES := $(wildcard lp/rtl_strip.patch lp/rtl_top.patch)
-LP_PATCHES := $(ID_PATCHES) $(LP_RTL_PATCHES)
+LP_PATCHES := $(filter-out $(BASE_1V0_PATCH),$(ID_PATCHES)) $(LP_RTL_PATCHES)
 
 $(LP_SRC)/inputs.sha256: FORCE
 	$(call content_stamp,$(BGR_BASE) $(LP_PATCHES),)
@@ -31,7 +31,7 @@ LP_WORKLOAD_RUN := +test=workload +seed=11 +watchdog_us=5000 +period_ns=7.14
 define sram_duty_run
 rm -rf $(1)
 mkdir -p $(1)
-printf '%s\n' $(abspath $(MODELS_top) $(patsubst %,$(2)/%,$(RTL_top) $(LP_BENCH_FILES)) tests/power/sram_duty.sv) > $(1)/files.f
+printf '%s\n' $(abspath $(MODELS_top) $(patsubst %,$(2)/%,$(RTL_FILES_top) $(LP_BENCH_FILES)) tests/power/sram_duty.sv) > $(1)/files.f
 cd $(1) && { $(call simulate,files.f,sre_tb,.) $(LP_WORKLOAD_RUN) > sim.log 2>&1 && echo 0 || echo $$?; } > sim.log.status
 @test "$$(cat $(1)/sim.log.status)" = 0 && grep -qx 'BENCH PASS' $(1)/sim.log \
   || { echo "FAIL $@: the workload run did not pass, see $(1)/sim.log"; exit 1; }
@@ -61,7 +61,7 @@ SDC_$(1)140lp := $(SDC_$(1))
 MACROS_$(1)140lp := $(MACROS_$(1))
 RESETS_$(1)140lp := $(RESETS_$(1))
 BLOCKS_$(1)140lp := $(BLOCKS_$(1))
-RTL_$(1)140lp := $(patsubst %,$(LP_SRC)/%,$(RTL_$(1)))
+RTL_$(1)140lp := $(patsubst %,$(LP_SRC)/%,$(RTL_FILES_$(1)))
 SYNTH_LIBS_$(1)140lp = $(CELL_LIB_slow) $(call macro_libs,$(1),slow_1p08V_125C) $(BLOCK_LIBS_$(1)140lp)
 SYNTH_LEFS_$(1)140lp = $(SYNTH_LEFS_$(1))
 SYNTH_INPUTS_$(1)140lp := $(LP)/settings.sha256

@@ -74,12 +74,12 @@ endef
 .PHONY: check-xcheck check-xcheck-strip check-xcheck-top check-xcheck-bad
 check-xcheck: check-xcheck-strip check-xcheck-top
 
-check-xcheck-strip check-xcheck-top: check-xcheck-%:
+check-xcheck-strip check-xcheck-top: check-xcheck-%: $(BASE_1V0_SRC)/patched
 	$(call xcheck,$(CHECKS)/xcheck_$*,$(RTL_$*),$(MODELS_$*),tests/xcheck/xcheck_$*_tb.sv)
 
 # The AXI port's arvalid register without its reset: must fail
-XCHECK_BAD_UNIT := rtl/top/sre_axi_rd.sv
-check-xcheck-bad:
+XCHECK_BAD_UNIT := $(BASE_1V0_SRC)/rtl/top/sre_axi_rd.sv
+check-xcheck-bad: $(BASE_1V0_SRC)/patched
 	mkdir -p $(CHECKS)/cases
 	cp $(XCHECK_BAD_UNIT) $(CHECKS)/cases/$(notdir $(XCHECK_BAD_UNIT))
 	patch -s $(CHECKS)/cases/$(notdir $(XCHECK_BAD_UNIT)) tests/cases/xcheck_arvalid_no_reset.patch

@@ -40,10 +40,13 @@ module sre_ring_node
   localparam logic [1:0] STATUS_ERROR = 2'd2;
 
   // Resets and synchronizers
-  // core_running goes low as soon as the core reset is asserted and stays
-  // low until two ring edges after its release, so a core reset shorter
-  // than a ring cycle is still seen at the next ring edge.
+  // The core reset synchronizer's output falls with rst_n at any point of a
+  // ring cycle. It passes two more ring flops that rst_n does not clear, and
+  // only their output, core_running, feeds the node's logic. It falls two or
+  // three ring edges after rst_n and rises four after its release, so a core
+  // reset shorter than a ring cycle is still seen.
   logic node_rst_n;
+  logic core_released;
   logic core_running;
   logic ack_seen;
 
@@ -58,7 +61,14 @@ module sre_ring_node
     .clk (ring_clk),
     .rst_n_in (core_rst_n),
     .test_mode (test_mode),
-    .rst_n_out (core_running)
+    .rst_n_out (core_released)
+  );
+
+  sre_sync #(.WIDTH(1)) u_core_sync (
+    .clk (ring_clk),
+    .rst_n (node_rst_n),
+    .d (core_released),
+    .q (core_running)
   );
 
   sre_sync #(.WIDTH(1)) u_ack_sync (

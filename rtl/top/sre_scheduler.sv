@@ -557,7 +557,8 @@ module sre_scheduler
     end
   end
 
-  assign st_running = (state != IDLE) || load_busy;
+  // running until the last LINE_END has left the issue register
+  assign st_running = (state != IDLE) || load_busy || line_valid;
 
   // the issue pops a descriptor only for a line that it has
   always_ff @(posedge clk) begin

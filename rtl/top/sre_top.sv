@@ -487,23 +487,39 @@ module sre_top
   // the top's own chains are not stitched yet
   assign scan_out[32:24] = '0;
 
+  // Bus latency checks
+  // Each check looks back over several edges, and a partition leaves reset
+  // two edges after the top. A short core reset clears the bus registers in
+  // between, so a window counts only when core_rst_n was high at every edge
+  // that it covers and at the two before.
+
   // span bus latency: a beat issued in cycle t is P3's span_out in cycle t + 4
   property span_reaches_foot;
     @(posedge clk) disable iff (!core_rst_n)
-      $past(issue_valid, 4) |-> span_valid[STRIPS-1] && (span_beat[STRIPS-1] == $past(issue_beat, 4));
+      $past(issue_valid, 4)
+        && $past(core_rst_n, 1) && $past(core_rst_n, 2) && $past(core_rst_n, 3)
+        && $past(core_rst_n, 4) && $past(core_rst_n, 5) && $past(core_rst_n, 6)
+        |-> span_valid[STRIPS-1] && (span_beat[STRIPS-1] == $past(issue_beat, 4));
   endproperty
   assert property (span_reaches_foot) else $error("span beat not at P3 four cycles after issue");
 
   property drain_reaches_foot;
     @(posedge clk) disable iff (!core_rst_n)
-      $past(issue_drain, 4) |-> span_drain[STRIPS-1] && (span_drain_slot[STRIPS-1] == $past(issue_drain_slot, 4));
+      $past(issue_drain, 4)
+        && $past(core_rst_n, 1) && $past(core_rst_n, 2) && $past(core_rst_n, 3)
+        && $past(core_rst_n, 4) && $past(core_rst_n, 5) && $past(core_rst_n, 6)
+        |-> span_drain[STRIPS-1] && (span_drain_slot[STRIPS-1] == $past(issue_drain_slot, 4));
   endproperty
   assert property (drain_reaches_foot) else $error("drain request not at P3 four cycles after issue");
 
   // stall latency: P3's stall in cycle t leaves the issue register empty from cycle t + 5
   property stall_holds_issue;
     @(posedge clk) disable iff (!core_rst_n)
-      $past(stall[STRIPS-1], 5) |-> !issue_valid;
+      $past(stall[STRIPS-1], 5)
+        && $past(core_rst_n, 1) && $past(core_rst_n, 2) && $past(core_rst_n, 3)
+        && $past(core_rst_n, 4) && $past(core_rst_n, 5) && $past(core_rst_n, 6)
+        && $past(core_rst_n, 7)
+        |-> !issue_valid;
   endproperty
   assert property (stall_holds_issue) else $error("issue register not held five cycles after P3's stall");
 

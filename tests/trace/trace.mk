@@ -9,12 +9,12 @@ TRACE_COMPARE := python3 tests/trace/compare_traces.py
 # $(call trace_run,FOLDER,SOURCES,PLUSARGS) runs the budget bench with the
 # port monitor bound in, on the RTL, model and testbench copy in SOURCES.
 define trace_run
-@for file in $(patsubst %,$(2)/%,$(RTL_top)) $(patsubst $(G140_SRC)/%,$(2)/%,$(BUDGET_BENCH_FILES)) $(TRACE_MONITOR); do \
+@for file in $(patsubst %,$(2)/%,$(RTL_FILES_top)) $(patsubst $(G140_SRC)/%,$(2)/%,$(BUDGET_BENCH_FILES)) $(TRACE_MONITOR); do \
   test -f $$file || { echo "FAIL $@: $$file is missing"; exit 1; }; \
 done
 rm -rf $(1)
 mkdir -p $(1)
-printf '%s\n' $(abspath $(patsubst %,$(2)/%,$(RTL_top)) $(MODELS_top) \
+printf '%s\n' $(abspath $(patsubst %,$(2)/%,$(RTL_FILES_top)) $(MODELS_top) \
   $(patsubst $(G140_SRC)/%,$(2)/%,$(BUDGET_BENCH_FILES)) $(TRACE_MONITOR)) > $(1)/files.f
 cd $(1) && { $(call simulate,files.f,sre_budget_tb,.) $(3) +trace_file=ports.trace > sim.log 2>&1 && echo 0 || echo $$?; } > sim.log.status
 @test "$$(cat $(1)/sim.log.status)" = 0 || { tail -20 $(1)/sim.log; echo "FAIL $@: the simulator stopped, see $(1)/sim.log"; exit 1; }
