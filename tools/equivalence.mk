@@ -82,6 +82,11 @@ equivalence-strip140 equivalence-top140: equivalence-%:
 equivalence-top140id:
 	$(call equivalence,top140id,$(BUILD)/top140id/final.v,$(EQCHECK_DIR)/top140id)
 
+# The routed netlist of release 1.3.1 (repair/repair.mk) against its RTL
+.PHONY: equivalence-top140repair
+equivalence-top140repair:
+	$(call equivalence,top140repair,$(BUILD)/top140repair/final.v,$(EQCHECK_DIR)/top140repair)
+
 # Release 1.2's routed netlist against the 1.3 RTL: must fail on the ID
 .PHONY: equivalence-top140id-bad
 equivalence-top140id-bad:
