@@ -157,14 +157,16 @@ FORCE:
 # partition, on the 1.0 top and on the top with the 1.1 ECO (whose levels
 # checks read the partition's verdict), our own checks of all three, the
 # 1.1 hand-off package, the same for both levels of the 140 MHz grade
-# (signoff-1.2), and for the 1.3 ECO of the grade's top (signoff-1.3). Run
+# (signoff-1.2), for the 1.3 ECO of the grade's top (signoff-1.3), for
+# release 1.3.1's top (signoff-1.3.1) and for release 1.4. Run
 # it with -k, so that one miss does not hide the rest.
 # SIGNOFF_FLAGS takes --release and --record.
 SIGNOFF_CORES ?= 12
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-1.0 signoff-strip signoff-top signoff-bgr
 signoff: signoff-strip signoff-top signoff-bgr checks bgr-checks strip-check-floorplan top-check-floorplan \
-	equivalence-strip equivalence-top equivalence-bgr handoff handoff-check signoff-1.2 signoff-1.3 signoff-1.4
+	equivalence-strip equivalence-top equivalence-bgr handoff handoff-check signoff-1.2 signoff-1.3 signoff-1.3.1 \
+	signoff-1.4
 signoff-1.0: signoff-strip signoff-top checks strip-check-floorplan top-check-floorplan \
 	equivalence-strip equivalence-top
 signoff-strip: strip strip-views $(BASE_1V0_SRC)/patched
@@ -195,6 +197,7 @@ include grade/grade.mk
 include grade/checks.mk
 include eco/id.mk
 include eco/id_bench.mk
+include repair/repair.mk
 include lp/lp.mk
 include lp/trees.mk
 include tests/budget/budget.mk

@@ -109,7 +109,7 @@ reason = "read data and status are held from before the acknowledge rises until 
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "core reset, asserted asynchronously and released through two-flop synchronizers in the core and, for the busy flag, in the ring domain"
+reason = "core reset, asserted asynchronously and released through two-flop synchronizers in the core and, for the ring node, in the ring domain. In this release the ring node's synchronizer output also falls asynchronously into the logic in front of its ring flops (integration notes, Clocks, resets and modes)"
 
 [[crossing]]
 scheme = "reset"

@@ -135,7 +135,7 @@ reason = "read data and status are held from before the acknowledge rises until 
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "core reset, asserted asynchronously and released through two-flop synchronizers in the core and, for the busy flag, in the ring domain"
+reason = "core reset, asserted asynchronously and released through two-flop synchronizers in the core. In the ring domain it clears only the node's core reset synchronizer, whose output passes two more ring flops, which the core reset does not clear, before any logic, so there its fall is synchronized too"
 
 [[crossing]]
 scheme = "reset"

@@ -1,0 +1,120 @@
+# Release 1.3.1: release 1.3 with the repairs of the base RTL, laid out again
+# The sources are the checkout's rtl/, model/ and tb/ with the patches of
+# releases 1.1 to 1.3 (the grade's and eco/id_*.patch), in
+# build/g140repair/src. The partition is the grade's (build/strip140), since
+# the repairs change only the top. The top is laid out afresh with the
+# grade's settings and keeps 1.1's pins and supply pin shapes, which it takes
+# from the 1.1 ECO's routed top, as the grade did.
+
+REPAIR_SRC := $(BUILD)/g140repair/src
+REPAIR_PATCHES := $(filter-out $(BASE_1V0_PATCH),$(ID_PATCHES))
+
+$(REPAIR_SRC)/inputs.sha256: FORCE
+	$(call content_stamp,$(BGR_BASE) $(REPAIR_PATCHES),)
+
+$(REPAIR_SRC)/patched: $(REPAIR_SRC)/inputs.sha256
+	rm -rf $(REPAIR_SRC)/rtl $(REPAIR_SRC)/model $(REPAIR_SRC)/tb
+	tar cf - $(BGR_BASE) | tar xf - -C $(REPAIR_SRC)
+	for patch in $(REPAIR_PATCHES); do \
+	  patch -d $(REPAIR_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done
+	touch $@
+
+.PHONY: repair-src
+repair-src: $(REPAIR_SRC)/patched
+
+# Synthesis of the top at the grade's period
+DESIGN_top140repair := $(DESIGN_top)
+SDC_top140repair := $(SDC_top)
+MACROS_top140repair := $(MACROS_top)
+RESETS_top140repair := $(RESETS_top)
+BLOCKS_top140repair := $(BLOCKS_top)
+BLOCK_LIBS_top140repair := $(BLOCK_LIBS_top140)
+RTL_top140repair := $(patsubst %,$(REPAIR_SRC)/%,$(RTL_FILES_top))
+SYNTH_LIBS_top140repair = $(SYNTH_LIBS_top140)
+SYNTH_LEFS_top140repair = $(SYNTH_LEFS_top)
+SYNTH_INPUTS_top140repair := $(G140)/settings.sha256
+$(RTL_top140repair): $(REPAIR_SRC)/patched
+$(BUILD)/top140repair/synth/inputs.sha256: $(REPAIR_SRC)/patched $(G140)/settings.sha256
+$(BUILD)/top140repair/synth/sre_top.v: export SRE_PERIOD := 7.14
+$(eval $(call synthesis_rules,top140repair))
+
+# Layout, with the grade's settings and partition
+LEVEL_top140repair := top
+NETLIST_top140repair := build/top140repair/synth/sre_top.v
+STAGE_ENV_top140repair := $(STAGE_ENV_top140)
+STAGE_INPUTS_top140repair := $(STAGE_INPUTS_top140)
+FINAL_AFTER_top140repair := eco
+$(eval $(call level_stages,top140repair,$(STRIP140_VIEWS) $(G140)/settings.sha256 build/bgr/final.def))
+$(eval $(call layout_stage,top140repair,eco,build/top140repair/route.def))
+build/top140repair/final.gds: build/strip140/final.gds
+
+.PHONY: top140repair
+top140repair: top140repair-synth top140repair-final top140repair-gds top140repair-pictures
+
+# Sign-off groups that need only the sources
+.PHONY: functional-top140repair
+functional-top140repair: $(REPAIR_SRC)/patched
+	signoff run signoff/sre_top_140_repair.toml --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/functional_top140repair -j 4
+
+.PHONY: early-top140repair
+early-top140repair: build/top140repair/place.def
+	signoff run signoff/sre_top_140_repair.toml --early $< --out build/signoff/early_top140repair -j 4
+
+# Own checks, as for the grade
+REPAIR_CHECKS := $(CHECKS)/repair
+SCAN_RECORDS_top140repair := $(foreach first,0 6 12 18,$(first):build/strip140/scan_chains.csv) 0:build/top140repair/scan_chains.csv
+
+.PHONY: repair-checks repair-check-scan repair-check-xcheck repair-check-flat-timing repair-check-floorplan
+repair-checks: repair-check-scan repair-check-xcheck repair-check-flat-timing repair-check-floorplan
+
+repair-check-scan:
+	$(call scan_shift,$(REPAIR_CHECKS)/scan_top,build/strip140/final.v build/top140repair/final.v,$(MODELS_top),$(SCAN_RECORDS_top140repair))
+
+repair-check-xcheck: $(REPAIR_SRC)/patched
+	$(call xcheck,$(REPAIR_CHECKS)/xcheck_top,$(RTL_top140repair),$(MODELS_top),tests/xcheck/xcheck_top_tb.sv)
+
+repair-check-flat-timing:
+	$(MAKE) --no-print-directory check-flat-timing SRE_PERIOD=7.14 CHECKS=$(REPAIR_CHECKS) \
+	  FLAT_TOP_NETLIST=build/top140repair/final.v FLAT_TOP_SPEF=build/top140repair/final.spef \
+	  FLAT_STRIP_NETLIST=build/strip140/final.v FLAT_STRIP_SPEF=build/strip140/final.spef
+
+repair-check-floorplan: top140repair-check-floorplan
+	env FLOW_DIR=$(CURDIR)/$(FLOW) RESULTS=$(CURDIR)/build/top140repair LEVEL=top STAGE=final $(STAGE_ENV_top140repair) \
+	  $(CHECK) scripts/check_floorplan.tcl > build/top140repair/check_final.log 2>&1 || { cat build/top140repair/check_final.log; exit 1; }
+	grep '^check_floorplan' build/top140repair/check_final.log
+
+# Clock report of the routed top, beside release 1.2's
+.PHONY: repair-clock-report
+repair-clock-report:
+	$(MAKE) --no-print-directory clock-report-top140repair CLOCK_PERIOD=7.14 CLOCK_BLOCK_VIEWS=build/strip140/views
+
+# Hand-off package of release 1.3.1, built and checked by the hand-off rules
+REPAIR_HANDOFF := build/handoff140repair
+REPAIR_HANDOFF_VARIABLES := HANDOFF=$(REPAIR_HANDOFF) HANDOFF_CHECK=build/handoff140repair_check \
+  HANDOFF_PROBE_NET_strip=clknet_0_clk HANDOFF_SOURCE_strip=build/strip140 HANDOFF_TOP=build/top140repair \
+  HANDOFF_FLOORPLAN_top=build/top140repair $(STAGE_ENV_top140repair)
+
+.PHONY: repair-handoff repair-handoff-check repair-abstract-same
+repair-handoff:
+	$(MAKE) --no-print-directory handoff $(REPAIR_HANDOFF_VARIABLES)
+
+repair-handoff-check: | repair-handoff
+	$(MAKE) --no-print-directory handoff-check $(REPAIR_HANDOFF_VARIABLES)
+
+# The drop-in: outline, pins, pin order and supply shapes against release
+# 1.2's abstract, and so against 1.1's and 1.3's
+repair-abstract-same: | g140-handoff repair-handoff
+	$(call require,build/handoff140/sre_top.lef $(REPAIR_HANDOFF)/sre_top.lef,abstract comparison)
+	python3 scripts/compare_abstracts.py build/handoff140/sre_top.lef $(REPAIR_HANDOFF)/sre_top.lef
+
+# Sign-off of release 1.3.1: the sign-off command on the new top, whose
+# levels check reads the grade partition's verdict, the own checks, the
+# equivalence proof, and the hand-off package with its checks and its
+# abstract against 1.2's
+.PHONY: signoff-1.3.1 signoff-top140repair
+signoff-1.3.1: signoff-top140repair repair-checks equivalence-top140repair repair-clock-report \
+	repair-handoff-check repair-abstract-same
+signoff-top140repair: top140repair $(REPAIR_SRC)/patched | signoff-strip140
+	signoff run signoff/sre_top_140_repair.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
