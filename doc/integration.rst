@@ -210,14 +210,15 @@ they reset:
    * -
      - ring node's copy
      - ``ring_clk``
-     - the ring node's record of a core reset, so that requests are answered BUSY until it is released
+     - the ring node's record of a core reset, so that requests are answered BUSY until it is released. Its output passes two more ring flops, which only ``ring_rst_n`` clears, so the node sees the fall of ``rst_n`` two or three ring cycles later and never within a cycle
    * - ``ring_rst_n``
      - ring node
      - ``ring_clk``
      - the ring node alone
 
-Either reset can be asserted alone at any time. The specification, section
-Resets, says what each does to traffic in flight. The chip must provide the
+Either reset can be asserted alone at any time and for any length of time.
+The specification, section Resets, says what each does to traffic in
+flight. The chip must provide the
 following:
 
 * Both resets are asserted at power-up. Assertion takes effect without a
@@ -234,6 +235,11 @@ following:
 * In test mode the synchronizers pass the pins straight to the flops, so
   the tester controls both resets. They must be held high while the chains
   shift.
+* Releases 1.0 to 1.3 take the ring node's copy of the core reset into the
+  logic in front of its ring flops without the two further flops. There a
+  core reset that falls within the setup and hold window of a ring edge can
+  send a response with some data bits cleared, or close an access without
+  answering it. Release 1.3.1 and later synchronize the fall as well.
 
 The block has two modes, and the constraints hold one set for each:
 
@@ -378,7 +384,8 @@ ring and answers each in the first empty slot that passes. It performs one
 access at a time, and a request that meets an open access is answered BUSY
 in the slot it came in. Unmapped register indices (0x0D to 0x3F) answer
 ERROR. The host starts the engine by writing ``LIST_BASE``, ``LIST_COUNT``
-and then ``CTRL.ENABLE``. ``ID`` reads 0x53524501.
+and then ``CTRL.ENABLE``. ``ID`` reads 0x53524501 at 125 MHz and 0x53524502
+in the 140 MHz grade from release 1.3.
 
 The specification gives the packet fields in section Top ports, the node,
 status codes and registers in section Register ring, and what a reset of
@@ -386,13 +393,22 @@ either domain does to an access in section Resets. A request lost to a ring
 reset gets no response, so the host must repeat a request that was not
 answered.
 
+In releases 1.0 to 1.3, ``STATUS[0]`` falls as soon as the scheduler has
+queued the last line, while up to four lines are still to be issued and
+their image rows read. A host of those releases must wait four more line
+periods after reading 0 before it frees or rewrites image memory, or resets
+the engine and its AXI port. From release 1.3.1 on, ``STATUS[0]`` stays 1
+until the last line has been issued, as the specification says.
+
 AXI read port
 -------------
 
 The port is a 64-bit AXI4 read master on ``clk`` with no write channels.
 It issues INCR bursts of at most 16 beats of 8 bytes that never cross a
 4 KB boundary. The loader reads the list with ID 0 and the image fetcher
-reads image rows with ID 1, and beats of the two IDs may interleave.
+reads image rows with ID 1, and beats of the two IDs may interleave. The
+line budget holds with an interconnect that returns one beat a cycle after
+a read latency of up to 24 cycles.
 ``axi_rready`` is raised only while the block can take a beat, so the
 interconnect must accept back-pressure. Beats with SLVERR or DECERR are
 counted in ``AXI_ERROR_COUNT``, and the data is replaced as the

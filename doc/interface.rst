@@ -378,16 +378,36 @@ Setting ``CTRL.ENABLE`` starts the engine. The loader reads the list for frame
 rendered the loader reads the list for frame f + 1 into the other bank.
 ``LIST_BASE``, ``LIST_COUNT`` and ``FRAME_LINES`` are sampled when the loader
 starts a frame's list, so the host can change them for a later frame at any
-time. A frame's rendering starts once its list has been read and the previous
-frame's last line has been issued. Clearing ``ENABLE`` lets the frame being
-rendered finish, and no later frame is started. Setting ``ENABLE`` again
-once the engine has stopped starts afresh from frame 0 and bank 0, with a new
-read of the list. ``disp_sof`` marks the first beat of every frame.
+time.
 
-``LINE_BUDGET`` and ``BACKGROUND`` are read for each line as it is admitted
-and filled. A write to them, or to ``LIST_BASE``, ``LIST_COUNT`` or
-``FRAME_LINES``, takes effect from a line or frame that starts after the
-write has completed; for one that starts in the same cycle the order is free.
+The scheduler runs up to three lines ahead of the issue. It admits line N
+once the FILL of line N - 3 has been issued, and it queues each admitted
+line's commands until the command queue and the span generator are full.
+When the display paces rendering, the FILL of line N + 3 waits at the issue
+register for the last drain request of line N, so line N can be admitted
+right after the last drain request of line N - 6. The scheduler starts the
+next frame, and takes ``ENABLE`` for it, once that frame's list has been read
+and it has queued the last line L of the previous frame, which can be right
+after the last drain request of line L - 5. For example, when ``ENABLE`` is
+cleared while line D is on the display, a further frame can still begin as
+late as line D + 6.
+
+Clearing ``ENABLE`` lets the frame being rendered finish, and no later frame
+is started. Setting it again before the engine has stopped lets it go on to
+the next frame. Setting it again once the engine has stopped starts afresh
+from frame 0 and bank 0, with a new read of the list. ``disp_sof`` marks the
+first beat of every frame.
+
+``BACKGROUND`` is read once for each line as the scheduler admits it, when
+it queues the line's FILL, which can be up to six lines before the line is
+shown. ``LINE_BUDGET`` is read at step 2 of Cost and admission and again at
+each test of step 3, so a write during a line's admission applies to its
+later candidates. For example, with 30 candidates of one unit on a line and
+``LINE_BUDGET`` lowered from 280 to 188 after the tenth has been tested, ten
+are admitted and twenty held. A write to these registers, or to
+``LIST_BASE``, ``LIST_COUNT`` or ``FRAME_LINES``, takes effect at the first
+read after the write has completed. For a read in the same cycle the order
+is free.
 
 The display stream carries each frame in full: ``FRAME_LINES`` lines of 640
 beats, in order, with ``disp_sof`` on the first beat of the frame and
@@ -476,7 +496,9 @@ and one of these status values:
      - the register index is not mapped; nothing was written
 
 A request that reaches the node while it has an access open is answered BUSY
-in its own slot at once. The node performs one access at a time.
+in its own slot at once. The node performs one access at a time. An access
+stays open until the core has dropped its acknowledge, up to two ring cycles
+after its response has left the node.
 
 Registers sit in the core domain and are addressed by ``addr[7:2]``. Counters
 are 16 bits, stop at 0xFFFF, and are cleared by a write of any value. An
@@ -547,7 +569,7 @@ read back what was written, and the limits on ``LIST_COUNT`` and
      - ``OVERRUN_COUNT``
      - RO, clear on write
      - 0
-     - lines whose continuing objects alone exceed the budget
+     - lines whose fixed cost and continuing objects exceed the budget (Cost and admission, step 2)
    * - 0x0B
      - ``FRAME_COUNT``
      - RO, clear on write
@@ -559,8 +581,9 @@ read back what was written, and the limits on ``LIST_COUNT`` and
      - 0
      - read beats with SLVERR or DECERR
 
-Writes to RO registers (other than the clears above) and the unused bits of
-RW registers are ignored. Indices 0x0D to 0x3F answer ERROR.
+Writes to RO registers (other than the clears above) are ignored. Unused
+bits of RW registers are not stored and read 0. Indices 0x0D to 0x3F answer
+ERROR.
 
 Release 1.2 adds a speed grade that runs ``clk`` at 7.14 ns (140.06 MHz)
 and drives the same panel, 60 frames a second of 526 line periods each. The
@@ -618,10 +641,13 @@ Resets
 A core reset (``rst_n`` low) clears all rendering state and every register in
 the core domain. While it is low, and until its release has passed the
 synchronizer, ``axi_arvalid``, ``axi_rready`` and ``disp_valid`` are 0, and
-the ring node answers every request to it BUSY. An access that is open in
-the core when ``rst_n`` falls is answered BUSY, and whether a write in it took
-effect before the reset is of no consequence, since the reset clears the
-register. After the reset the core performs no access until it has seen the
+the ring node answers every request to it BUSY. The node sees a core reset
+two or three ``ring_clk`` edges after ``rst_n`` falls, because it synchronizes
+the fall as well as the release. An access that is open in the core when
+``rst_n`` falls is answered BUSY unless the core had answered it and its
+response leaves the node before the node sees the reset. Whether a write in
+it took effect before the reset is of no consequence, since the reset clears
+the register. After the reset the core performs no access until it has seen the
 node's request low, so an access that was open across the reset is never
 performed again.
 
@@ -648,7 +674,9 @@ IDs may interleave. ``axi_rready`` is asserted whenever the destination has
 room. A beat with SLVERR or DECERR counts in ``AXI_ERROR_COUNT``. A header
 with an error on either of its beats is taken as kind 3 (skipped). Image
 pixels with an error are taken as 0. Read latency has no upper bound: a
-slow interconnect only delays the display.
+slow interconnect only delays the display. The image fetcher reads the rows
+of each line's images in paint order, line after line, and each row in
+ascending addresses from its first pixel.
 
 Where requests meet
 -------------------
@@ -663,8 +691,8 @@ Where requests meet
      - the second blends over the first's result; the lane forwards the write in flight to the following read of the same address
    * - read and write of one address in one cycle on a line buffer
      - never happens: the lane forwards the in-flight write instead of reading
-   * - loader writes against span generator reads of the header store
-     - never on the same bank: the loader writes bank f + 1 mod 2 only after frame f - 1 has been issued
+   * - loader writes against the scheduler's reads of the header store
+     - never on the same bank: the loader writes bank f + 1 mod 2 only after the scheduler has queued the last line of frame f - 1
    * - fetch against issue on the image staging ring
      - two ports; the fetcher stays at most 512 pairs ahead, and the issue waits for a pair that is not yet fetched
    * - register access during a core reset

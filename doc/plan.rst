@@ -55,7 +55,7 @@ request order.
      - up to 128 active objects in flops, sorted by index, one insert or removal per cycle
    * - ``sre_scheduler``
      - top
-     - costs line N + 1 while line N is issued and decides which new objects are admitted or held
+     - costs and admits lines up to three ahead of the line being issued, and decides which new objects are admitted or held
    * - ``sre_span_gen``
      - top
      - turns an active object and the line number into a span beat, or an image row into pixel-pair beats
@@ -278,7 +278,9 @@ cycles, with five full-width images, four full-width shapes and a 160-pixel
 shape. With the display always ready its worst line period is 3,731 cycles,
 229 cycles below the budget, and with the display paced as the panel paces
 it, one line every 3,960 cycles, the display never underflows (run record
-Image lines at the line budget). A line of four full-width images costs
+Image lines at the line budget). The panel takes line k of a frame k line
+periods after the cycle in which the frame's first beat is first valid, and
+its 640 beats one a cycle. A line of four full-width images costs
 2,960 cycles and takes 2,730 to 2,734 (run records Image fetch read-out
 queue and Image lines at the line budget). Under the cost rule of the RTL
 freeze that line cost 2,720. The budget run's scene then held five
