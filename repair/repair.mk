@@ -67,7 +67,8 @@ REPAIR_CHECKS := $(CHECKS)/repair
 SCAN_RECORDS_top140repair := $(foreach first,0 6 12 18,$(first):build/strip140/scan_chains.csv) 0:build/top140repair/scan_chains.csv
 
 .PHONY: repair-checks repair-check-scan repair-check-xcheck repair-check-flat-timing repair-check-floorplan
-repair-checks: repair-check-scan repair-check-xcheck repair-check-flat-timing repair-check-floorplan
+repair-checks: repair-check-scan repair-check-xcheck repair-check-flat-timing repair-check-floorplan repair-reset-fall \
+	repair-reset-fall-bad
 
 repair-check-scan:
 	$(call scan_shift,$(REPAIR_CHECKS)/scan_top,build/strip140/final.v build/top140repair/final.v,$(MODELS_top),$(SCAN_RECORDS_top140repair))
@@ -84,6 +85,44 @@ repair-check-floorplan: top140repair-check-floorplan
 	env FLOW_DIR=$(CURDIR)/$(FLOW) RESULTS=$(CURDIR)/build/top140repair LEVEL=top STAGE=final $(STAGE_ENV_top140repair) \
 	  $(CHECK) scripts/check_floorplan.tcl > build/top140repair/check_final.log 2>&1 || { cat build/top140repair/check_final.log; exit 1; }
 	grep '^check_floorplan' build/top140repair/check_final.log
+
+# Reset fall check
+# No ring_clk register may take a net that rst_n clears asynchronously
+# through logic into its D input. repair-reset-fall checks release 1.3.1's
+# routed top, and repair-reset-fall-bad the release 1.0 top, where the ring
+# node takes core_running through logic. That one passes only when the
+# check finds violating flops there and resolves everything else.
+RESET_FALL_OUT ?= $(BUILD)/reset_fall
+RESET_FALL_NETLIST ?= $(BUILD)/top140repair/final.v
+RESET_FALL_VIEWS ?= $(BUILD)/strip140/views
+RESET_FALL_PERIOD ?= 7.14
+RESET_FALL_BAD_NETLIST ?= $(BUILD)/top/final.v
+RESET_FALL_BAD_VIEWS ?= $(BUILD)/strip/views
+RESET_FALL_BAD_PERIOD ?= 8.0
+# A routed netlist is written with its layout, so the rule waits for that.
+layout_of = $(patsubst %/final.v,%/final.def,$(1))
+RESET_FALL_LEFS = $(TECH_LEF) $(CELL_LEF) $(call macro_lefs,top)
+RESET_FALL_LIBS = $(CELL_LIB_slow) $(call macro_libs,top,slow_1p08V_125C)
+
+# $(call reset_fall_session,NETLIST,VIEWS,PERIOD,LOG) writes LOG and LOG.status
+define reset_fall_session
+$(call require,$(1) $(SDC_top) $(RESET_FALL_LEFS) $(RESET_FALL_LIBS) $(2)/sre_strip.lef $(2)/sre_strip_slow.lib,reset fall check)
+@mkdir -p $(dir $(4))
+status=0; env NETLIST=$(1) SDC_FILE=$(SDC_top) SRE_MODE=func SRE_PERIOD=$(3) \
+  LEFS="$(RESET_FALL_LEFS) $(2)/sre_strip.lef" LIBS="$(RESET_FALL_LIBS) $(2)/sre_strip_slow.lib" \
+  $(PNR) scripts/reset_fall_check.tcl > $(4) 2>&1 || status=$$?; echo $$status > $(4).status
+endef
+
+.PHONY: repair-reset-fall repair-reset-fall-bad
+repair-reset-fall: $(call layout_of,$(RESET_FALL_NETLIST))
+	$(call reset_fall_session,$(RESET_FALL_NETLIST),$(RESET_FALL_VIEWS),$(RESET_FALL_PERIOD),$(RESET_FALL_OUT)/check.log)
+	@grep "^reset fall: VIOLATION\|^reset fall: cannot\|^RESET FALL CHECK" $(RESET_FALL_OUT)/check.log || tail -20 $(RESET_FALL_OUT)/check.log
+	@test "$$(cat $(RESET_FALL_OUT)/check.log.status)" = 0 && grep -qx "RESET FALL CHECK: PASS" $(RESET_FALL_OUT)/check.log
+
+repair-reset-fall-bad: $(call layout_of,$(RESET_FALL_BAD_NETLIST))
+	$(call reset_fall_session,$(RESET_FALL_BAD_NETLIST),$(RESET_FALL_BAD_VIEWS),$(RESET_FALL_BAD_PERIOD),$(RESET_FALL_OUT)/bad.log)
+	@grep "^reset fall: cannot\|^RESET FALL CHECK" $(RESET_FALL_OUT)/bad.log || tail -20 $(RESET_FALL_OUT)/bad.log
+	@test "$$(cat $(RESET_FALL_OUT)/bad.log.status)" != 0 && grep -qE "^RESET FALL CHECK: FAIL \([1-9][0-9]* flops\)$$" $(RESET_FALL_OUT)/bad.log
 
 # Clock report of the routed top, beside release 1.2's
 .PHONY: repair-clock-report
