@@ -8,9 +8,14 @@ proc place_cells {density} {
 }
 
 # Clock tree
-# Without a bound the tree builder trades skew for slack.
-proc build_clock_tree {cluster_size max_skew} {
-  clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew
+# Without a bound the tree builder trades skew for slack. A tree cell, where
+# given, builds the levels above the leaves.
+proc build_clock_tree {cluster_size max_skew {tree_cell ""}} {
+  if {$tree_cell eq ""} {
+    clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew
+  } else {
+    clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew -tree_buf $tree_cell
+  }
 }
 
 # Repair on extracted parasitics
