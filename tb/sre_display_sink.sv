@@ -127,7 +127,7 @@ module sre_display_sink (
       end else begin
         if (ready_mode != READY_PANEL)
           panel_synced <= 1'b0;
-        disp_ready <= next_ready();
+        disp_ready <= next_ready() && frame_beat != hold_beat;
       end
     end
   end

@@ -231,11 +231,21 @@ module sre_ring_host (
       fail($sformatf("write of register %02h answered status %0d", index, status));
   endtask
 
+  localparam int STATUS_INDEX = 'h02;
+
+  // STATUS[0] falls only after the last line has been issued, so no AXI read
+  // can still be open when it reads 0. The testbench top judges the same
+  // reads against the lines left for the display.
   task automatic read_register(input int index, output bit [31:0] data);
     bit [1:0] status;
     register_access(1'b0, index, 0, data, status);
     if (status != 2'd0)
       fail($sformatf("read of register %02h answered status %0d", index, status));
+    if (index == STATUS_INDEX && status == 2'd0 && !data[0]) begin
+      if (axi_outstanding != 0)
+        fail($sformatf("STATUS reads %08h with %0d AXI bursts open", data, axi_outstanding));
+      idle_status_beats.push_back(beats_seen);
+    end
   endtask
 
   task automatic expect_register(input int index, input bit [31:0] expected, input string name);

@@ -580,7 +580,7 @@ module sre_tb;
     short_reset_during_enable(1'b1);
 
     // the engine runs normally afterwards
-    core_reset(7);
+    short_core_resets();
     wait_cycles(20);
     ready_mode = READY_RANDOM;
     episode(scene_shapes(random, 6, 4, 1), 2, 200000);
@@ -781,6 +781,161 @@ module sre_tb;
     check_counters();
   endtask
 
+  // A frame of background lines, stopped while its successor is on the display. The display
+  // then holds the last beat of line 15 of that frame, where lines 16 to 18 can be issued and
+  // line 19 cannot, because its line buffer still holds line 16. STATUS is polled back to back
+  // throughout, and every read made wholly within the hold must find STATUS[0] still high.
+  task automatic status_until_last_line();
+    sre_settings settings = default_settings();
+    bit [31:0] status;
+    int lines = 20;
+    int held_reads = 0;
+    int beats_before;
+    int frame;
+
+    settings.list_base = LIST_ADDRESS;
+    settings.list_count = 0;
+    settings.frame_lines = lines;
+    settings.line_budget = 65535;
+    settings.background = 32'h12_3456;
+    ready_mode = READY_HIGH;
+    prepare(settings);
+    u_ring.write_register(CTRL, 1);
+    wait_frames(frames_started + 2, 100000);
+    frame = frames_done;
+    while (frame_beat < 3 * 640)
+      @(posedge clk);
+    u_ring.write_register(CTRL, 0);
+
+    hold_beat = (lines - 4) * 640 - 1;
+    for (int poll = 0; poll < 400 && held_reads < 8; poll++) begin
+      beats_before = beats_seen;
+      u_ring.read_register(STATUS, status);
+      if (beats_seen == beats_before && frame_beat == hold_beat && frames_done == frame) begin
+        held_reads++;
+        if (!status[0])
+          fail($sformatf("STATUS reads %08h while the display holds the last beat of line %0d",
+                         status, hold_beat / 640));
+      end
+    end
+    $display("[%0t] %0d STATUS reads while the display held the last beat of line %0d", $time,
+             held_reads, hold_beat / 640);
+    if (held_reads < 8)
+      fail($sformatf("only %0d STATUS reads fell within the display's hold", held_reads));
+    hold_beat = -1;
+    stop_engine();
+    if (frames_done != frame + 1)
+      fail($sformatf("%0d frames ended after ENABLE was cleared, expected 1", frames_done - frame));
+    check_counters();
+  endtask
+
+  // Two full-width images on every line of 7-line frames behind a slow interconnect, stopped
+  // while the second frame is on the display. STATUS is polled back to back until it falls, and
+  // the reads that find it high while image bursts are open show that the poll went on through
+  // the fetch of the last rows.
+  task automatic status_until_last_row();
+    sre_settings settings = default_settings();
+    bit [31:0] address = IMAGE_ADDRESS;
+    bit [31:0] status;
+    int stride = image_stride(1280, 0);
+    int busy_reads = 0;
+    int last_busy_line = -1;
+
+    settings.list_base = LIST_ADDRESS;
+    settings.list_count = 2;
+    settings.frame_lines = 7;
+    settings.background = 32'h40_3020;
+    for (int index = 0; index < 2; index++) begin
+      fill_image(random, address, 1280, 7, stride);
+      memory.write_header(LIST_ADDRESS + 16 * index,
+                          image_header(0, 6, 8 * index, address, 1280, stride));
+      address += 32'h1_0000;
+    end
+    axi_latency_min = 20;
+    axi_latency_max = 300;
+    axi_gap_percent = 0;
+    arready_percent = 100;
+    ready_mode = READY_HIGH;
+    prepare(settings);
+    u_ring.write_register(CTRL, 1);
+    wait_frames(frames_started + 2, 200000);
+    while (frame_beat < 640)
+      @(posedge clk);
+    u_ring.write_register(CTRL, 0);
+
+    for (int poll = 0; poll < 2000; poll++) begin
+      u_ring.read_register(STATUS, status);
+      if (!status[0])
+        break;
+      if (axi_outstanding > 0) begin
+        busy_reads++;
+        last_busy_line = frame_beat / 640;
+      end
+    end
+    $display("[%0t] %0d STATUS reads with image bursts open, the last on line %0d", $time,
+             busy_reads, last_busy_line);
+    if (busy_reads == 0)
+      fail("no STATUS read found image bursts open after ENABLE was cleared");
+    stop_engine();
+    check_counters();
+  endtask
+
+  // Core resets shorter than two cycles while a line is drained, each released in mid-cycle
+  task automatic short_core_resets();
+    real lengths[4] = '{0.3, 3.1, 0.9 * period_ns, 1.7 * period_ns};
+    sre_settings settings = scene_shapes(random, 6, 4, 2);
+    real delay;
+
+    foreach (lengths[index]) begin
+      ready_mode = READY_HIGH;
+      prepare(settings);
+      u_ring.write_register(CTRL, 1);
+      wait_frames(frames_started + 2, 200000);
+      for (int wait_count = 0; axi_outstanding == 0 || frame_beat < 640 || frame_beat % 640 <= 200;
+           wait_count++) begin
+        @(posedge clk);
+        if (wait_count > 20000) begin
+          fail("no image burst open while a line was drained");
+          break;
+        end
+      end
+
+      // The release comes half a cycle after a clock edge, so a pulse longer
+      // than half a cycle starts one or two cycles before that edge.
+      @(posedge clk);
+      delay = period_ns / 2.0 - lengths[index];
+      while (delay < 0.0)
+        delay += period_ns;
+      #(delay);
+      $display("[%0t] core reset of %.2f ns with %0d bursts open, display at beat %0d", $time,
+               lengths[index], axi_outstanding, frame_beat);
+      rst_n = 1'b0;
+      clear_observed();
+      #(lengths[index]) rst_n = 1'b1;
+      wait_cycles(4);
+      check_reset_values();
+    end
+  endtask
+
+  // STATUS[0] falls only once the last line is issued, which is at most three lines ahead of
+  // the display. So at each read that gave 0 the display had at most four lines left to take,
+  // counting the one it was in. The reads are judged once no beat has come for 1000 cycles.
+  int display_rest;
+
+  always @(posedge clk) begin
+    display_rest = (disp_valid || frame_beat != 0) ? 0 : display_rest + 1;
+    if (display_rest >= 1000 && idle_status_beats.size() > 0) begin
+      foreach (idle_status_beats[index])
+        if (beats_seen - idle_status_beats[index] > 4 * 640)
+          fail($sformatf("STATUS[0] read 0 with %0d display beats still to come",
+                         beats_seen - idle_status_beats[index]));
+      idle_status_beats.delete();
+    end
+  end
+
+  always @(negedge rst_n)
+    idle_status_beats.delete();
+
   // Watchdog
   initial begin
     longint limit_us = 1000;
@@ -811,8 +966,14 @@ module sre_tb;
 
     case (test)
       "shapes": test_shapes();
-      "axi": test_axi();
-      "turns": test_turns();
+      "axi": begin
+        test_axi();
+        status_until_last_row();
+      end
+      "turns": begin
+        test_turns();
+        status_until_last_line();
+      end
       "images": test_images();
       "costs": test_costs();
       "list129": test_list129();

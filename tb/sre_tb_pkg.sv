@@ -70,6 +70,12 @@ package sre_tb_pkg;
   int beats_seen;
   longint eol_cycles[$];
 
+  // beats_seen at each STATUS read that gave [0] = 0, judged once the display rests
+  int idle_status_beats[$];
+
+  // The display holds back this beat of a frame, unless it is negative
+  int hold_beat = -1;
+
   function automatic void fail(string message);
     errors++;
     if (errors <= 20)
