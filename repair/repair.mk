@@ -39,13 +39,21 @@ $(BUILD)/top140repair/synth/inputs.sha256: $(REPAIR_SRC)/patched $(G140)/setting
 $(BUILD)/top140repair/synth/sre_top.v: export SRE_PERIOD := 7.14
 $(eval $(call synthesis_rules,top140repair))
 
-# Layout, with the grade's settings and partition
+# Layout, with the grade's settings and partition, and the clock trunk of 1.3
+REPAIR_ENV := SRE_PERIOD=7.14 SRE_GRADE=140repair
+REPAIR := $(BUILD)/g140repair
+
+$(REPAIR)/settings.sha256: FORCE
+	@mkdir -p $(@D)
+	@echo '$(REPAIR_ENV)' | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; echo "$@: settings changed"; fi
+
 LEVEL_top140repair := top
 NETLIST_top140repair := build/top140repair/synth/sre_top.v
-STAGE_ENV_top140repair := $(STAGE_ENV_top140)
-STAGE_INPUTS_top140repair := $(STAGE_INPUTS_top140)
+STAGE_ENV_top140repair := $(REPAIR_ENV) PARTITION_RESULTS=$(CURDIR)/build/strip140 FIXED_PINS=$(CURDIR)/build/bgr/final.def
+STAGE_INPUTS_top140repair := $(REPAIR)/settings.sha256 $(FLOW)/top/grade_140.tcl $(FLOW)/top/grade_140repair.tcl build/bgr/final.def
 FINAL_AFTER_top140repair := eco
-$(eval $(call level_stages,top140repair,$(STRIP140_VIEWS) $(G140)/settings.sha256 build/bgr/final.def))
+$(eval $(call level_stages,top140repair,$(STRIP140_VIEWS) $(REPAIR)/settings.sha256 build/bgr/final.def))
 $(eval $(call layout_stage,top140repair,eco,build/top140repair/route.def))
 build/top140repair/final.gds: build/strip140/final.gds
 
@@ -85,6 +93,37 @@ repair-check-floorplan: top140repair-check-floorplan
 	env FLOW_DIR=$(CURDIR)/$(FLOW) RESULTS=$(CURDIR)/build/top140repair LEVEL=top STAGE=final $(STAGE_ENV_top140repair) \
 	  $(CHECK) scripts/check_floorplan.tcl > build/top140repair/check_final.log 2>&1 || { cat build/top140repair/check_final.log; exit 1; }
 	grep '^check_floorplan' build/top140repair/check_final.log
+
+# Bench runs of the repairs
+# The 1.3.1 bench on release 1.3's RTL must fail in the runs that hold the
+# new checks, each on the check that the repair answers: STATUS[0] read 0
+# with image bursts open (axi) or while the display holds a line that is
+# still to be issued (turns), and the drain assertion after a core reset
+# shorter than two cycles (core_reset).
+REPAIR_BENCH := $(BUILD)/repair_tb
+
+# $(call repair_old_run,TEST,SEED,EXPECTED) runs one test of the 1.3.1 bench
+# on 1.3's RTL and passes when the run fails with EXPECTED in its log
+define repair_old_run
+@mkdir -p $(REPAIR_BENCH)/old_rtl/$(1)
+@printf '%s\n' $(abspath $(MODELS_top) $(RTL_top140id) $(call bench_files,$(REPAIR_SRC))) > $(REPAIR_BENCH)/old_rtl/$(1)/files.f
+cd $(REPAIR_BENCH)/old_rtl/$(1) && { $(call simulate,files.f,sre_tb,.) +test=$(1) +seed=$(2) +watchdog_us=5000 +period_ns=7.14 \
+  > sim.log 2>&1 && echo 0 || echo $$?; } > sim.log.status
+@log=$(REPAIR_BENCH)/old_rtl/$(1)/sim.log; \
+  if ! grep -qx 'BENCH PASS' $$log && grep -q '$(3)' $$log; then \
+    echo "$(1): fails on 1.3's RTL: $$(grep -m1 '$(3)' $$log)"; \
+  else \
+    echo "FAIL repair-bench-old-rtl: $(1) did not fail on '$(3)', see $$log"; exit 1; \
+  fi
+endef
+
+.PHONY: repair-bench-old-rtl
+repair-bench-old-rtl: $(REPAIR_SRC)/patched $(ID_SRC)/patched
+	rm -rf $(REPAIR_BENCH)/old_rtl
+	$(call repair_old_run,axi,2,STATUS reads [0-9a-f]* with [0-9]* AXI bursts open)
+	$(call repair_old_run,turns,3,STATUS reads [0-9a-f]* while the display holds the last beat)
+	$(call repair_old_run,core_reset,9,drain request not at P3 four cycles after issue)
+	@echo "PASS repair-bench-old-rtl: the 1.3.1 bench fails on release 1.3's RTL in each run that holds a new check"
 
 # Reset fall check
 # No ring_clk register may take a net that rst_n clears asynchronously

@@ -20,7 +20,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # of their own trees from their views, so the trunk reaches each through the
 # side channels in step with the top's registers. The kit's Liberty limits
 # fanout to 8, and that binds the trees as well.
-build_clock_tree $cts_cluster_size $cts_max_skew
+if {[info exists cts_tree_cell]} {
+  build_clock_tree $cts_cluster_size $cts_max_skew $cts_tree_cell
+} else {
+  build_clock_tree $cts_cluster_size $cts_max_skew
+}
 set_propagated_clock [all_clocks]
 
 # Port budgets after the tree
