@@ -40,7 +40,6 @@ BASE_1V0_PATCH := eco/base_1v0.patch
 BASE_1V0_SRC := $(BUILD)/base1v0/src
 RTL_top := $(RTL_strip) $(patsubst %,$(BASE_1V0_SRC)/%,$(sort $(wildcard rtl/top/*.sv)))
 
-
 # Partition
 DESIGN_strip := sre_strip
 SDC_strip := constraints/sre_strip.sdc
@@ -117,10 +116,14 @@ $(addprefix functional-,$(LEVELS)): functional-%: $(BASE_1V0_SRC)/patched
 
 # The CI gate on each routed level: constraints, macros, supplies, routing,
 # router violations and slack, against the pending list
-.PHONY: $(addprefix gate-,$(LEVELS))
-$(addprefix gate-,$(LEVELS)): gate-%: build/%/final.def
-	env FLOW_DIR=$(CURDIR)/flow RESULTS=$(CURDIR)/build/$* LEVEL=$* SDC_FILE=$(CURDIR)/constraints/sre_$*.sdc SRE_MODE=func \
-	  $(PNR) scripts/flow_gate.tcl > build/$*/gate.log 2>&1; status=$$?; grep "^gate: \|^FLOW GATE" build/$*/gate.log; exit $$status
+# $(call gate_rule,BUILD,LEVEL,SETTINGS)
+define gate_rule
+.PHONY: gate-$(1)
+gate-$(1): build/$(1)/final.def
+	env FLOW_DIR=$(CURDIR)/flow RESULTS=$(CURDIR)/build/$(1) LEVEL=$(2) SDC_FILE=$(CURDIR)/constraints/sre_$(2).sdc SRE_MODE=func $(3) \
+	  $$(PNR) scripts/flow_gate.tcl > build/$(1)/gate.log 2>&1; status=$$$$?; grep "^gate: \|^FLOW GATE" build/$(1)/gate.log; exit $$$$status
+endef
+$(foreach level,$(LEVELS),$(eval $(call gate_rule,$(level),$(level),)))
 
 # The gate must fail on constraints that leave endpoints unconstrained.
 .PHONY: gate-bad
@@ -136,21 +139,31 @@ strip: strip-synth strip-final strip-gds strip-views strip-pictures
 top: top-synth top-final top-gds top-pictures
 early: $(addprefix early-,$(LEVELS))
 functional: $(addprefix functional-,$(LEVELS))
-# Three lanes side by side: the functional groups on the RTL with the
-# grade's RTL checks and the 1.3 bench runs; the 1.0 and 1.1 layouts with
-# their checks, the 1.1 ECO, its bench runs and the port traces of 1.1
-# against the grade, and then release 1.4's top, which takes the ECO's
-# routed pins and the 1.4 partition's views; and release 1.4's partition.
-# The 1.2 and 1.3 layouts no longer fit in CI's half hour, and the release
-# run builds and signs them off.
-CI_FUNCTIONAL := functional-strip functional-top g140-budget-bench g140-check-xcheck id-bench id-bench-old-rtl
-CI_LAYOUT := strip top early-strip early-top strip-check-floorplan top-check-floorplan \
-	gate-strip gate-top equivalence-strip equivalence-top \
-	bgr bgr-check-floorplan equivalence-bgr bgr-bench bgr-bench-old-rtl g140-trace-compare \
-	after-lane-3 top140lp early-top140lp top140lp-check-floorplan equivalence-top140lp
-CI_GRADE := strip140lp early-strip140lp strip140lp-check-floorplan equivalence-strip140lp
+# Lanes side by side. The functional groups on the 1.0 sources and on
+# release 1.3.1's, with the 1.3.1 bench on 1.3's RTL, the grade's RTL checks
+# and the 1.3 bench runs. The layouts that the others start from: 1.0's
+# partition and top and the 1.1 ECO, whose routed pins every later top
+# takes, and the partitions of the grade and of release 1.4. Then, side by
+# side, release 1.3.1's top and release 1.4's top, each with its early
+# checks, floorplan check, flow gate and equivalence proof, and the checks
+# of the 1.0 and 1.1 layouts and of both partitions. Every level that CI
+# routes passes the flow gate. The 1.2 and 1.3 layouts are left to the
+# release run, which builds and signs them off.
+CI_FUNCTIONAL := functional-strip functional-top functional-top140repair repair-bench-old-rtl \
+	g140-budget-bench g140-check-xcheck id-bench id-bench-old-rtl
+CI_BASE_LAYOUTS := strip top bgr
+CI_PARTITIONS := strip140 strip140lp
+CI_REPAIR := after-lane-2 after-lane-3 top140repair early-top140repair top140repair-check-floorplan \
+	gate-top140repair equivalence-top140repair repair-reset-fall repair-reset-fall-bad
+CI_LP := after-lane-2 after-lane-3 top140lp early-top140lp top140lp-check-floorplan gate-top140lp equivalence-top140lp
+CI_BASE_CHECKS := after-lane-2 early-strip early-top strip-check-floorplan top-check-floorplan \
+	gate-strip gate-top equivalence-strip equivalence-top bgr-check-floorplan gate-bgr equivalence-bgr \
+	bgr-bench bgr-bench-old-rtl g140-trace-compare
+CI_PARTITION_CHECKS := after-lane-3 strip140-check-floorplan gate-strip140 early-strip140lp strip140lp-check-floorplan \
+	gate-strip140lp equivalence-strip140lp
 ci:
-	scripts/ci.sh $(CI_FUNCTIONAL) -- $(CI_LAYOUT) -- $(CI_GRADE)
+	scripts/ci.sh $(CI_FUNCTIONAL) -- $(CI_BASE_LAYOUTS) -- $(CI_PARTITIONS) -- $(CI_REPAIR) -- $(CI_LP) \
+	  -- $(CI_BASE_CHECKS) -- $(CI_PARTITION_CHECKS)
 FORCE:
 
 # The whole sign-off: each level rebuilt to GDS, the sign-off command on the
@@ -205,3 +218,11 @@ include tests/trace/trace.mk
 include tests/trace/lp.mk
 include scripts/clock_report.mk
 include scripts/masks.mk
+
+# The CI gate on the other routed levels: the 1.1 ECO, the grade's
+# partition, release 1.3.1's top and both levels of release 1.4
+$(eval $(call gate_rule,bgr,top,))
+$(eval $(call gate_rule,strip140,strip,$(STAGE_ENV_strip140)))
+$(eval $(call gate_rule,top140repair,top,$(STAGE_ENV_top140repair)))
+$(eval $(call gate_rule,strip140lp,strip,$(STAGE_ENV_strip140lp)))
+$(eval $(call gate_rule,top140lp,top,$(STAGE_ENV_top140lp)))
