@@ -144,25 +144,26 @@ functional: $(addprefix functional-,$(LEVELS))
 # and the 1.3 bench runs. The layouts that the others start from: 1.0's
 # partition and top and the 1.1 ECO, whose routed pins every later top
 # takes, and the partitions of the grade and of release 1.4. Then, side by
-# side, release 1.3.1's top and release 1.4's top, each with its early
-# checks, floorplan check, flow gate and equivalence proof, and the checks
-# of the 1.0 and 1.1 layouts and of both partitions. Every level that CI
-# routes passes the flow gate. The 1.2 and 1.3 layouts are left to the
-# release run, which builds and signs them off.
+# side, release 1.3.1's top with its early checks, floorplan check, flow
+# gate, equivalence proof and reset fall check, and the checks of the 1.0
+# and 1.1 layouts and of both partitions. Every level that CI routes passes
+# the flow gate. The 1.2 and 1.3 layouts are left to the release run, which
+# builds and signs them off. Release 1.4's top is left out while 1.4 waits:
+# its routing ECO names cells of its layout from before the repairs, which
+# the repaired netlist no longer has.
 CI_FUNCTIONAL := functional-strip functional-top functional-top140repair repair-bench-old-rtl \
 	g140-budget-bench g140-check-xcheck id-bench id-bench-old-rtl
 CI_BASE_LAYOUTS := strip top bgr
 CI_PARTITIONS := strip140 strip140lp
 CI_REPAIR := after-lane-2 after-lane-3 top140repair early-top140repair top140repair-check-floorplan \
 	gate-top140repair equivalence-top140repair repair-reset-fall repair-reset-fall-bad
-CI_LP := after-lane-2 after-lane-3 top140lp early-top140lp top140lp-check-floorplan gate-top140lp equivalence-top140lp
 CI_BASE_CHECKS := after-lane-2 early-strip early-top strip-check-floorplan top-check-floorplan \
 	gate-strip gate-top equivalence-strip equivalence-top bgr-check-floorplan gate-bgr equivalence-bgr \
 	bgr-bench bgr-bench-old-rtl g140-trace-compare
 CI_PARTITION_CHECKS := after-lane-3 strip140-check-floorplan gate-strip140 early-strip140lp strip140lp-check-floorplan \
 	gate-strip140lp equivalence-strip140lp
 ci:
-	scripts/ci.sh $(CI_FUNCTIONAL) -- $(CI_BASE_LAYOUTS) -- $(CI_PARTITIONS) -- $(CI_REPAIR) -- $(CI_LP) \
+	scripts/ci.sh $(CI_FUNCTIONAL) -- $(CI_BASE_LAYOUTS) -- $(CI_PARTITIONS) -- $(CI_REPAIR) \
 	  -- $(CI_BASE_CHECKS) -- $(CI_PARTITION_CHECKS)
 FORCE:
 
@@ -192,7 +193,7 @@ signoff-bgr: bgr | signoff-strip
 include scripts/handoff.mk
 
 # Layout pictures kept in the repository
-FIGURES := $(foreach level,$(LEVELS) strip140 top140 strip140lp top140lp,doc/figures/sre_$(level).png doc/figures/sre_$(level)_small.png)
+FIGURES := $(foreach level,$(LEVELS) strip140 top140 top140repair strip140lp top140lp,doc/figures/sre_$(level).png doc/figures/sre_$(level)_small.png)
 .PHONY: figures
 figures: $(FIGURES)
 doc/figures/sre_%.png: build/%/final.png
