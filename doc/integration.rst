@@ -958,11 +958,39 @@ Metal1, could not be reached by three new nets at once; 145 of the top's
 400 spares are so placed. The next change should expect to pass those
 over, as 1.3 did.
 
+Repairs (release 1.3.1)
+-----------------------
+
+Release 1.3.1 is release 1.3 with three faults of the RTL mended, and its
+top laid out again on the grade's partition. Function, ports, outline,
+pins, pin order, supply pins and ``ID`` (0x53524502) are 1.3's, and the
+top's abstract equals 1.2's (``make repair-abstract-same``). What the chip
+sees change:
+
+* ``STATUS[0]`` stays 1 until the last line of the last frame has been
+  issued, as the specification says. Firmware that waits for it before it
+  frees image memory or resets the engine no longer needs the four line
+  periods that 1.0 to 1.3 need (section Register ring above).
+* The ring node synchronizes the fall of ``rst_n`` as well as its release,
+  so it sees a core reset two or three ring cycles after the pin falls. A
+  response that leaves before then carries the answer that the core gave
+  before the reset (specification, section Resets).
+* A core reset of any length may be applied in simulation. The bus
+  latency assertions at the end of ``sre_top`` no longer fire on a pulse
+  shorter than two cycles.
+* The top is a new layout, so its scan chains, timing and views are its
+  own. The clock reaches the top's registers at 2.108 ns mean at the slow
+  corner and 0.908 ns at the fast one (1.3: 2.196 and 0.888 ns), since the
+  trunk is again built from inverters as in 1.3. The hand-off package is
+  built by ``make repair-handoff`` into ``build/handoff140repair`` and
+  checked like 1.2's.
+
 Power and area recovery (release 1.4)
 -------------------------------------
 
 Release 1.4 is the 140 MHz grade laid out again on new base layers for
-power. Its function, ports, outline, pins, pin order, supply pins and
+power. Its sources now hold the repairs of release 1.3.1, but its layouts
+and figures below were made before them. Its function, ports, outline, pins, pin order, supply pins and
 ``ID`` (0x53524502) are release 1.3's, so firmware and the chip's wiring
 see no change. The RTL gates the clock of registers that hold, loads the
 SRAMs' capture registers only after a read and keeps idle SRAM ports quiet
