@@ -189,10 +189,10 @@ repair-abstract-same: | g140-handoff repair-handoff
 
 # Sign-off of release 1.3.1: the sign-off command on the new top, whose
 # levels check reads the grade partition's verdict, the own checks, the
-# equivalence proof, and the hand-off package with its checks and its
-# abstract against 1.2's
+# equivalence proof, the 1.3.1 bench on 1.3's RTL, the clock report, and the
+# hand-off package with its checks and its abstract against 1.2's
 .PHONY: signoff-1.3.1 signoff-top140repair
-signoff-1.3.1: signoff-top140repair repair-checks equivalence-top140repair repair-clock-report \
+signoff-1.3.1: signoff-top140repair repair-checks equivalence-top140repair repair-bench-old-rtl repair-clock-report \
 	repair-handoff-check repair-abstract-same
 signoff-top140repair: top140repair $(REPAIR_SRC)/patched | signoff-strip140
 	signoff run signoff/sre_top_140_repair.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
