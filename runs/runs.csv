@@ -46,3 +46,9 @@ grade_140_top_supply_pins,top140,final,0.383,0.000,0.161,,0,651132
 signoff_top140_supply_pins_record,top140,signoff,0.263,0.000,0.047,,0,651132
 signoff_top140id_record,top140id,signoff,0.263,0.000,0.047,,0,651132
 release_1v3,top140id,signoff,0.263,0.000,0.047,,0,651132
+release_1v3_1_first_layout,top140repair,final,0.305,0.000,0.091,,0,
+release_1v3_1,top140repair,place,-0.463,-22.252,-0.626,,,632961
+release_1v3_1,top140repair,cts,0.302,0.000,0.101,,,634911
+release_1v3_1,top140repair,grt,-0.673,-4.075,0.100,605,,647255
+release_1v3_1,top140repair,final,0.326,0.000,0.060,,0,648483
+signoff_top140repair_record,top140repair,signoff,0.108,0.000,0.033,,0,648483
