@@ -182,8 +182,9 @@ repair-handoff-check: | repair-handoff
 	$(MAKE) --no-print-directory handoff-check $(REPAIR_HANDOFF_VARIABLES)
 
 # The drop-in: outline, pins, pin order and supply shapes against release
-# 1.2's abstract, and so against 1.1's and 1.3's
-repair-abstract-same: | g140-handoff repair-handoff
+# 1.2's abstract, and so against 1.1's and 1.3's. 1.2's package needs the
+# 1.2 top, which a run of signoff-1.3.1 alone does not otherwise build.
+repair-abstract-same: | top140 g140-handoff repair-handoff
 	$(call require,build/handoff140/sre_top.lef $(REPAIR_HANDOFF)/sre_top.lef,abstract comparison)
 	python3 scripts/compare_abstracts.py build/handoff140/sre_top.lef $(REPAIR_HANDOFF)/sre_top.lef
 
