@@ -4,11 +4,13 @@ Semnan-SRE releases
 Semnan-SRE is handed to chip integration as releases of its two levels,
 the partition ``sre_strip`` and the top ``sre_top``. Release 1.0 is the
 design as first signed off. Every later release changes a released layout
-the way a block owner changes a design after hand-off: the frozen RTL and
-stage scripts keep their content, so that every earlier release still
-rebuilds from this checkout, and the change stands in patches and stages
-of its own. Releases 1.0 to 1.3 were each signed off by a release run from
-a fresh clone of their commit.
+the way a block owner changes a design after hand-off: the stage scripts
+of a frozen release keep their content, so that every earlier release
+still rebuilds from this checkout, and the change stands in patches and
+stages of its own. Release 1.3.1 mends faults in the base RTL itself, and
+``eco/base_1v0.patch`` takes ``rtl/``, ``model/`` and ``tb/`` back to the
+base from which 1.0 to 1.3 were built. Releases 1.0 to 1.3 were each
+signed off by a release run from a fresh clone of their commit.
 
 Release 1.0
 -----------
@@ -576,6 +578,65 @@ Weaknesses); the open items of 1.2 stand.
    * - ``make id-handoff id-handoff-check id-abstract-same id-scan-same``
      - the 1.3 hand-off package in ``build/handoff140id``, its checks, and
        its abstract and scan description against 1.2's
+
+Release 1.3.1: repairs of the base RTL
+--------------------------------------
+
+Release 1.3.1 is release 1.3 with three faults of the RTL mended, in
+``rtl/`` itself: ``STATUS[0]`` now stays 1 until the last line of the last
+frame has been issued, the bus latency assertions at the end of
+``sre_top`` no longer fire on a core reset shorter than two cycles, and the
+ring node synchronizes the fall of the core reset as well as its release
+(run record Release 1.3.1: repairs of the base RTL). ``eco/base_1v0.patch``
+takes the base back for releases 1.0 to 1.3, which keep building from this
+checkout as they were released, and release 1.4's copy takes the repaired
+base under its own patches.
+
+The top is laid out again from the RTL (``make top140repair``) with the
+grade's settings and partition, 1.1's pins and supply pin shapes, and a
+clock trunk built from inverters as in 1.3, so that the clock reaches the
+top's registers within 0.09 ns of 1.3's. The ECO stages of 1.3
+(``eco/id_*``) are not used by 1.3.1: they stay in the tree and build 1.3
+as released at commit aee56df. The bench gains checks of ``STATUS[0]``
+in every run, the two directed cases and four short core resets, within
+its twelve runs, and ``scripts/reset_fall_check.tcl`` holds the routed top
+to the rule that no ring flop takes the core reset's fall through logic.
+
+Release 1.3.1 builds from commit 6b449c7; later commits change documents
+only. ``make -k signoff-1.3.1 SIGNOFF_FLAGS=--release`` from a fresh clone
+of a8ca4cd, with an empty ``build/`` and HOME, rebuilt the 1.0 partition and
+top, the 1.1 ECO, the grade's partition and the 1.3.1 top, and gave SIGNOFF
+PASS for the partition, every own check, the equivalence proof, the bench
+on 1.3's RTL, the clock report and the hand-off checks. The top failed only
+``record``, since that commit's ``runs/signoff.csv`` had no 1.3.1 rows yet.
+Its release run, repeated once e57a452 had committed the rows, gave SIGNOFF
+PASS with 31 checks, and ``repair-abstract-same`` passed once 6b449c7 built
+the 1.2 top that it compares against. The routed DEFs of the clone were
+those of the working checkout (1.3.1 top 1322529e, 1.2 top c9d659eb, grade
+partition 7e6344d9). CI from a fresh clone of c1d5ba9 with an empty HOME
+passed 40 of 40 steps in 1,752 s.
+
+Closed in 1.3.1: the three repairs with a test each that fails on 1.3's RTL
+and passes on 1.3.1's, the structural reset fall check, the flow gate on
+every level that CI routes, and the layout with its sign-off, own checks
+and hand-off. Open: the reset fall check reads functional mode only, and
+the four mutants that survive the grade's bench still survive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - what it does
+   * - ``make top140repair``
+     - the 1.3.1 top from the RTL to GDS, in ``build/top140repair``, after ``make strip top bgr strip140``
+   * - ``make -k signoff-1.3.1``
+     - its sign-off run, own checks, reset fall check, equivalence proof, clock report and hand-off
+   * - ``make repair-bench-old-rtl``
+     - the 1.3.1 bench on 1.3's RTL, which must fail on each new check
+   * - ``make repair-reset-fall repair-reset-fall-bad``
+     - the reset fall check on the 1.3.1 top, and on the 1.0 top where it must fail
+   * - ``make repair-handoff repair-handoff-check repair-abstract-same``
+     - the 1.3.1 hand-off package in ``build/handoff140repair``, its checks, and its abstract against 1.2's
 
 Hand-off package
 ----------------

@@ -52,3 +52,4 @@ release_1v3_1,top140repair,cts,0.302,0.000,0.101,,,634911
 release_1v3_1,top140repair,grt,-0.673,-4.075,0.100,605,,647255
 release_1v3_1,top140repair,final,0.326,0.000,0.060,,0,648483
 signoff_top140repair_record,top140repair,signoff,0.108,0.000,0.033,,0,648483
+release_1v3_1,top140repair,signoff,0.108,0.000,0.033,,0,648483

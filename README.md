@@ -9,50 +9,52 @@ line and is placed four times in a column, and the top `sre_top`, which holds
 the display list, the scheduler, the span generator and the chip's ports in a
 strip along the north edge.
 
-<img src="doc/figures/sre_top140id_small.png" alt="routed top of release 1.3: shared logic and its ten SRAMs in the north strip, four partitions below" width="210">
+<img src="doc/figures/sre_top140repair_small.png" alt="routed top of release 1.3.1: shared logic and its ten SRAMs in the north strip, four partitions below" width="210">
 
-Routed top of release 1.3 (`make id`, DEF sha256 49f427f2), the same in
-the working checkout, in CI's fresh clone and in the release run. It
-looks as 1.2's: the change is 15 spare cells and 34 nets in the north
-strip (`doc/figures/sre_top140id_cells.png`).
+Routed top of release 1.3.1 (`make top140repair`, DEF sha256 1322529e),
+the same in the working checkout, in CI's fresh clone and in the release run.
 
 ## Targets and results
 
-The figures are those of release 1.3's release run (commit aee56df, run
-record Release 1.3 from a clean checkout), the 140 MHz grade at 7.14 ns;
-its `--record` run gave the same sign-off figures. Its partition is release 1.2's. Release 1.1's
-figures, from its own release run (commit 1d3f9d3), stand beside them where
-they differ or the grade's records give none.
+The figures are those of release 1.3.1, the 140 MHz grade at 7.14 ns with
+the repairs of the base RTL (run record Release 1.3.1: repairs of the base
+RTL), from its sign-off runs with `--record` and its own checks, at the
+commit named in Releases below. Its partition is release 1.2's. Release
+1.3's figures, from its release run (commit aee56df), stand beside them.
+The earlier releases' tables are in `doc/releases.rst`.
 
-| target | required | 1.3 (7.14 ns) | 1.1 (8.0 ns) | run |
+| target | required | 1.3.1 (7.14 ns) | 1.3 | run |
 |---|---|---|---|---|
-| core clock | 7.14 ns (8.0 ns in 1.1) at the slow corner (1.08 V, 125 C), 250 ps uncertainty, 5% OCV | at sign-off: partition +0.249 ns (at least 0.1 asked), top +0.263 ns. Flat +0.173 ns in functional mode | partition +0.154 ns, top +0.178 ns. Flat +0.059 ns | `runs/signoff.csv`, `make id-check-flat-timing`, 1.1: Flat timing of the routed top |
-| hold | 50 ps uncertainty, slow and fast | at sign-off, fast corner: partition +0.081 ns, top +0.047 ns. Flat +0.048 ns | partition +0.023 ns, top +0.030 ns. Flat +0.029 ns | `runs/signoff.csv`, `make id-check-flat-timing`, 1.1: Flat timing of the routed top |
-| scan shift mode | 20 MHz, slow and fast | flat +1.310 ns setup (1.2: +1.375), now on the new `held_addr` path under its 7.14 ns bound | top +1.382 ns at sign-off, flat +1.834 ns setup and +0.029 ns hold | `make id-check-flat-timing`, 1.1: Release 1.1 from a clean checkout |
-| span latency | beat in P3 at most 5 cycles after issue | 4 cycles, every hop at least +4.72 ns setup | every hop at least +5.09 ns setup, +0.79 ns hold | `make id-check-flat-timing`, 1.1: Flat timing of the routed top |
-| stall latency | issue held within 5 cycles | 5 cycles, every hop at least +2.27 ns setup | every hop at least +3.55 ns setup, +0.54 ns hold | `make id-check-flat-timing`, 1.1: Flat timing of the routed top |
-| port budgets | AXI 3.6 ns, display stream 2.8 ns | unchanged | | `signoff/sre_top_140.limits.toml` |
-| throughput | 16 pixels per cycle (goal `bench_px_per_cycle` >= 15.9) | 16 | 16.00 on `+test=workload` | `runs/signoff.csv` |
-| line budget | lines costed at `LINE_BUDGET` render within it, paced as the panel paces the display | largest `LINE_BUDGET` 4,437, budget run passes | 3,960, worst line 3,731 cycles with five full-width images, no underflow | Budget run of the 140 MHz grade, 1.1: `+test=budget` |
-| engine ID | `ID[7:0]` names the clock grade | 0x53524502 (1.0 to 1.2: 0x53524501) | 0x53524501 | `make id-benches` |
-| metal-only change | no cell added, removed, resized or moved; Metal1 to Metal5 only | 0, 0, 0, 0; 34 nets rerouted (at most 36); only Metal1 to Metal5 and Via1 to Via4 changed | | sign-off `frozen`, `goals`; `make id-masks` |
-| outline | at most 7 mm2, about 1:2.5 (goal at most 6,945,000 um2) | 1,729.92 x 4,010.58 um, 6,937,983 um2, 1:2.32, equal to 1.1's | | `make id-abstract-same`, `runs/signoff.csv` (`goals`) |
-| partition | 62% starting utilization (goal at most 1,168,000 um2) | 1,669.92 x 699.30 um as 1.1's, 68.3% at placement (ceiling 75%), top 54.0% | 61.9% at floorplan, 70.9% routed | `make g140-check-floorplan`, `runs/signoff.csv` |
-| channels | at most 30 um | 30 um between partitions and at the sides, in 1.1's outlines | | `make g140-check-floorplan` |
-| layers | partition Metal1 to Metal5, grid on Metal5 and TopMetal1, top up to TopMetal2 | as required | | `signoff/*.limits.toml` |
-| static IR drop | partition 1.0%, top 1.5% | partition 0.20%, top 0.14% | partition 0.15%, top 0.12% | `runs/signoff.csv` (`ir`) |
-| power | (no limit) | partition 33.1 mW, top 174.5 mW with the partitions, on the workload | 30.0 mW and 157.7 mW | `runs/signoff.csv` |
-| cells | about 120,000 | 24,139 a partition and 30,860 at the top after synthesis (31,684 for the patched RTL, which only the proof reads) | 24,436 and 31,124 | `runs/signoff.csv` |
-| testbench | self-checking, at most twelve runs | the 1.3 bench at 7.14 ns, `bench` 16 of 16 items, `gatesim` 24 of 24 | 12 of 12 runs pass on the RTL and both levels' netlists | sign-off `bench`, `gatesim` |
-| mutants, coverage | 26 of 30 and 14 of 20 in control, 90% of lines and branches | top: mutants 28 and 18, 99.1% of lines, 98.6% of branches | partition: mutants 28 and 20, 100% and 99.2% | sign-off `mutants`, `coverage` |
-| equivalence | last netlist equal to the RTL | the ECO's routed netlist proved against the patched RTL, the partition's against the grade's | | `make equivalence-top140id equivalence-strip140` |
-| scan | chains of at most 1,000 flops | 6 partition chains and 33 top chains shift their length, as 1.2's | partition chains of 724 to 725 flops, 24 of the top's 33 through the partitions | `make id-check-scan`, 1.1: `make check-scan bgr-check-scan` |
-| drop-in for 1.1 | ports, pins, pin order and outline as 1.1's | outline, the 350 signal pins, pin order and the 2,721 supply pin shapes equal to 1.2's, and so to 1.1's | | `make id-abstract-same`, `make g140-abstract-same` |
+| core clock | 7.14 ns at the slow corner (1.08 V, 125 C), 250 ps uncertainty, 5% OCV | at sign-off: partition +0.249 ns (at least 0.1 asked), top +0.108 ns. Flat +0.050 ns in functional mode, on the core reset's recovery | partition +0.249 ns, top +0.263 ns. Flat +0.173 ns | `runs/signoff.csv`, `make repair-check-flat-timing` |
+| hold | 50 ps uncertainty, slow and fast | at sign-off, fast corner: partition +0.081 ns, top +0.033 ns. Flat +0.040 ns | partition +0.081 ns, top +0.047 ns. Flat +0.048 ns | `runs/signoff.csv`, `make repair-check-flat-timing` |
+| scan shift mode | 20 MHz, slow and fast | top +1.364 ns at sign-off, flat +1.352 ns setup and +0.040 ns hold | flat +1.310 ns setup | `runs/signoff.csv`, `make repair-check-flat-timing` |
+| span latency | beat in P3 at most 5 cycles after issue | 4 cycles, every hop at least +4.77 ns setup | 4 cycles, every hop at least +4.72 ns setup | `make repair-check-flat-timing` |
+| stall latency | issue held within 5 cycles | 5 cycles, every hop at least +2.73 ns setup | 5 cycles, every hop at least +2.27 ns setup | `make repair-check-flat-timing` |
+| port budgets | AXI 3.6 ns, display stream 2.8 ns | met at sign-off in both modes | met | `signoff/sre_top_140.limits.toml` |
+| throughput | 16 pixels per cycle (goal `bench_px_per_cycle` >= 15.9) | 16 | 16 | `runs/signoff.csv` |
+| line budget | lines costed at `LINE_BUDGET` render within it, paced as the panel paces the display | largest `LINE_BUDGET` 4,437, budget run passes | the same | Budget run of the 140 MHz grade |
+| `STATUS[0]` | 1 until the last line of the last frame has been issued (specification, Register ring) | held: no read of 0 with an AXI burst open or more than four lines to show, in all twelve runs | falls up to four lines early, with image reads open | `make repair-bench-old-rtl`, sign-off `bench` |
+| short core reset | any length | pulses of 0.3 ns to 1.7 cycles in mid-traffic, registers at reset values and frames whole after each | the bus latency assertions fire | sign-off `bench` (`+test=core_reset`) |
+| ring node reset fall | no ring flop takes the fall of `rst_n` through logic | 2 synchronizer first stages, no other ring flop reached | 70 flops | `make repair-reset-fall repair-reset-fall-bad` |
+| clock at the top's registers | (no limit) the chip balances its clock to 1.3's | mean 2.108 ns slow, 0.908 ns fast | 2.196 ns and 0.888 ns | `make repair-clock-report clock-report-top140` |
+| outline | at most 7 mm2, about 1:2.5 (goal at most 6,945,000 um2) | 1,729.92 x 4,010.58 um, 6,937,983 um2, 1:2.32, equal to 1.1's | the same | `make repair-abstract-same`, `runs/signoff.csv` (`goals`) |
+| partition | 62% starting utilization (goal at most 1,168,000 um2) | 1,669.92 x 699.30 um as 1.1's, 68.3% at placement (ceiling 75%), top 53.6% | top 54.0% | `make repair-check-floorplan`, `runs/signoff.csv` |
+| channels | at most 30 um | 30 um between partitions and at the sides, in 1.1's outlines | the same | `make repair-check-floorplan` |
+| layers | partition Metal1 to Metal5, grid on Metal5 and TopMetal1, top up to TopMetal2 | as required | as required | `signoff/*.limits.toml` |
+| static IR drop | partition 1.0%, top 1.5% | partition 0.20%, top 0.16% | partition 0.20%, top 0.14% | `runs/signoff.csv` (`ir`) |
+| power | (no limit) | partition 33.1 mW, top 176.1 mW with the partitions, on the workload | partition 33.1 mW, top 174.5 mW with the partitions | `runs/signoff.csv` |
+| cells | about 120,000 | 24,139 a partition and 30,967 at the top after synthesis | 24,139 and 31,684 | `runs/signoff.csv` |
+| testbench | self-checking, at most twelve runs | twelve runs with the new checks, `bench` 16 of 16 items, `gatesim` 24 of 24 | `bench` 16 of 16, `gatesim` 24 of 24 | sign-off `bench`, `gatesim` |
+| mutants, coverage | 26 of 30 and 14 of 20 in control, 90% of lines and branches | top: mutants 28 and 18, 99.4% of lines, 98.8% of branches | top: mutants 28 and 18, 99.1% and 98.6% | sign-off `mutants`, `coverage` |
+| equivalence | last netlist equal to the RTL | the routed top proved against the repaired RTL, the partition's against the grade's | the ECO's routed top against its patched RTL | `make equivalence-top140repair equivalence-strip140` |
+| scan | chains of at most 1,000 flops | 6 partition chains and 33 top chains shift their length | the same | `make repair-check-scan` |
+| drop-in for 1.1 to 1.3 | ports, pins, pin order and outline as 1.1's | outline, the 350 signal pins, pin order and the 2,721 supply pin shapes equal to 1.2's, and so to 1.1's and 1.3's | the same | `make repair-abstract-same`, sign-off `frozen` |
 
 ## Releases
 
 | release | commit | what | run |
 |---|---|---|---|
+| 1.3.1 | 6b449c7 | 1.3 with three faults of the base RTL mended: `STATUS[0]` held until the last line has been issued, the bus latency assertions quiet on a core reset shorter than two cycles, and the fall of the core reset synchronized in the ring node. The top laid out again on 1.2's partition with 1.1's pins, its clock trunk as 1.3's | Release 1.3.1: repairs of the base RTL |
 | 1.3 | aee56df | the 140 MHz grade reads `ID` = 0x53524502: a metal-only ECO of 1.2's routed top from 15 of its spare cells, on Metal1 to Metal5 and their vias | Release 1.3 from a clean checkout, Release 1.3 ECO: the grade's engine ID |
 | 1.2 | fba1284 | the 140 MHz speed grade of 1.1, a drop-in for the chip: both levels laid out again and signed off at 7.14 ns, with the top's outline, pins, pin order and supply straps as 1.1's (first cut 8ce09cc, whose top had three `VDD` shapes other than 1.1's) | Release 1.2 from a clean checkout |
 | 1.1 | 1d3f9d3 | 1.0 with the blue-first pixel order (`CTRL.BGR`), added to the routed top as a functional ECO; hand-off views of every corner from that corner's parasitics | Release 1.1 from a clean checkout |
@@ -60,12 +62,23 @@ they differ or the grade's records give none.
 
 Only SIGNOFF PASS counts as signed off. Every level of releases 1.0 to 1.3
 reached it in a release run from a fresh clone of the release's commit, and
-`signoff/pending` is empty: no item of any level fails.
+`signoff/pending` is empty: no item of any level fails. Both levels of release 1.3.1 reached it in its
+own release run, `make -k signoff-1.3.1 SIGNOFF_FLAGS=--release` from a
+fresh clone with an empty `build/` and HOME (run record Release 1.3.1:
+repairs of the base RTL). The full release run of 1.0 to 1.4 was not run
+again.
+Releases 1.0 to 1.3 still build from this checkout as they were released:
+`eco/base_1v0.patch` takes the repaired `rtl/`, `model/` and `tb/` back to
+their base, and their six routed DEFs rebuilt byte for byte. The ECO stages
+of 1.1 and 1.3 in `eco/` build those releases; 1.3.1 and 1.4 do not use the
+1.3 stage (`eco/id_*`), which built release 1.3 at commit aee56df.
 
 ## Release 1.4, in progress
 
 Release 1.4 lays the grade out again for power (run record Release 1.4:
-power and area recovery of the grade). Its RTL gates 4,365 of the top's
+power and area recovery of the grade). It waits until 1.3.1 is closed. Its
+sources now carry the repairs of 1.3.1, but the layouts and figures below
+were made before them. Its RTL gates 4,365 of the top's
 5,146 flops and 330 more a partition, loads the SRAM capture registers
 only after a read and quiets idle SRAM ports. Every port of `sre_top`
 equals 1.3's in every cycle on the 12 bench runs and both budget runs
@@ -86,8 +99,12 @@ with `--record` (`runs/signoff.csv`, commit ac3091f):
 Open in 1.4: the clock arrival at the top's registers misses its bound by
 0.837 ns at the slow corner, and the hand-off views show the same; the
 equivalence checker cannot compare the 1.4 RTL with 1.3's with gates read
-as enables, so the port traces close that alone; the release run of 1.0 to
-1.4 from a fresh clone was not run, so 1.4 is not released. Pictures:
+as enables, so the port traces close that alone; the 1.4 top no longer
+builds from this checkout, since its routing ECO names cells of the layout
+from before the repairs (`eco: cannot resize load_slew18395`), while the
+1.4 partition, which the repairs do not touch, rebuilds as signed off
+(f9507cce); the release run of 1.0 to 1.4 from a fresh clone was not run,
+so 1.4 is not released. Pictures:
 `doc/figures/sre_strip140lp.png`, `doc/figures/sre_top140lp.png`.
 
 ## Open items
@@ -119,16 +136,22 @@ as enables, so the port traces close that alone; the release run of 1.0 to
 - In the grade, the reset and scan enable nets are strings of repair buffers
   (`scan_en` reaches its 5,110 loads through 918 buffers, up to 34 deep).
   They met timing but moved by a whole nanosecond on a small upstream change.
-- CI runs the 1.0 and 1.1 layouts and both 1.4 levels through detailed
-  routing with their early checks and equivalence proofs (30 steps in
-  1,107 s from a fresh clone of fd10f04). It leaves out the 1.2 and 1.3
-  layouts and every whole sign-off run, scan shift, flat timing, clock
-  reports, mask comparison, the port traces of 1.4 and hand-off, which
-  `make -k signoff` runs.
+- CI routes the 1.0 partition and top, the 1.1 ECO, the grade's partition,
+  the 1.3.1 top and the 1.4 partition, and runs the flow gate on each, with
+  their early checks and equivalence proofs (40 steps in 1,752 s from a
+  fresh clone of c1d5ba9 with an empty HOME). It leaves out the 1.2 and 1.3
+  tops, the 1.4 top (which no longer builds), every whole sign-off run, scan
+  shift, flat timing, clock reports, mask comparison, the port traces and
+  hand-off, which `make -k signoff` runs.
 - Four mutants survive the grade's bench, and so the 1.3 bench, which
   changes only the expected `ID` (run record Release 1.3 ECO: the grade's
-  engine ID, section Weaknesses). Tests for them belong in the next bench
-  change.
+  engine ID, section Weaknesses). The 1.3.1 bench adds only the checks of
+  its repairs, and no test for them yet.
+- The reset fall check reads functional mode only. In test mode the
+  synchronizers pass `rst_n` straight through and the tester drives it.
+- In the bench's case with two full-width images, image bursts were still
+  open while the frame's last line was on the display; this was not looked
+  into further.
 - 145 of 1.3's 400 top spare cells lie under or beside another net's wire
   and were passed over by the 1.3 change (integration notes, section
   Engine ID). In 1.4 every spare is free.
@@ -143,12 +166,13 @@ scripts' platform in `$FLOW_HOME`.
 | command | what it does |
 |---|---|
 | `make strip top bgr strip140 top140`, then `make id` | the layouts of 1.0, the 1.1 ECO and the grade from the RTL to GDS, then the 1.3 ECO on the grade's routed top |
+| `make strip top bgr strip140 top140repair`, `make -k signoff-1.3.1` | release 1.3.1's top from the RTL to GDS on the grade's partition, then its sign-off runs, own checks, reset fall check, equivalence, clock report and hand-off |
 | `make -k signoff` | the sign-off command on every level of 1.0 to 1.4, the own checks, equivalence, mask comparison and hand-off |
 | `make -k signoff SIGNOFF_FLAGS=--release` | the release run, in a fresh clone with an empty `build/` |
 | `make strip140lp top140lp`, `make -k signoff-1.4` | release 1.4's layouts (after `make strip top bgr`), then its sign-off runs, own checks, port traces, equivalence and hand-off |
 | `make -k signoff-1.3` | release 1.3 alone: the sign-off command on its top, its own checks, bench runs, equivalence, mask comparison and hand-off, after the grade's layouts |
 | `.ci/run` | CI's test command, ending on a pass and fail count |
-| `make handoff handoff-check`, `make g140-handoff g140-handoff-check`, `make id-handoff id-handoff-check` | the hand-off packages of 1.1, 1.2 and 1.3 and their checks |
+| `make handoff handoff-check`, `make g140-handoff g140-handoff-check`, `make id-handoff id-handoff-check`, `make repair-handoff repair-handoff-check` | the hand-off packages of 1.1, 1.2, 1.3 and 1.3.1 and their checks |
 
 ## Documents
 
@@ -162,5 +186,6 @@ lists, the hand-off package, sign-off and every make target, is in
 - `doc/bus_plan.rst`: pipeline flops, repeaters, layers, the span bus width, feedthrough tracks and port budgets
 - `doc/integration.rst`: notes for chip integration: pins, budgets, clocks and resets, power feed, fill, scan and the hand-off views
 - `doc/design_review.rst`: the review table
-- `eco/`: the patches and ECO stages of releases 1.1 and 1.3
+- `eco/`: the patches and ECO stages of releases 1.1 and 1.3, and the patch that takes the base back for releases 1.0 to 1.3
+- `repair/`: the build, checks and hand-off of release 1.3.1
 - `runs/`: the run table and a record of each run that decided something
