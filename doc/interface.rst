@@ -392,8 +392,8 @@ after the last drain request of line L - 5. For example, when ``ENABLE`` is
 cleared while line D is on the display, a further frame can still begin as
 late as line D + 6.
 
-Clearing ``ENABLE`` lets the frame being rendered finish, and no later frame
-is started. Setting it again before the engine has stopped lets it go on to
+Clearing ``ENABLE`` lets every frame that the scheduler has started finish,
+and no later frame is started. Setting it again before the engine has stopped lets it go on to
 the next frame. Setting it again once the engine has stopped starts afresh
 from frame 0 and bank 0, with a new read of the list. ``disp_sof`` marks the
 first beat of every frame.
