@@ -613,8 +613,8 @@ Its release run, repeated once e57a452 had committed the rows, gave SIGNOFF
 PASS with 31 checks, and ``repair-abstract-same`` passed once 6b449c7 built
 the 1.2 top that it compares against. The routed DEFs of the clone were
 those of the working checkout (1.3.1 top 1322529e, 1.2 top c9d659eb, grade
-partition 7e6344d9). CI from a fresh clone of c1d5ba9 with an empty HOME
-passed 40 of 40 steps in 1,752 s.
+partition 7e6344d9). CI from a fresh clone of f118946 with an empty HOME
+passed 40 of 40 steps in 1,569 s.
 
 Closed in 1.3.1: the three repairs with a test each that fails on 1.3's RTL
 and passes on 1.3.1's, the structural reset fall check, the flow gate on

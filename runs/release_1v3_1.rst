@@ -180,7 +180,9 @@ the 2,721 supply pin shapes equal to 1.2's), all pass.
 CI from a fresh clone of c1d5ba9 with an empty HOME passed 40 of 40 steps
 in 1,752 s, with the flow gate on every routed level (1.0 partition and
 top, 1.1 ECO, grade partition, 1.3.1 top, 1.4 partition), and its 1.3.1 top
-had the same final DEF as the working checkout (1322529e).
+had the same final DEF as the working checkout (1322529e). CI from a fresh
+clone of f118946, after the last changes to the make rules, passed 40 of 40
+steps in 1,569 s.
 
 Release run
 -----------

@@ -138,8 +138,8 @@ so 1.4 is not released. Pictures:
   They met timing but moved by a whole nanosecond on a small upstream change.
 - CI routes the 1.0 partition and top, the 1.1 ECO, the grade's partition,
   the 1.3.1 top and the 1.4 partition, and runs the flow gate on each, with
-  their early checks and equivalence proofs (40 steps in 1,752 s from a
-  fresh clone of c1d5ba9 with an empty HOME). It leaves out the 1.2 and 1.3
+  their early checks and equivalence proofs (40 steps in 1,569 s from a
+  fresh clone of f118946 with an empty HOME). It leaves out the 1.2 and 1.3
   tops, the 1.4 top (which no longer builds), every whole sign-off run, scan
   shift, flat timing, clock reports, mask comparison, the port traces and
   hand-off, which `make -k signoff` runs.
