@@ -325,6 +325,8 @@ module sre_tb;
   endtask
 
   // Access whose outcome may be either answer, checked by reading the register back
+  int either_busy;
+
   task automatic access_either(bit [7:0] byte_address, bit [31:0] data, bit [31:0] old_value,
                                bit may_be_lost, string name);
     bit answered;
@@ -344,6 +346,8 @@ module sre_tb;
       fail($sformatf("%s: answered BUSY, yet the register reads %08h", name, value));
     else if (answered && status > 2'd1)
       fail($sformatf("%s: answered %0d", name, status));
+    if (answered && status == 2'd1)
+      either_busy++;
     $display("[%0t] %s: %s", $time, name, !answered ? "lost" : status == 0 ? "OK" : "BUSY");
   endtask
 
@@ -578,6 +582,9 @@ module sre_tb;
     // short resets while the node holds a write to CTRL
     short_reset_during_enable(1'b0);
     short_reset_during_enable(1'b1);
+
+    // writes that the node takes before it sees a short core reset
+    short_resets_race_writes();
 
     // the engine runs normally afterwards
     short_core_resets();
@@ -878,6 +885,44 @@ module sre_tb;
       fail("no STATUS read found image bursts open after ENABLE was cleared");
     stop_engine();
     check_counters();
+  endtask
+
+  // Short core resets, each followed at once by a write that enters the ring
+  // in the slot after the release. The node takes it before it has seen the
+  // reset, so it must be answered BUSY and leave the register at its reset
+  // value, or be answered OK and be performed (specification, Register ring
+  // and Resets). The engine is idle; the resets start at four points of a
+  // ring cycle and last from a fraction of a cycle to three cycles.
+  task automatic short_resets_race_writes();
+    real lengths[4] = '{0.3, 10.6, 1.5 * period_ns, 3.0 * period_ns};
+    real phases[4] = '{0.2, 0.42, 0.65, 0.9};
+    int busy_before = either_busy;
+    int cases = 0;
+
+    foreach (lengths[length_index])
+      foreach (phases[phase_index]) begin
+        bit background = (cases % 2) == 0;
+        bit [31:0] value = background ? 32'h0041_6A55 ^ 32'(cases) : 32'h0000_B626 ^ 32'(cases);
+        @(posedge ring_clk);
+        #(phases[phase_index] * 50.0);
+        rst_n = 1'b0;
+        clear_observed();
+        #(lengths[length_index]) rst_n = 1'b1;
+        access_either(background ? 8'(BACKGROUND << 2) : 8'(LINE_BUDGET << 2), value,
+                      background ? 32'd0 : 32'd3960, 1'b0,
+                      $sformatf("%s write after a core reset of %.2f ns at %.2f of a ring cycle",
+                                background ? "BACKGROUND" : "LINE_BUDGET", lengths[length_index],
+                                phases[phase_index]));
+        cases++;
+      end
+    // The node must have taken some of the writes before it saw the reset
+    if (either_busy == busy_before)
+      fail("no write raced a short core reset: none was answered BUSY");
+    $display("[%0t] %0d writes raced short core resets, %0d answered BUSY", $time, cases,
+             either_busy - busy_before);
+    core_reset(4);
+    wait_cycles(100);
+    check_reset_values();
   endtask
 
   // Core resets shorter than two cycles while a line is drained, each released in mid-cycle

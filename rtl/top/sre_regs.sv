@@ -2,8 +2,11 @@
 // The ring node raises access_req with the access bundle already stable. We
 // synchronize the request, perform the access in one cycle and raise
 // access_ack with the read data and error flag, then drop it once the request
-// has gone low. After a core reset no access is performed until the request
-// has been seen low, so an access open across the reset is not repeated.
+// has gone low. After a core reset no access is performed until the node's
+// copy of the reset has been seen low, then the request low, then the copy
+// high again. So a request that the node took before it saw the reset, and
+// answers BUSY, is never performed, and an access open across the reset is
+// not repeated.
 module sre_regs
   import sre_pkg::*;
 (
@@ -17,6 +20,7 @@ module sre_regs
   output logic        access_ack,
   output logic [31:0] access_rdata,
   output logic        access_error,
+  input  logic        node_running,
 
   output logic        cfg_enable,
   output logic [31:4] cfg_list_base,
@@ -69,14 +73,48 @@ module sre_regs
 
   assign request_seen = ~request_low;
 
+  // Node reset handshake
+  // The ring node sees a core reset two or three ring edges after rst_n
+  // falls, and until then it can still take a request and raise access_req,
+  // into a core that may already have left a short reset. The node answers
+  // such a request BUSY and drops it one ring edge after its copy of the
+  // reset, node_running, falls. The inverted copy is synchronized, so the
+  // flops' reset value reads as a node that has not yet seen the reset. The
+  // core arms once it has seen the copy low, then the request low, then the
+  // copy high again: every request that the node raised before it saw the
+  // reset has then been dropped, and every later one was taken after the
+  // node saw the release. The registered flags give the request one cycle
+  // more than the copy to pass its synchronizer.
+  logic node_in_reset;
+  logic node_reset_seen;
+  logic request_dropped;
   logic armed;
   logic perform;
 
+  sre_sync #(.WIDTH(1)) u_node_sync (
+    .clk (clk),
+    .rst_n (rst_n),
+    .d (~node_running),
+    .q (node_in_reset)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      node_reset_seen <= 1'b0;
+      request_dropped <= 1'b0;
       armed <= 1'b0;
-    end else if (!request_seen) begin
-      armed <= 1'b1;
+    end else begin
+      if (node_in_reset) begin
+        node_reset_seen <= 1'b1;
+      end
+
+      if (node_reset_seen && !request_seen) begin
+        request_dropped <= 1'b1;
+      end
+
+      if (request_dropped && !node_in_reset) begin
+        armed <= 1'b1;
+      end
     end
   end
 

@@ -32,7 +32,8 @@ module sre_ring_node
   output logic [31:0] access_wdata,
   input  logic        access_ack,
   input  logic [31:0] access_rdata,
-  input  logic        access_error
+  input  logic        access_error,
+  output logic        core_running
 );
 
   localparam logic [1:0] STATUS_OK = 2'd0;
@@ -44,10 +45,11 @@ module sre_ring_node
   // ring cycle. It passes two more ring flops that rst_n does not clear, and
   // only their output, core_running, feeds the node's logic. It falls two or
   // three ring edges after rst_n and rises four after its release, so a core
-  // reset shorter than a ring cycle is still seen.
+  // reset shorter than a ring cycle is still seen. core_running also goes to
+  // the core, which performs no access after its reset until it has seen
+  // core_running low and high again.
   logic node_rst_n;
   logic core_released;
-  logic core_running;
   logic ack_seen;
 
   sre_reset_sync u_node_reset (

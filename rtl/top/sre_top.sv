@@ -72,6 +72,7 @@ module sre_top
   logic        access_ack;
   logic [31:0] access_rdata;
   logic        access_error;
+  logic        node_running;
 
   logic        cfg_enable;
   logic [31:4] cfg_list_base;
@@ -110,7 +111,8 @@ module sre_top
     .access_wdata    (access_wdata),
     .access_ack      (access_ack),
     .access_rdata    (access_rdata),
-    .access_error    (access_error)
+    .access_error    (access_error),
+    .core_running    (node_running)
   );
 
   sre_regs u_regs (
@@ -123,6 +125,7 @@ module sre_top
     .access_ack      (access_ack),
     .access_rdata    (access_rdata),
     .access_error    (access_error),
+    .node_running    (node_running),
     .cfg_enable      (cfg_enable),
     .cfg_list_base   (cfg_list_base),
     .cfg_list_count  (cfg_list_count),
