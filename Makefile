@@ -140,18 +140,18 @@ top: top-synth top-final top-gds top-pictures
 early: $(addprefix early-,$(LEVELS))
 functional: $(addprefix functional-,$(LEVELS))
 # Lanes side by side. The functional groups on the 1.0 sources and on
-# release 1.3.1's, with the 1.3.1 bench on 1.3's RTL, the grade's RTL checks
+# release 1.3.2's, with its bench on 1.3's and 1.3.1's RTL, the grade's RTL checks
 # and the 1.3 bench runs. The layouts that the others start from: 1.0's
 # partition and top and the 1.1 ECO, whose routed pins every later top
 # takes, and the partitions of the grade and of release 1.4. Then, side by
-# side, release 1.3.1's top with its early checks, floorplan check, flow
+# side, release 1.3.2's top with its early checks, floorplan check, flow
 # gate, equivalence proof and reset fall check, and the checks of the 1.0
 # and 1.1 layouts and of both partitions. Every level that CI routes passes
 # the flow gate. The 1.2 and 1.3 layouts are left to the release run, which
 # builds and signs them off. Release 1.4's top is left out while 1.4 waits:
 # its routing ECO names cells of its layout from before the repairs, which
 # the repaired netlist no longer has.
-CI_FUNCTIONAL := functional-strip functional-top functional-top140repair repair-bench-old-rtl \
+CI_FUNCTIONAL := functional-strip functional-top functional-top140repair repair-bench-old-rtl repair-bench-1v3-1-rtl \
 	g140-budget-bench g140-check-xcheck id-bench id-bench-old-rtl
 CI_BASE_LAYOUTS := strip top bgr
 CI_PARTITIONS := strip140 strip140lp
@@ -172,14 +172,14 @@ FORCE:
 # checks read the partition's verdict), our own checks of all three, the
 # 1.1 hand-off package, the same for both levels of the 140 MHz grade
 # (signoff-1.2), for the 1.3 ECO of the grade's top (signoff-1.3), for
-# release 1.3.1's top (signoff-1.3.1) and for release 1.4. Run
+# release 1.3.2's top (signoff-1.3.2) and for release 1.4. Run
 # it with -k, so that one miss does not hide the rest.
 # SIGNOFF_FLAGS takes --release and --record.
 SIGNOFF_CORES ?= 12
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-1.0 signoff-strip signoff-top signoff-bgr
 signoff: signoff-strip signoff-top signoff-bgr checks bgr-checks strip-check-floorplan top-check-floorplan \
-	equivalence-strip equivalence-top equivalence-bgr handoff handoff-check signoff-1.2 signoff-1.3 signoff-1.3.1 \
+	equivalence-strip equivalence-top equivalence-bgr handoff handoff-check signoff-1.2 signoff-1.3 signoff-1.3.2 \
 	signoff-1.4
 signoff-1.0: signoff-strip signoff-top checks strip-check-floorplan top-check-floorplan \
 	equivalence-strip equivalence-top
@@ -221,7 +221,7 @@ include scripts/clock_report.mk
 include scripts/masks.mk
 
 # The CI gate on the other routed levels: the 1.1 ECO, the grade's
-# partition, release 1.3.1's top and both levels of release 1.4
+# partition, release 1.3.2's top and both levels of release 1.4
 $(eval $(call gate_rule,bgr,top,))
 $(eval $(call gate_rule,strip140,strip,$(STAGE_ENV_strip140)))
 $(eval $(call gate_rule,top140repair,top,$(STAGE_ENV_top140repair)))

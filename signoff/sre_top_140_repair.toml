@@ -1,4 +1,4 @@
-# Release 1.3.1: release 1.3 with the base RTL's repairs, laid out again at
+# Release 1.3.2: release 1.3 with the base RTL's repairs, laid out again at
 # 7.14 ns on the grade's partition, a drop-in for release 1.1's top
 include = "signoff/sre_top_140.limits.toml"
 design = "designs/sre_top_140_repair.json"
@@ -14,7 +14,7 @@ gds = "build/top140repair/final.gds"
 [frozen]
 start = "build/bgr/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "Release 1.3.1 is a drop-in for releases 1.1 to 1.3, so its ports, pin shapes, pin order and outline must be those of release 1.1's routed top. Everything inside the outline is laid out again at 7.14 ns, so the netlist, placement, clock tree and layers are not kept."
+reason = "Release 1.3.2 is a drop-in for releases 1.1 to 1.3, so its ports, pin shapes, pin order and outline must be those of release 1.1's routed top. Everything inside the outline is laid out again at 7.14 ns, so the netlist, placement, clock tree and layers are not kept."
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

@@ -1,10 +1,11 @@
-# Top settings of release 1.3.1: the grade's, with the clock trunk of 1.3
+# Top settings of the repaired grade (releases 1.3.1 and 1.3.2): the grade's,
+# with the clock trunk of 1.3
 
 source $::env(FLOW_DIR)/top/grade_140.tcl
 
 # clock tree
 # The chip balances its clock to the insertion delay of the 1.3 top. On the
-# 1.3.1 netlist the tree builder chose buffers for the trunk, reached the
+# repaired netlist the tree builder chose buffers for the trunk, reached the
 # partitions' clock pins 0.55 ns later than the inverter trunk of 1.3 did,
 # and so delayed every register by 0.70 ns. The trunk is built from the
 # inverter that the 1.3 trunk used.
