@@ -121,6 +121,11 @@ from = ["u_ring_node.access_req", "u_regs.access_ack"]
 reason = "the four-phase request and acknowledge levels, each through a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_core_sync.q"]
+reason = "the ring node's copy of the core reset, a level that stays low for at least two ring cycles and then high, into the core through a two-flop synchronizer (u_regs.u_node_sync). After its own reset the core performs no access until it has seen this copy low, the request low and the copy high again"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.access_wdata", "u_ring_node.held_addr", "u_ring_node.held_write"]
 reason = "the access bundle is held stable from before the request rises until the acknowledge is seen, and the core samples it only on the synchronized request"
