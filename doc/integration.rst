@@ -210,7 +210,7 @@ they reset:
    * -
      - ring node's copy
      - ``ring_clk``
-     - the ring node's record of a core reset, so that requests are answered BUSY until it is released. Its output passes two more ring flops, which only ``ring_rst_n`` clears, so the node sees the fall of ``rst_n`` two or three ring cycles later and never within a cycle
+     - the ring node's record of a core reset, so that requests are answered BUSY until it is released. Its output passes two more ring flops, which only ``ring_rst_n`` clears, so the node sees the fall of ``rst_n`` two or three ring cycles later and never within a cycle. That output also goes to the core, which after its own reset performs no access until it has seen it low and high again, so a request answered BUSY is never performed
    * - ``ring_rst_n``
      - ring node
      - ``ring_clk``
@@ -240,6 +240,11 @@ following:
   core reset that falls within the setup and hold window of a ring edge can
   send a response with some data bits cleared, or close an access without
   answering it. Release 1.3.1 and later synchronize the fall as well.
+* Release 1.3.1 performs a write that its ring node takes in the two or
+  three ring cycles before the node sees a short core reset, and answers
+  it BUSY: the register holds the written value although the host was told
+  that nothing was performed. Release 1.3.2 and later perform no such
+  request.
 
 The block has two modes, and the constraints hold one set for each:
 

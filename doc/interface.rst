@@ -648,8 +648,11 @@ the fall as well as the release. An access that is open in the core when
 response leaves the node before the node sees the reset. Whether a write in
 it took effect before the reset is of no consequence, since the reset clears
 the register. After the reset the core performs no access until it has seen the
-node's request low, so an access that was open across the reset is never
-performed again.
+node's copy of the reset low, the node's request low and the copy high
+again. A request that the node answers BUSY therefore changes no register,
+even when the node took it after a short reset had already ended, and an
+access that was open across the reset is never performed again. Which
+requests are answered BUSY is unchanged by this.
 
 A ring reset (``ring_rst_n`` low) clears the ring node alone, and
 ``ring_out_valid`` is 0 while it lasts. Rendering and

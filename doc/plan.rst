@@ -378,7 +378,9 @@ synchronizes ``rst_n`` once more. A core reset clears rendering, returns the
 AXI and display ports to idle, and sets a flag in the ring node. The flag
 stays set until the access that was open at the reset has been answered
 BUSY. After the reset the core performs no access until it has seen the
-request low, so an old write cannot run a second time. A ring reset clears
+node's copy of the reset low, the request low and the copy high again, so
+an old write cannot run a second time and a request answered BUSY is never
+performed. A ring reset clears
 only the node.
 
 The modes are functional (``scan_en`` and ``test_mode`` at 0) and scan shift

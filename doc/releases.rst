@@ -629,7 +629,7 @@ the four mutants that survive the grade's bench still survive.
      - what it does
    * - ``make top140repair``
      - the 1.3.1 top from the RTL to GDS, in ``build/top140repair``, after ``make strip top bgr strip140``
-   * - ``make -k signoff-1.3.1``
+   * - ``make -k signoff-1.3.1`` (at commit 6b449c7)
      - its sign-off run, own checks, reset fall check, equivalence proof, clock report and hand-off
    * - ``make repair-bench-old-rtl``
      - the 1.3.1 bench on 1.3's RTL, which must fail on each new check
@@ -637,6 +637,32 @@ the four mutants that survive the grade's bench still survive.
      - the reset fall check on the 1.3.1 top, and on the 1.0 top where it must fail
    * - ``make repair-handoff repair-handoff-check repair-abstract-same``
      - the 1.3.1 hand-off package in ``build/handoff140repair``, its checks, and its abstract against 1.2's
+
+Release 1.3.2: BUSY answers after a short core reset
+----------------------------------------------------
+
+Release 1.3.2 is release 1.3.1 with one more fault of the base RTL mended:
+a write that the ring node took in the two or three ring cycles before it
+saw a short core reset was answered BUSY and still performed. After its
+own reset the core now performs no access until it has seen the node's copy
+of the reset low, the request low and the copy high again (commit 33213b3).
+The top is laid out again from the RTL at the level ``top140repair`` with
+1.3.1's settings on the grade's partition. Release 1.3.1 builds at commit
+103665f; ``repair/rtl_1v3_1.patch`` takes the mend back for
+``make repair-bench-1v3-1-rtl``, which must fail. Its sign-off is in
+progress (run record Release 1.3.2: BUSY answers after a short core reset).
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - what it does
+   * - ``make top140repair``
+     - the 1.3.2 top from the RTL to GDS, in ``build/top140repair``, after ``make strip top bgr strip140``
+   * - ``make -k signoff-1.3.2``
+     - its sign-off run, own checks, reset fall check, equivalence proof, the bench on 1.3's and 1.3.1's RTL, clock report and hand-off
+   * - ``make repair-bench-1v3-1-rtl``
+     - the bench's ``core_reset`` run on 1.3.1's RTL, which must fail on a write answered BUSY and performed
 
 Hand-off package
 ----------------

@@ -11,8 +11,10 @@ strip along the north edge.
 
 <img src="doc/figures/sre_top140repair_small.png" alt="routed top of release 1.3.1: shared logic and its ten SRAMs in the north strip, four partitions below" width="210">
 
-Routed top of release 1.3.1 (`make top140repair`, DEF sha256 1322529e),
-the same in the working checkout, in CI's fresh clone and in the release run.
+Routed top of release 1.3.1 (DEF sha256 1322529e, commit 6b449c7), the
+same in CI's fresh clone and in its release run. The working checkout now
+builds release 1.3.2 at the same level (`make top140repair`, DEF 14c229f6);
+see Release 1.3.2 below.
 
 ## Targets and results
 
@@ -64,14 +66,39 @@ Only SIGNOFF PASS counts as signed off. Every level of releases 1.0 to 1.3
 reached it in a release run from a fresh clone of the release's commit, and
 `signoff/pending` is empty: no item of any level fails. Both levels of release 1.3.1 reached it in its
 own release run, `make -k signoff-1.3.1 SIGNOFF_FLAGS=--release` from a
-fresh clone with an empty `build/` and HOME (run record Release 1.3.1:
-repairs of the base RTL). The full release run of 1.0 to 1.4 was not run
+fresh clone of its commit with an empty `build/` and HOME (run record Release 1.3.1:
+repairs of the base RTL); that target is `signoff-1.3.2` from commit 9c87b54 on. The full release run of 1.0 to 1.4 was not run
 again.
 Releases 1.0 to 1.3 still build from this checkout as they were released:
 `eco/base_1v0.patch` takes the repaired `rtl/`, `model/` and `tb/` back to
 their base, and their six routed DEFs rebuilt byte for byte. The ECO stages
 of 1.1 and 1.3 in `eco/` build those releases; 1.3.1 and 1.4 do not use the
 1.3 stage (`eco/id_*`), which built release 1.3 at commit aee56df.
+
+## Release 1.3.2, in progress
+
+Release 1.3.2 is 1.3.1 with one more fault of the base RTL mended (issue:
+a write that the ring node takes just before it sees a short core reset was
+answered BUSY and still performed). After its own reset the core now
+performs no access until it has seen the node's copy of the reset low, the
+request low and the copy high again (commit 33213b3; specification, section
+Resets). Run record: Release 1.3.2: BUSY answers after a short core reset.
+
+Closed so far: the mend in `rtl/` and so in release 1.4's sources; the
+bench's `core_reset` run with sixteen writes racing short core resets,
+which fails on 1.3.1's RTL (`make repair-bench-1v3-1-rtl`, 12 writes
+answered BUSY and performed) and passes on 1.3.2's; `make
+functional-top140repair` (bench, coverage, mutants); the top laid out again
+(DEF 14c229f6, flow slack +0.259 ns setup, +0.067 ns hold); the grade's
+partition signed off again with `--record` (SIGNOFF PASS, 29 checks).
+
+Open: the top's first `--record` run failed `crossings` on the new
+crossing, which is now listed (`--only crossings` passes); its second run
+was started and its result is in the run record only if it finished in
+this session. The own checks of the new top, CI from a fresh clone and the
+release run (`make -k signoff-1.3.2 SIGNOFF_FLAGS=--release`) have not been
+run. The targets table above stays that of release 1.3.1 until they have.
+Release 1.3.1 builds at commit 103665f.
 
 ## Release 1.4, in progress
 
@@ -166,7 +193,7 @@ scripts' platform in `$FLOW_HOME`.
 | command | what it does |
 |---|---|
 | `make strip top bgr strip140 top140`, then `make id` | the layouts of 1.0, the 1.1 ECO and the grade from the RTL to GDS, then the 1.3 ECO on the grade's routed top |
-| `make strip top bgr strip140 top140repair`, `make -k signoff-1.3.1` | release 1.3.1's top from the RTL to GDS on the grade's partition, then its sign-off runs, own checks, reset fall check, equivalence, clock report and hand-off |
+| `make strip top bgr strip140 top140repair`, `make -k signoff-1.3.2` | release 1.3.2's top from the RTL to GDS on the grade's partition, then its sign-off runs, own checks, reset fall check, equivalence, clock report and hand-off |
 | `make -k signoff` | the sign-off command on every level of 1.0 to 1.4, the own checks, equivalence, mask comparison and hand-off |
 | `make -k signoff SIGNOFF_FLAGS=--release` | the release run, in a fresh clone with an empty `build/` |
 | `make strip140lp top140lp`, `make -k signoff-1.4` | release 1.4's layouts (after `make strip top bgr`), then its sign-off runs, own checks, port traces, equivalence and hand-off |
