@@ -74,8 +74,31 @@ The grade's partition was signed off again with ``--record``: SIGNOFF PASS,
 copy of the reset into ``u_regs.u_node_sync``, and passed the other 30
 checks (setup +0.126 ns, hold +0.043 ns, 31,754 cells, 657,542 um2,
 176.08 mW). The crossing is now listed as a synchroniser, and
-``--only crossings`` passes 8 of 8. The top's second ``--record`` run is
-recorded below where it finished within this session.
+``--only crossings`` passes 8 of 8. The top's second ``--record`` run, at
+commit 5feee4d, passed:
+
+.. code-block:: text
+
+   figures: synth_cells=31754 cell_area_um2=6.5754e+05 power_mw=176.08 setup_slack_ns=0.12552 hold_slack_ns=0.042597
+   SIGNOFF PASS sre_top_140_repair: 31 passed; not applicable: rebuilt, faults, record
+
+==========================  ===============  ===============
+top at sign-off             1.3.2            1.3.1
+==========================  ===============  ===============
+setup, slow                 +0.126 ns        +0.108 ns
+hold, fast                  +0.043 ns        +0.033 ns
+power, workload             176.1 mW         176.1 mW
+cell area                   657,542 um2      648,483 um2
+cells after synthesis       31,754           30,967
+==========================  ===============  ===============
+
+A check run started with ``LAYOUT_THREADS=2`` on the make command line
+changed the stage stamps, which hold the layout command, and so reran the
+stages of the grade's partition and of the 1.0 levels in the working
+``build/`` while the sign-off ran; it was stopped. The partition's DEF came
+out the same (7e6344d9) and its GDS, which the sign-off runs read, was not
+rewritten. The working ``build/`` must be rebuilt at the pinned thread
+count before its own checks are run.
 
 Not run
 -------

@@ -87,19 +87,19 @@ sre_top_140_id,synth_cells,31684
 sre_top_140_id,timed_endpoints,24947
 sre_top_140_id,wire_length_um,2.78447e+06
 sre_top_140_repair,bench_px_per_cycle,16
-sre_top_140_repair,cell_area_um2,648483
+sre_top_140_repair,cell_area_um2,657542
 sre_top_140_repair,core_area_um2,6.93144e+06
 sre_top_140_repair,die_area_um2,6.93798e+06
-sre_top_140_repair,excepted_endpoints,2869
+sre_top_140_repair,excepted_endpoints,2881
 sre_top_140_repair,exceptions,13
-sre_top_140_repair,hold_slack_ns,0.032508
+sre_top_140_repair,hold_slack_ns,0.042597
 sre_top_140_repair,max_delays_ns,10.71
 sre_top_140_repair,period_ns,7.14
-sre_top_140_repair,power_mw,176.054
-sre_top_140_repair,setup_slack_ns,0.108275
-sre_top_140_repair,synth_cells,30967
-sre_top_140_repair,timed_endpoints,24959
-sre_top_140_repair,wire_length_um,2.73348e+06
+sre_top_140_repair,power_mw,176.078
+sre_top_140_repair,setup_slack_ns,0.12552
+sre_top_140_repair,synth_cells,31754
+sre_top_140_repair,timed_endpoints,24983
+sre_top_140_repair,wire_length_um,2.63212e+06
 sre_top_140lp,bench_px_per_cycle,16
 sre_top_140lp,cell_area_um2,625391
 sre_top_140lp,core_area_um2,6.93144e+06

@@ -92,10 +92,12 @@ functional-top140repair` (bench, coverage, mutants); the top laid out again
 (DEF 14c229f6, flow slack +0.259 ns setup, +0.067 ns hold); the grade's
 partition signed off again with `--record` (SIGNOFF PASS, 29 checks).
 
-Open: the top's first `--record` run failed `crossings` on the new
-crossing, which is now listed (`--only crossings` passes); its second run
-was started and its result is in the run record only if it finished in
-this session. The own checks of the new top, CI from a fresh clone and the
+The top's first `--record` run failed `crossings` on the new crossing,
+which is now listed; its second run passed (SIGNOFF PASS, 31 checks, setup
++0.126 ns, hold +0.043 ns, 31,754 cells, 657,542 um2, 176.1 mW; rows in
+`runs/signoff.csv`, run at commit 5feee4d).
+
+Open: the own checks of the new top, CI from a fresh clone and the
 release run (`make -k signoff-1.3.2 SIGNOFF_FLAGS=--release`) have not been
 run. The targets table above stays that of release 1.3.1 until they have.
 Release 1.3.1 builds at commit 103665f.
