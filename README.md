@@ -14,7 +14,9 @@ strip along the north edge.
 Routed top of release 1.3.1 (DEF sha256 1322529e, commit 6b449c7), the
 same in CI's fresh clone and in its release run. The working checkout now
 builds release 1.3.2 at the same level (`make top140repair`, DEF 14c229f6);
-see Release 1.3.2 below.
+see Release 1.3.2 below, and its picture
+`doc/figures/sre_top140repair_1v3_2.png` (written by `make top140repair`
+from DEF 14c229f6).
 
 ## Targets and results
 
