@@ -963,14 +963,14 @@ Metal1, could not be reached by three new nets at once; 145 of the top's
 400 spares are so placed. The next change should expect to pass those
 over, as 1.3 did.
 
-Repairs (release 1.3.1)
------------------------
+Repairs (releases 1.3.1 and 1.3.2)
+----------------------------------
 
-Release 1.3.1 is release 1.3 with three faults of the RTL mended, and its
-top laid out again on the grade's partition. Function, ports, outline,
-pins, pin order, supply pins and ``ID`` (0x53524502) are 1.3's, and the
-top's abstract equals 1.2's (``make repair-abstract-same``). What the chip
-sees change:
+Release 1.3.1 is release 1.3 with three faults of the RTL mended, and
+release 1.3.2 is 1.3.1 with a fourth mended; each has its top laid out
+again on the grade's partition. Function, ports, outline, pins, pin order,
+supply pins and ``ID`` (0x53524502) are 1.3's, and the top's abstract
+equals 1.2's (``make repair-abstract-same``). What the chip sees change:
 
 * ``STATUS[0]`` stays 1 until the last line of the last frame has been
   issued, as the specification says. Firmware that waits for it before it
@@ -980,15 +980,19 @@ sees change:
   so it sees a core reset two or three ring cycles after the pin falls. A
   response that leaves before then carries the answer that the core gave
   before the reset (specification, section Resets).
+* From 1.3.2 on, a request that the node takes before it has seen a short
+  core reset and its release is answered BUSY and not performed, so a host
+  that sets the engine up afresh after a BUSY answer finds every register
+  at the value that it was told (section Clocks, resets and modes above).
 * A core reset of any length may be applied in simulation. The bus
   latency assertions at the end of ``sre_top`` no longer fire on a pulse
   shorter than two cycles.
-* The top is a new layout, so its scan chains, timing and views are its
-  own. The clock reaches the top's registers at 2.108 ns mean at the slow
-  corner and 0.908 ns at the fast one (1.3: 2.196 and 0.888 ns), since the
-  trunk is again built from inverters as in 1.3. The hand-off package is
-  built by ``make repair-handoff`` into ``build/handoff140repair`` and
-  checked like 1.2's.
+* The 1.3.2 top is a new layout, so its scan chains, timing and views are
+  its own. The clock reaches the top's registers at 2.158 ns mean at the
+  slow corner and 0.954 ns at the fast one (1.3: 2.196 and 0.888 ns;
+  ``make repair-clock-report``), since the trunk is again built from
+  inverters as in 1.3. The hand-off package is built by ``make
+  repair-handoff`` into ``build/handoff140repair`` and checked like 1.2's.
 
 Power and area recovery (release 1.4)
 -------------------------------------

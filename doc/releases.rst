@@ -7,9 +7,9 @@ design as first signed off. Every later release changes a released layout
 the way a block owner changes a design after hand-off: the stage scripts
 of a frozen release keep their content, so that every earlier release
 still rebuilds from this checkout, and the change stands in patches and
-stages of its own. Release 1.3.1 mends faults in the base RTL itself, and
+stages of its own. Releases 1.3.1 and 1.3.2 mend faults in the base RTL itself, and
 ``eco/base_1v0.patch`` takes ``rtl/``, ``model/`` and ``tb/`` back to the
-base from which 1.0 to 1.3 were built. Releases 1.0 to 1.3 were each
+base from which 1.0 to 1.3 were built. Releases 1.0 to 1.3.2 were each
 signed off by a release run from a fresh clone of their commit.
 
 Release 1.0
@@ -602,8 +602,8 @@ in every run, the two directed cases and four short core resets, within
 its twelve runs, and ``scripts/reset_fall_check.tcl`` holds the routed top
 to the rule that no ring flop takes the core reset's fall through logic.
 
-Release 1.3.1 builds from commit 6b449c7; later commits change documents
-only. ``make -k signoff-1.3.1 SIGNOFF_FLAGS=--release`` from a fresh clone
+Release 1.3.1 was released at commit 6b449c7, and commits up to 103665f
+change documents only; from 33213b3 on, ``rtl/`` holds 1.3.2's mend. ``make -k signoff-1.3.1 SIGNOFF_FLAGS=--release`` from a fresh clone
 of a8ca4cd, with an empty ``build/`` and HOME, rebuilt the 1.0 partition and
 top, the 1.1 ECO, the grade's partition and the 1.3.1 top, and gave SIGNOFF
 PASS for the partition, every own check, the equivalence proof, the bench
@@ -647,10 +647,42 @@ saw a short core reset was answered BUSY and still performed. After its
 own reset the core now performs no access until it has seen the node's copy
 of the reset low, the request low and the copy high again (commit 33213b3).
 The top is laid out again from the RTL at the level ``top140repair`` with
-1.3.1's settings on the grade's partition. Release 1.3.1 builds at commit
-103665f; ``repair/rtl_1v3_1.patch`` takes the mend back for
-``make repair-bench-1v3-1-rtl``, which must fail. Its sign-off is in
-progress (run record Release 1.3.2: BUSY answers after a short core reset).
+1.3.1's settings on the grade's partition (DEF 14c229f6). Release 1.3.1
+builds at commit 103665f; ``repair/rtl_1v3_1.patch`` takes the mend back
+for ``make repair-bench-1v3-1-rtl``, which must fail (run record Release
+1.3.2: BUSY answers after a short core reset).
+
+Release 1.3.2 is commit 593f61e; later commits change documents only.
+``make -k signoff-1.3.2 SIGNOFF_FLAGS=--release`` from a fresh clone of
+593f61e, with an empty ``build/`` and HOME, rebuilt the 1.0 partition and
+top, the grade's partition, the 1.2 top and the 1.3.2 top, and passed in
+38 minutes: SIGNOFF PASS for the partition (29 checks) and the top (31),
+scan shift, the four-state check, flat timing in its four sessions, the
+floorplan check, the reset fall check and its bad case, the equivalence
+proof, the bench on 1.3's and on 1.3.1's RTL, the clock report, the
+hand-off checks and the abstract against 1.2's. The clone's routed DEFs
+were those of the working checkout (1.3.2 top 14c229f6, grade partition
+7e6344d9, 1.2 top c9d659eb, 1.0 top d86e257f, 1.0 partition cbf04fcb).
+
+==========================  ===============  ===============
+top                         1.3.2            1.3.1
+==========================  ===============  ===============
+setup at sign-off, slow     +0.126 ns        +0.108 ns
+hold at sign-off, fast      +0.043 ns        +0.033 ns
+flat setup, functional      +0.093 ns        +0.050 ns
+flat hold, fast             +0.023 ns        +0.040 ns
+shift mode setup, slow      +0.732 ns        +1.364 ns
+clock at the registers      2.158, 0.954 ns  2.108, 0.908 ns
+power, workload             176.1 mW         176.1 mW
+static IR drop              0.16%            0.16%
+cell area                   657,542 um2      648,483 um2
+cells after synthesis       31,754           30,967
+==========================  ===============  ===============
+
+Closed in 1.3.2: the mend with a test that fails on 1.3.1's RTL and passes
+on 1.3.2's, the layout with its sign-off, own checks and hand-off. Open:
+the reset fall check reads functional mode only, and the four mutants that
+survive the grade's bench still survive.
 
 .. list-table::
    :header-rows: 1

@@ -92,20 +92,84 @@ cell area                   657,542 um2      648,483 um2
 cells after synthesis       31,754           30,967
 ==========================  ===============  ===============
 
+Release run
+-----------
+
+``make -k signoff-1.3.2 SIGNOFF_FLAGS=--release`` in a fresh clone of
+593f61e, with ``build/`` linked to an empty folder and an empty HOME,
+rebuilt the 1.0 partition and top, the grade's partition, the 1.3.2 top and
+the 1.2 top, and ran for 38 minutes with exit status 0. Its routed DEFs
+were those of the working checkout's runs: 1.3.2 top 14c229f6, grade
+partition 7e6344d9, 1.2 top c9d659eb, 1.0 top d86e257f, 1.0 partition
+cbf04fcb. Excerpts of its log:
+
+.. code-block:: text
+
+   SIGNOFF PASS sre_strip_140: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   figures: synth_cells=31754 cell_area_um2=6.5754e+05 power_mw=176.08 setup_slack_ns=0.12552 hold_slack_ns=0.042597
+   SIGNOFF PASS sre_top_140_repair: 31 passed; not applicable: lock, rebuilt, faults
+   PASS scan shift: 33 chains of sre_top
+   PASS four-state check: sre_top
+   PASS flat timing: slow func, fast func, slow shift, fast shift
+   check_floorplan: top final, 0 failed
+   RESET FALL CHECK: PASS                  (1.3.2 top)
+   RESET FALL CHECK: FAIL (70 flops)       (1.0 top, in the target that must fail)
+   PASS equivalence sre_top
+   PASS repair-bench-old-rtl: the bench fails on release 1.3's RTL in each run that holds a new check
+   core_reset: fails on 1.3.1's RTL: 12 writes answered BUSY and performed, first: [224228.0 ns]
+     ERROR: BACKGROUND write after a core reset of 0.30 ns at 0.20 of a ring cycle: answered BUSY,
+     yet the register reads 00416a55
+   PASS repair-bench-1v3-1-rtl: the bench fails on release 1.3.1's RTL
+   PASS clock report: top140repair slow, fast
+   PASS abstract, merged GDS, timing model (slow, typ, fast), constraints, listing   (hand-off checks)
+   PASS abstract comparison: outline 1729.92 x 4010.58 um, 350 signal pins with the same layers,
+     shapes and order, and the supply pins VDD and VSS with the same 2721 shapes
+
+``lock`` is not applicable in a clone outside the project's folder.
+
+Own checks
+----------
+
+Figures from the release run's own checks, with 1.3.1's from its run
+record:
+
+==================================  ===================  ===================
+check                               1.3.2                1.3.1
+==================================  ===================  ===================
+flat setup, slow, functional        +0.093 ns            +0.050 ns
+flat hold, fast, functional         +0.023 ns            +0.040 ns
+flat setup, slow, shift             +0.873 ns            +1.352 ns
+span bus, worst hop setup           +4.726 ns            +4.77 ns
+stall, worst hop setup              +4.130 ns            +2.73 ns
+top shift setup at sign-off         +0.732 ns            +1.364 ns
+clock at the registers, slow        2.158 ns mean        2.108 ns
+clock at the registers, fast        0.954 ns mean        0.908 ns
+skew at the registers, slow, fast   0.191, 0.095 ns      not in its record
+top utilization at placement        54.3%                53.6%
+scan chains                         33 top, 6 partition  the same
+==================================  ===================  ===================
+
+The worst flat setup path is the core reset's recovery, from
+``u_core_reset.released`` to ``u_disp_out.disp_sof``, as in 1.3.1. The
+worst top shift path at sign-off runs from ``rst_n`` to a partition's reset
+pin, which test mode passes straight through. Flat hold at the fast corner
+is +0.023 ns after the 50 ps uncertainty, 17 ps less than 1.3.1's; the
+flat report lists setup and removal paths but not the worst hold path,
+so that path was not read. At sign-off the fast corner's worst hold path
+is ``u_scheduler.bucket_head[5]`` into ``u_link``'s SRAM data input
+(+0.043 ns). The
+reset fall check found 150 ring registers, two synchronizer first stages
+(``u_ring_node.u_ack_sync.meta``, ``u_ring_node.u_core_sync.meta``) and
+the reset flop itself as the only flops that ``rst_n`` reaches on
+``ring_clk``.
+
+Working build
+-------------
+
 A check run started with ``LAYOUT_THREADS=2`` on the make command line
 changed the stage stamps, which hold the layout command, and so reran the
 stages of the grade's partition and of the 1.0 levels in the working
 ``build/`` while the sign-off ran; it was stopped. The partition's DEF came
 out the same (7e6344d9) and its GDS, which the sign-off runs read, was not
-rewritten. The working ``build/`` must be rebuilt at the pinned thread
-count before its own checks are run.
-
-Not run
--------
-
-In this session the own checks of the new top (flat timing with both bus
-bounds, scan shift, four-state, floorplan, equivalence, the reset fall
-check and its bad case, clock report, hand-off package and abstract) were
-not run, nor CI from a fresh clone, nor a release run. The gate-level bench
-runs of the sign-off command (``gatesim``) passed in the first ``--record``
-run.
+rewritten. The own checks were therefore run in the release run's fresh
+clone, at the pinned thread count.

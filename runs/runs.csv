@@ -53,3 +53,7 @@ release_1v3_1,top140repair,grt,-0.673,-4.075,0.100,605,,647255
 release_1v3_1,top140repair,final,0.326,0.000,0.060,,0,648483
 signoff_top140repair_record,top140repair,signoff,0.108,0.000,0.033,,0,648483
 release_1v3_1,top140repair,signoff,0.108,0.000,0.033,,0,648483
+release_1v3_2,top140repair,cts,0.199,0.000,0.100,,,644130
+release_1v3_2,top140repair,final,0.259,0.000,0.067,,0,657542
+signoff_top140repair_record_1v3_2,top140repair,signoff,0.126,0.000,0.043,,0,657542
+release_1v3_2,top140repair,signoff,0.126,0.000,0.043,,0,657542

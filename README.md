@@ -9,48 +9,46 @@ line and is placed four times in a column, and the top `sre_top`, which holds
 the display list, the scheduler, the span generator and the chip's ports in a
 strip along the north edge.
 
-<img src="doc/figures/sre_top140repair_small.png" alt="routed top of release 1.3.1: shared logic and its ten SRAMs in the north strip, four partitions below" width="210">
+<img src="doc/figures/sre_top140repair_1v3_2_small.png" alt="routed top of release 1.3.2: shared logic and its ten SRAMs in the north strip, four partitions below" width="210">
 
-Routed top of release 1.3.1 (DEF sha256 1322529e, commit 6b449c7), the
-same in CI's fresh clone and in its release run. The working checkout now
-builds release 1.3.2 at the same level (`make top140repair`, DEF 14c229f6);
-see Release 1.3.2 below, and its picture
-`doc/figures/sre_top140repair_1v3_2.png` (written by `make top140repair`
-from DEF 14c229f6).
+Routed top of release 1.3.2 (DEF sha256 14c229f6, commit 593f61e), the
+same in the working checkout, in CI's fresh clone and in the release run.
+Full size: `doc/figures/sre_top140repair_1v3_2.png`, written by `make
+top140repair`.
 
 ## Targets and results
 
-The figures are those of release 1.3.1, the 140 MHz grade at 7.14 ns with
-the repairs of the base RTL (run record Release 1.3.1: repairs of the base
-RTL), from its sign-off runs with `--record` and its own checks, at the
-commit named in Releases below. Its partition is release 1.2's. Release
-1.3's figures, from its release run (commit aee56df), stand beside them.
-The earlier releases' tables are in `doc/releases.rst`.
+The figures are those of release 1.3.2, the 140 MHz grade at 7.14 ns with
+the repairs of the base RTL (run record Release 1.3.2: BUSY answers after a
+short core reset), from its sign-off runs with `--record` and its release
+run from a fresh clone of commit 593f61e, which ran the own checks. Its
+partition is release 1.2's. Release 1.3.1's figures, from its own runs,
+stand beside them. The earlier releases' tables are in `doc/releases.rst`.
 
-| target | required | 1.3.1 (7.14 ns) | 1.3 | run |
+| target | required | 1.3.2 (7.14 ns) | 1.3.1 | run |
 |---|---|---|---|---|
-| core clock | 7.14 ns at the slow corner (1.08 V, 125 C), 250 ps uncertainty, 5% OCV | at sign-off: partition +0.249 ns (at least 0.1 asked), top +0.108 ns. Flat +0.050 ns in functional mode, on the core reset's recovery | partition +0.249 ns, top +0.263 ns. Flat +0.173 ns | `runs/signoff.csv`, `make repair-check-flat-timing` |
-| hold | 50 ps uncertainty, slow and fast | at sign-off, fast corner: partition +0.081 ns, top +0.033 ns. Flat +0.040 ns | partition +0.081 ns, top +0.047 ns. Flat +0.048 ns | `runs/signoff.csv`, `make repair-check-flat-timing` |
-| scan shift mode | 20 MHz, slow and fast | top +1.364 ns at sign-off, flat +1.352 ns setup and +0.040 ns hold | flat +1.310 ns setup | `runs/signoff.csv`, `make repair-check-flat-timing` |
-| span latency | beat in P3 at most 5 cycles after issue | 4 cycles, every hop at least +4.77 ns setup | 4 cycles, every hop at least +4.72 ns setup | `make repair-check-flat-timing` |
-| stall latency | issue held within 5 cycles | 5 cycles, every hop at least +2.73 ns setup | 5 cycles, every hop at least +2.27 ns setup | `make repair-check-flat-timing` |
+| core clock | 7.14 ns at the slow corner (1.08 V, 125 C), 250 ps uncertainty, 5% OCV | at sign-off: partition +0.249 ns (at least 0.1 asked), top +0.126 ns. Flat +0.093 ns in functional mode, on the core reset's recovery | partition +0.249 ns, top +0.108 ns. Flat +0.050 ns | `runs/signoff.csv`, `make repair-check-flat-timing` |
+| hold | 50 ps uncertainty, slow and fast | at sign-off, fast corner: partition +0.081 ns, top +0.043 ns. Flat +0.023 ns | partition +0.081 ns, top +0.033 ns. Flat +0.040 ns | `runs/signoff.csv`, `make repair-check-flat-timing` |
+| scan shift mode | 20 MHz, slow and fast | top +0.732 ns setup at sign-off (`rst_n` to a partition's reset pin), flat +0.873 ns setup and +0.023 ns hold | top +1.364 ns, flat +1.352 ns setup and +0.040 ns hold | `runs/signoff.csv`, `make repair-check-flat-timing` |
+| span latency | beat in P3 at most 5 cycles after issue | 4 cycles, every hop at least +4.73 ns setup | 4 cycles, every hop at least +4.77 ns setup | `make repair-check-flat-timing` |
+| stall latency | issue held within 5 cycles | 5 cycles, every hop at least +4.13 ns setup | 5 cycles, every hop at least +2.73 ns setup | `make repair-check-flat-timing` |
 | port budgets | AXI 3.6 ns, display stream 2.8 ns | met at sign-off in both modes | met | `signoff/sre_top_140.limits.toml` |
 | throughput | 16 pixels per cycle (goal `bench_px_per_cycle` >= 15.9) | 16 | 16 | `runs/signoff.csv` |
 | line budget | lines costed at `LINE_BUDGET` render within it, paced as the panel paces the display | largest `LINE_BUDGET` 4,437, budget run passes | the same | Budget run of the 140 MHz grade |
-| `STATUS[0]` | 1 until the last line of the last frame has been issued (specification, Register ring) | held: no read of 0 with an AXI burst open or more than four lines to show, in all twelve runs | falls up to four lines early, with image reads open | `make repair-bench-old-rtl`, sign-off `bench` |
-| short core reset | any length | pulses of 0.3 ns to 1.7 cycles in mid-traffic, registers at reset values and frames whole after each | the bus latency assertions fire | sign-off `bench` (`+test=core_reset`) |
-| ring node reset fall | no ring flop takes the fall of `rst_n` through logic | 2 synchronizer first stages, no other ring flop reached | 70 flops | `make repair-reset-fall repair-reset-fall-bad` |
-| clock at the top's registers | (no limit) the chip balances its clock to 1.3's | mean 2.108 ns slow, 0.908 ns fast | 2.196 ns and 0.888 ns | `make repair-clock-report clock-report-top140` |
+| `STATUS[0]` | 1 until the last line of the last frame has been issued (specification, Register ring) | held: no read of 0 with an AXI burst open or more than four lines to show, in all twelve runs | the same | `make repair-bench-old-rtl`, sign-off `bench` |
+| short core reset | any length; a request answered BUSY changes no register | pulses of 0.3 ns to 1.7 cycles in mid-traffic, registers at reset values and frames whole after each; 16 writes racing pulses of 0.3 ns to 3 cycles all answered BUSY and none performed | the same in mid-traffic; 12 of the 16 racing writes answered BUSY and still performed | sign-off `bench` (`+test=core_reset`), `make repair-bench-1v3-1-rtl` |
+| ring node reset fall | no ring flop takes the fall of `rst_n` through logic | 2 synchronizer first stages, no other ring flop reached | the same | `make repair-reset-fall repair-reset-fall-bad` |
+| clock at the top's registers | (no limit) the chip balances its clock to 1.3's | mean 2.158 ns slow, 0.954 ns fast | 2.108 ns and 0.908 ns | `make repair-clock-report clock-report-top140` |
 | outline | at most 7 mm2, about 1:2.5 (goal at most 6,945,000 um2) | 1,729.92 x 4,010.58 um, 6,937,983 um2, 1:2.32, equal to 1.1's | the same | `make repair-abstract-same`, `runs/signoff.csv` (`goals`) |
-| partition | 62% starting utilization (goal at most 1,168,000 um2) | 1,669.92 x 699.30 um as 1.1's, 68.3% at placement (ceiling 75%), top 53.6% | top 54.0% | `make repair-check-floorplan`, `runs/signoff.csv` |
+| partition | 62% starting utilization (goal at most 1,168,000 um2) | 1,669.92 x 699.30 um as 1.1's, 68.3% at placement (ceiling 75%), top 54.3% | top 53.6% | `make repair-check-floorplan`, `runs/signoff.csv` |
 | channels | at most 30 um | 30 um between partitions and at the sides, in 1.1's outlines | the same | `make repair-check-floorplan` |
 | layers | partition Metal1 to Metal5, grid on Metal5 and TopMetal1, top up to TopMetal2 | as required | as required | `signoff/*.limits.toml` |
-| static IR drop | partition 1.0%, top 1.5% | partition 0.20%, top 0.16% | partition 0.20%, top 0.14% | `runs/signoff.csv` (`ir`) |
-| power | (no limit) | partition 33.1 mW, top 176.1 mW with the partitions, on the workload | partition 33.1 mW, top 174.5 mW with the partitions | `runs/signoff.csv` |
-| cells | about 120,000 | 24,139 a partition and 30,967 at the top after synthesis | 24,139 and 31,684 | `runs/signoff.csv` |
-| testbench | self-checking, at most twelve runs | twelve runs with the new checks, `bench` 16 of 16 items, `gatesim` 24 of 24 | `bench` 16 of 16, `gatesim` 24 of 24 | sign-off `bench`, `gatesim` |
-| mutants, coverage | 26 of 30 and 14 of 20 in control, 90% of lines and branches | top: mutants 28 and 18, 99.4% of lines, 98.8% of branches | top: mutants 28 and 18, 99.1% and 98.6% | sign-off `mutants`, `coverage` |
-| equivalence | last netlist equal to the RTL | the routed top proved against the repaired RTL, the partition's against the grade's | the ECO's routed top against its patched RTL | `make equivalence-top140repair equivalence-strip140` |
+| static IR drop | partition 1.0%, top 1.5% | partition 0.20%, top 0.16% | the same | `runs/signoff.csv` (`ir`) |
+| power | (no limit) | partition 33.1 mW, top 176.1 mW with the partitions, on the workload | the same | `runs/signoff.csv` |
+| cells | about 120,000 | 24,139 a partition and 31,754 at the top after synthesis | 24,139 and 30,967 | `runs/signoff.csv` |
+| testbench | self-checking, at most twelve runs | twelve runs with the new checks, `bench` 16 of 16 items, `gatesim` 24 of 24 | the same | sign-off `bench`, `gatesim` |
+| mutants, coverage | 26 of 30 and 14 of 20 in control, 90% of lines and branches | top: mutants 28 and 18, 99.4% of lines, 98.8% of branches | the same | sign-off `mutants`, `coverage` |
+| equivalence | last netlist equal to the RTL | the routed top proved against the repaired RTL, the partition's against the grade's | the same | `make equivalence-top140repair equivalence-strip140` |
 | scan | chains of at most 1,000 flops | 6 partition chains and 33 top chains shift their length | the same | `make repair-check-scan` |
 | drop-in for 1.1 to 1.3 | ports, pins, pin order and outline as 1.1's | outline, the 350 signal pins, pin order and the 2,721 supply pin shapes equal to 1.2's, and so to 1.1's and 1.3's | the same | `make repair-abstract-same`, sign-off `frozen` |
 
@@ -58,6 +56,7 @@ The earlier releases' tables are in `doc/releases.rst`.
 
 | release | commit | what | run |
 |---|---|---|---|
+| 1.3.2 | 593f61e | 1.3.1 with one more fault of the base RTL mended: a write that the ring node answers BUSY after a short core reset is no longer performed. The top laid out again from the RTL on 1.2's partition with 1.1's pins | Release 1.3.2: BUSY answers after a short core reset |
 | 1.3.1 | 6b449c7 | 1.3 with three faults of the base RTL mended: `STATUS[0]` held until the last line has been issued, the bus latency assertions quiet on a core reset shorter than two cycles, and the fall of the core reset synchronized in the ring node. The top laid out again on 1.2's partition with 1.1's pins, its clock trunk as 1.3's | Release 1.3.1: repairs of the base RTL |
 | 1.3 | aee56df | the 140 MHz grade reads `ID` = 0x53524502: a metal-only ECO of 1.2's routed top from 15 of its spare cells, on Metal1 to Metal5 and their vias | Release 1.3 from a clean checkout, Release 1.3 ECO: the grade's engine ID |
 | 1.2 | fba1284 | the 140 MHz speed grade of 1.1, a drop-in for the chip: both levels laid out again and signed off at 7.14 ns, with the top's outline, pins, pin order and supply straps as 1.1's (first cut 8ce09cc, whose top had three `VDD` shapes other than 1.1's) | Release 1.2 from a clean checkout |
@@ -66,18 +65,22 @@ The earlier releases' tables are in `doc/releases.rst`.
 
 Only SIGNOFF PASS counts as signed off. Every level of releases 1.0 to 1.3
 reached it in a release run from a fresh clone of the release's commit, and
-`signoff/pending` is empty: no item of any level fails. Both levels of release 1.3.1 reached it in its
-own release run, `make -k signoff-1.3.1 SIGNOFF_FLAGS=--release` from a
-fresh clone of its commit with an empty `build/` and HOME (run record Release 1.3.1:
-repairs of the base RTL); that target is `signoff-1.3.2` from commit 9c87b54 on. The full release run of 1.0 to 1.4 was not run
+`signoff/pending` is empty: no item of any level fails. Both levels of
+releases 1.3.1 and 1.3.2 reached it in their own release runs, `make -k
+signoff-1.3.1` and `make -k signoff-1.3.2` with `SIGNOFF_FLAGS=--release`,
+each from a fresh clone of its commit with an empty `build/` and HOME (run
+records Release 1.3.1: repairs of the base RTL, and Release 1.3.2: BUSY
+answers after a short core reset). Release 1.3.1 builds at commit 103665f;
+from commit 9c87b54 on, the target `signoff-1.3.2` and the level
+`top140repair` build 1.3.2. The full release run of 1.0 to 1.4 was not run
 again.
 Releases 1.0 to 1.3 still build from this checkout as they were released:
 `eco/base_1v0.patch` takes the repaired `rtl/`, `model/` and `tb/` back to
 their base, and their six routed DEFs rebuilt byte for byte. The ECO stages
-of 1.1 and 1.3 in `eco/` build those releases; 1.3.1 and 1.4 do not use the
+of 1.1 and 1.3 in `eco/` build those releases; 1.3.1, 1.3.2 and 1.4 do not use the
 1.3 stage (`eco/id_*`), which built release 1.3 at commit aee56df.
 
-## Release 1.3.2, in progress
+## Release 1.3.2
 
 Release 1.3.2 is 1.3.1 with one more fault of the base RTL mended (issue:
 a write that the ring node takes just before it sees a short core reset was
@@ -86,29 +89,30 @@ performs no access until it has seen the node's copy of the reset low, the
 request low and the copy high again (commit 33213b3; specification, section
 Resets). Run record: Release 1.3.2: BUSY answers after a short core reset.
 
-Closed so far: the mend in `rtl/` and so in release 1.4's sources; the
-bench's `core_reset` run with sixteen writes racing short core resets,
-which fails on 1.3.1's RTL (`make repair-bench-1v3-1-rtl`, 12 writes
-answered BUSY and performed) and passes on 1.3.2's; `make
-functional-top140repair` (bench, coverage, mutants); the top laid out again
-(DEF 14c229f6, flow slack +0.259 ns setup, +0.067 ns hold); the grade's
-partition signed off again with `--record` (SIGNOFF PASS, 29 checks).
+Closed: the mend in `rtl/` and so in release 1.4's sources; the bench's
+`core_reset` run with sixteen writes racing short core resets, which fails
+on 1.3.1's RTL (`make repair-bench-1v3-1-rtl`, 12 writes answered BUSY and
+performed) and passes on 1.3.2's; the top laid out again (DEF 14c229f6);
+the sign-off command with `--record` on both levels (partition SIGNOFF PASS
+with 29 checks, top SIGNOFF PASS with 31 at commit 5feee4d, rows in
+`runs/signoff.csv`); the release run `make -k signoff-1.3.2
+SIGNOFF_FLAGS=--release` from a fresh clone of commit 593f61e, with an
+empty `build/` and HOME, which passed in 38 minutes: both sign-off runs, scan shift (33
+chains), the four-state check, flat timing in all four sessions with both
+bus bounds, the floorplan check, the reset fall check and its bad case
+(70 flops on the 1.0 top), equivalence of the routed top, the bench on
+1.3's and on 1.3.1's RTL, the clock report, the hand-off package with its
+checks, and the abstract against 1.2's. The figures are in the targets
+table above.
 
-The top's first `--record` run failed `crossings` on the new crossing,
-which is now listed; its second run passed (SIGNOFF PASS, 31 checks, setup
-+0.126 ns, hold +0.043 ns, 31,754 cells, 657,542 um2, 176.1 mW; rows in
-`runs/signoff.csv`, run at commit 5feee4d).
-
-Open: the own checks of the new top, CI from a fresh clone and the
-release run (`make -k signoff-1.3.2 SIGNOFF_FLAGS=--release`) have not been
-run. The targets table above stays that of release 1.3.1 until they have.
-Release 1.3.1 builds at commit 103665f.
+CI from a fresh clone: see Open items below for what it routes and gates,
+and the run record for its result.
 
 ## Release 1.4, in progress
 
 Release 1.4 lays the grade out again for power (run record Release 1.4:
-power and area recovery of the grade). It waits until 1.3.1 is closed. Its
-sources now carry the repairs of 1.3.1, but the layouts and figures below
+power and area recovery of the grade). It is deferred. Its
+sources now carry the repairs of 1.3.1 and 1.3.2, but the layouts and figures below
 were made before them. Its RTL gates 4,365 of the top's
 5,146 flops and 330 more a partition, loads the SRAM capture registers
 only after a read and quiets idle SRAM ports. Every port of `sre_top`
@@ -176,8 +180,8 @@ so 1.4 is not released. Pictures:
   hand-off, which `make -k signoff` runs.
 - Four mutants survive the grade's bench, and so the 1.3 bench, which
   changes only the expected `ID` (run record Release 1.3 ECO: the grade's
-  engine ID, section Weaknesses). The 1.3.1 bench adds only the checks of
-  its repairs, and no test for them yet.
+  engine ID, section Weaknesses). The 1.3.1 and 1.3.2 benches add only the checks
+  of their repairs, and no test kills those four yet.
 - The reset fall check reads functional mode only. In test mode the
   synchronizers pass `rst_n` straight through and the tester drives it.
 - In the bench's case with two full-width images, image bursts were still
@@ -203,7 +207,7 @@ scripts' platform in `$FLOW_HOME`.
 | `make strip140lp top140lp`, `make -k signoff-1.4` | release 1.4's layouts (after `make strip top bgr`), then its sign-off runs, own checks, port traces, equivalence and hand-off |
 | `make -k signoff-1.3` | release 1.3 alone: the sign-off command on its top, its own checks, bench runs, equivalence, mask comparison and hand-off, after the grade's layouts |
 | `.ci/run` | CI's test command, ending on a pass and fail count |
-| `make handoff handoff-check`, `make g140-handoff g140-handoff-check`, `make id-handoff id-handoff-check`, `make repair-handoff repair-handoff-check` | the hand-off packages of 1.1, 1.2, 1.3 and 1.3.1 and their checks |
+| `make handoff handoff-check`, `make g140-handoff g140-handoff-check`, `make id-handoff id-handoff-check`, `make repair-handoff repair-handoff-check` | the hand-off packages of 1.1, 1.2, 1.3 and 1.3.2 and their checks |
 
 ## Documents
 
@@ -218,5 +222,5 @@ lists, the hand-off package, sign-off and every make target, is in
 - `doc/integration.rst`: notes for chip integration: pins, budgets, clocks and resets, power feed, fill, scan and the hand-off views
 - `doc/design_review.rst`: the review table
 - `eco/`: the patches and ECO stages of releases 1.1 and 1.3, and the patch that takes the base back for releases 1.0 to 1.3
-- `repair/`: the build, checks and hand-off of release 1.3.1
+- `repair/`: the build, checks and hand-off of release 1.3.2, and the bench on 1.3.1's RTL
 - `runs/`: the run table and a record of each run that decided something
