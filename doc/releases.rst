@@ -663,6 +663,8 @@ proof, the bench on 1.3's and on 1.3.1's RTL, the clock report, the
 hand-off checks and the abstract against 1.2's. The clone's routed DEFs
 were those of the working checkout (1.3.2 top 14c229f6, grade partition
 7e6344d9, 1.2 top c9d659eb, 1.0 top d86e257f, 1.0 partition cbf04fcb).
+CI from a fresh clone of 3045484 with an empty HOME passed 41 of 41 steps
+in 1,745 s.
 
 ==========================  ===============  ===============
 top                         1.3.2            1.3.1

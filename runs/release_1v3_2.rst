@@ -163,6 +163,19 @@ reset fall check found 150 ring registers, two synchronizer first stages
 the reset flop itself as the only flops that ``rst_n`` reaches on
 ``ring_clk``.
 
+CI
+--
+
+``.ci/run`` from a fresh clone of 3045484 (the documents of the release
+run, with 593f61e's sources and rules), with an empty HOME, passed 41 of 41
+steps in 1,745 s, the flow gate on every level that it routes (1.0
+partition and top, 1.1 ECO, grade partition, 1.3.2 top, 1.4 partition)
+among them. Its 1.3.2 top had DEF 14c229f6 and its grade partition
+7e6344d9, as the working checkout. An earlier start of the same run, under
+``env -i`` with only PATH and HOME, failed 38 of 41 steps at once on the
+unset ``FLOW_HOME`` and ``PDK_ROOT``, which the README names as the
+machine's settings; it judged nothing of the design.
+
 Working build
 -------------
 

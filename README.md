@@ -105,8 +105,11 @@ bus bounds, the floorplan check, the reset fall check and its bad case
 checks, and the abstract against 1.2's. The figures are in the targets
 table above.
 
-CI from a fresh clone: see Open items below for what it routes and gates,
-and the run record for its result.
+CI (`.ci/run`) from a fresh clone of commit 3045484 with an empty HOME
+passed 41 of 41 steps in 1,745 s, with the flow gate on every level that it
+routes; its 1.3.2 top had the same DEF (14c229f6).
+
+Open in 1.3.2: the weaknesses listed under Open items below.
 
 ## Release 1.4, in progress
 
@@ -172,9 +175,9 @@ so 1.4 is not released. Pictures:
   (`scan_en` reaches its 5,110 loads through 918 buffers, up to 34 deep).
   They met timing but moved by a whole nanosecond on a small upstream change.
 - CI routes the 1.0 partition and top, the 1.1 ECO, the grade's partition,
-  the 1.3.1 top and the 1.4 partition, and runs the flow gate on each, with
-  their early checks and equivalence proofs (40 steps in 1,569 s from a
-  fresh clone of f118946 with an empty HOME). It leaves out the 1.2 and 1.3
+  the 1.3.2 top and the 1.4 partition, and runs the flow gate on each, with
+  their early checks and equivalence proofs (41 steps in 1,745 s from a
+  fresh clone of 3045484 with an empty HOME). It leaves out the 1.2 and 1.3
   tops, the 1.4 top (which no longer builds), every whole sign-off run, scan
   shift, flat timing, clock reports, mask comparison, the port traces and
   hand-off, which `make -k signoff` runs.
