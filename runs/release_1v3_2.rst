@@ -186,3 +186,7 @@ stages of the grade's partition and of the 1.0 levels in the working
 out the same (7e6344d9) and its GDS, which the sign-off runs read, was not
 rewritten. The own checks were therefore run in the release run's fresh
 clone, at the pinned thread count.
+Afterwards ``make strip top bgr strip140 top140repair`` rebuilt the
+working ``build/`` at the pinned thread count, with the same DEFs: 1.0
+partition cbf04fcb, 1.0 top d86e257f, 1.1 ECO 979c5b0b, grade partition
+7e6344d9, 1.3.2 top 14c229f6.
