@@ -153,11 +153,11 @@ The worst flat setup path is the core reset's recovery, from
 ``u_core_reset.released`` to ``u_disp_out.disp_sof``, as in 1.3.1. The
 worst top shift path at sign-off runs from ``rst_n`` to a partition's reset
 pin, which test mode passes straight through. Flat hold at the fast corner
-is +0.023 ns after the 50 ps uncertainty, 17 ps less than 1.3.1's; the
-flat report lists setup and removal paths but not the worst hold path,
-so that path was not read. At sign-off the fast corner's worst hold path
-is ``u_scheduler.bucket_head[5]`` into ``u_link``'s SRAM data input
-(+0.043 ns). The
+is +0.023 ns after the 50 ps uncertainty, 17 ps less than 1.3.1's, on the
+input path from ``axi_rdata[20]`` to ``u_axi_rd.entry[1][20]`` under the
+constraints' minimum input delay of 0 ns on the AXI port. At sign-off the fast
+corner's worst hold path is ``u_scheduler.bucket_head[5]`` into
+``u_link``'s SRAM data input (+0.043 ns). The
 reset fall check found 150 ring registers, two synchronizer first stages
 (``u_ring_node.u_ack_sync.meta``, ``u_ring_node.u_core_sync.meta``) and
 the reset flop itself as the only flops that ``rst_n`` reaches on
