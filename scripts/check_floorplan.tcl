@@ -14,6 +14,10 @@ set max_channel 30.0
 set max_chain 1000
 set own_chains [dict get {strip 6 top 9} $level]
 set legal_orientations {R0 MX MY R180}
+# The kit's SRAM layouts draw NWell and Metal1 to Metal4 up to or just inside
+# their outline, so blocks stand apart by at least the widest spacing rule
+# between such shapes: NW.b1, 1.8 um of PWell between wells of different nets.
+set min_block_space 1.8
 set top_layer [dict get {strip Metal5 top TopMetal2} $level]
 set pin_sides [dict get {
   strip {
@@ -88,6 +92,25 @@ for {set i 0} {$i < [llength $blocks]} {incr i} {
       verdict overlap 0 "[[lindex $blocks $i] getName] and [[lindex $blocks $j] getName]"
     }
   }
+}
+# Space between blocks: the larger of the gaps across x and across y
+set closest {}
+for {set i 0} {$i < [llength $blocks]} {incr i} {
+  for {set j [expr {$i + 1}]} {$j < [llength $blocks]} {incr j} {
+    set a [[lindex $blocks $i] getBBox]
+    set b [[lindex $blocks $j] getBBox]
+    set dx [expr {max([$b xMin] - [$a xMax], [$a xMin] - [$b xMax])}]
+    set dy [expr {max([$b yMin] - [$a yMax], [$a yMin] - [$b yMax])}]
+    set space [um [expr {max($dx, $dy)}]]
+    if {$closest eq "" || $space < [lindex $closest 0]} {
+      set closest [list $space [[lindex $blocks $i] getName] [[lindex $blocks $j] getName]]
+    }
+  }
+}
+if {$closest ne ""} {
+  lassign $closest space first second
+  verdict block_space [expr {$space >= $min_block_space - 1e-6}] \
+    "closest blocks $first and $second, $space um apart, at least $min_block_space um"
 }
 
 # Channels between stacked partitions and along the side edges

@@ -26,7 +26,7 @@ set sram_height [microns [$sram_master getHeight]]
 set cell_area [standard_cell_area $scan_map]
 
 set width [snap_up [expr {2 * $sram_width + $corridor_width}] $site_width]
-set keep_out [expr {2 * ($sram_width + $macro_halo) * (2 * $sram_height + 2 * $macro_halo)}]
+set keep_out [expr {2 * ($sram_width + $macro_halo) * (2 * $sram_height + $sram_gap + 2 * $macro_halo)}]
 set height [snap_up [expr {($cell_area / $target_utilization + $keep_out) / $width}] $row_height]
 if {[info exists fixed_outline]} {
   lassign $fixed_outline width height
@@ -36,13 +36,13 @@ make_kit_tracks
 
 # Line-buffer SRAMs
 # Lanes 0 and 1 form the upper row, mirrored so that their pins face north,
-# and lanes 2 and 3 the lower row with pins facing south. The rows sit back
-# to back against the west and east edges. The rows south of them hold only
+# and lanes 2 and 3 the lower row with pins facing south. The rows stand
+# back to back, the SRAM gap apart, against the west and east edges. The rows south of them hold only
 # lanes 2 and 3, and the rows north of them the rest, each in proportion to
 # its cell area.
-set free_rows [expr {$height - 2 * $sram_height - 2 * $macro_halo}]
+set free_rows [expr {$height - 2 * $sram_height - $sram_gap - 2 * $macro_halo}]
 set lower [snap_down [expr {$south_share * $free_rows + $macro_halo}] $row_height]
-set upper [expr {$lower + $sram_height}]
+set upper [expr {$lower + $sram_height + $sram_gap}]
 set east [expr {$width - $sram_width}]
 set sites [list [list 0 $upper MX] [list $east $upper MX] [list 0 $lower R0] [list $east $lower R0]]
 foreach sram $srams location $sites {

@@ -17,6 +17,17 @@ set corridor_density 20
 # 455,000 um2, with their logic).
 set south_share 0.25
 set macro_halo 10.0
+# The kit's SRAM layouts draw NWell, Metal3 and Metal4 up to their outline
+# and Metal2 0.03 um inside it, so two SRAMs placed back to back break NW.b
+# (NWell space, 0.62 um) and M2.b (Metal2 space, 0.21 um). The two SRAM
+# rows stand one row height apart, more than the 1.8 um that NW.b1 asks
+# between wells of different nets.
+set sram_gap 3.78
+# The outline frozen with the RTL (the specification's goal of at most
+# 1,168,000 um2). It came from the 62% starting utilization before the SRAM
+# gap, which the floorplan now counts in the keep-out: at this outline the
+# start is 62.3%.
+set fixed_outline {1669.92 699.30}
 set north_pins_layer(span) Metal4
 set north_pins_layer(chain) Metal2
 set span_pin_pitch 0.96

@@ -37,7 +37,7 @@ lassign [master_size [lindex $links 0]] link_width link_height
 # their rows do not count for the strip's logic.
 set width [snap_up [expr {$partition_width + 2 * $side_channel}] $site_width]
 set column_top [expr {$foot_channel + 4 * $partition_height + 4 * $stack_channel}]
-set east_column [expr {$io_band + 2 * $staging_height + $logic_channel + $bucket_height + $link_height + $logic_channel}]
+set east_column [expr {$io_band + 2 * $staging_height + $logic_channel + $bucket_height + $link_height + $logic_channel + 2 * $sram_gap}]
 set sram_area 0.0
 foreach inst [concat $headers $staging $buckets $links] {
   lassign [master_size $inst] w h
@@ -66,9 +66,11 @@ foreach inst $partitions {
 
 # SRAM columns
 # Every SRAM has its pins on one long edge. Header stores stand in a west
-# column and staging, bucket and link SRAMs in an east one. Pairs sit back to
-# back, and each pin edge faces a band of logic: the I/O band under the north
-# edge, a logic channel, or the strip's own rows below the columns.
+# column and staging, bucket and link SRAMs in an east one. Pairs stand back
+# to back, the SRAM gap apart, and each pin edge faces a band of logic: the
+# I/O band under the north edge, a logic channel, or the strip's own rows
+# below the columns. Buckets and links stand side by side, the SRAM gap
+# across apart.
 proc place_sram {inst x y orientation} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
@@ -76,23 +78,23 @@ proc place_sram {inst x y orientation} {
 
 set y [expr {$height - $io_band - $header_height}]
 place_sram [lindex $headers 0] 0 $y MX
-set y [expr {$y - $header_height}]
+set y [expr {$y - $sram_gap - $header_height}]
 place_sram [lindex $headers 1] 0 $y R0
 set y [expr {$y - $logic_channel - $header_height}]
 place_sram [lindex $headers 2] 0 $y MX
-set y [expr {$y - $header_height}]
+set y [expr {$y - $sram_gap - $header_height}]
 place_sram [lindex $headers 3] 0 $y R0
 
 set x [expr {$width - $staging_width}]
 set y [expr {$height - $io_band - $staging_height}]
 place_sram [lindex $staging 0] $x $y MX
-set y [expr {$y - $staging_height}]
+set y [expr {$y - $sram_gap - $staging_height}]
 place_sram [lindex $staging 1] $x $y R0
 set y [expr {$y - $logic_channel - $bucket_height}]
-place_sram [lindex $buckets 0] [expr {$width - 2 * $bucket_width}] $y MX
+place_sram [lindex $buckets 0] [expr {$width - 2 * $bucket_width - $sram_gap_x}] $y MX
 place_sram [lindex $buckets 1] [expr {$width - $bucket_width}] $y MX
-set y [expr {$y - $link_height}]
-place_sram [lindex $links 0] [expr {$width - 2 * $link_width}] $y R0
+set y [expr {$y - $sram_gap - $link_height}]
+place_sram [lindex $links 0] [expr {$width - 2 * $link_width - $sram_gap_x}] $y R0
 place_sram [lindex $links 1] [expr {$width - $link_width}] $y R0
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -37,6 +37,14 @@ set foot_channel 30.0
 set io_band 60.0
 set logic_channel 60.0
 set macro_halo 10.0
+# The kit's SRAM layouts draw NWell and Metal4 up to their long edges,
+# Metal2 0.025 to 0.03 um inside, and NWell, Metal1 and Metal3 up to or
+# 0.06 um inside their short edges. Two SRAMs that abut break NW.b, M1.b
+# and M2.b, so pairs stand back to back a row height apart, and side by
+# side eight sites apart, more than the 1.8 um that NW.b1 asks between
+# wells of different nets.
+set sram_gap 3.78
+set sram_gap_x 3.84
 set pin_layers {-hor_layers Metal3 -ver_layers {Metal2 Metal4}}
 # The core stops one row short of the north edge, so that the last rail
 # and the ends of the straps keep clear of the pins there.
