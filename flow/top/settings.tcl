@@ -46,6 +46,11 @@ set macro_halo 10.0
 set sram_gap 3.78
 set sram_gap_x 3.84
 set pin_layers {-hor_layers Metal3 -ver_layers {Metal2 Metal4}}
+# The outline of the released top of releases 1.0 and 1.1, which the chip
+# plan holds and the later releases keep. Sized from the cell area, the
+# strip comes out one row taller since the SRAM gap moved the partition's
+# views, which the top's synthesis reads.
+set fixed_outline {1729.92 4010.58}
 # The core stops one row short of the north edge, so that the last rail
 # and the ends of the straps keep clear of the pins there.
 set north_margin 3.78

@@ -115,6 +115,64 @@ proc supply_inside {sbox x1 y1 x2 y2} {
   return [expr {[$sbox xMin] >= $x1 && [$sbox xMax] <= $x2 && [$sbox yMin] >= $y1 && [$sbox yMax] <= $y2}]
 }
 
+# A TopMetal1 strap under a removed via to TopMetal2 that is left with no
+# via up, and whose vias down reach only Metal5 inside its own outline,
+# joins nothing: the grid drew it for that via alone, as a short strap
+# where a partition cuts a rail's straps off. It goes, with those vias and
+# Metal5 pieces. A strap that reaches further stays.
+proc drop_idle_topmetal1 {net box} {
+  lassign $box bx1 by1 bx2 by2
+  set topmetal1 [[ord::get_db_tech] findLayer TopMetal1]
+  set metal5 [[ord::get_db_tech] findLayer Metal5]
+  foreach pair [supply_stripes $net $topmetal1] {
+    set strap [lindex $pair 0]
+    set x1 [$strap xMin]
+    set y1 [$strap yMin]
+    set x2 [$strap xMax]
+    set y2 [$strap yMax]
+    if {$x1 > $bx2 || $x2 < $bx1 || $y1 > $by2 || $y2 < $by1} {
+      continue
+    }
+    set up 0
+    foreach via [supply_vias $net TopMetal2] {
+      if {[$via xMin] <= $x2 && [$via xMax] >= $x1 && [$via yMin] <= $y2 && [$via yMax] >= $y1} {
+        set up 1
+      }
+    }
+    if {$up} {
+      continue
+    }
+    set inside {}
+    set reaches 0
+    foreach via [supply_vias $net TopMetal1] {
+      if {[$via xMin] > $x2 || [$via xMax] < $x1 || [$via yMin] > $y2 || [$via yMax] < $y1} {
+        continue
+      }
+      lappend inside $via
+      foreach below [supply_stripes $net $metal5] {
+        set piece [lindex $below 0]
+        if {[$piece xMin] > [$via xMax] || [$piece xMax] < [$via xMin] || [$piece yMin] > [$via yMax] || [$piece yMax] < [$via yMin]} {
+          continue
+        }
+        if {[$piece xMin] < $x1 || [$piece xMax] > $x2 || [$piece yMin] < $y1 || [$piece yMax] > $y2} {
+          set reaches 1
+        } else {
+          lappend inside $piece
+        }
+      }
+    }
+    if {$reaches} {
+      continue
+    }
+    puts "supply: [$net getName] TopMetal1 strap ([supply_microns $x1], [supply_microns $y1])-([supply_microns $x2], [supply_microns $y2])\
+      removed, with [llength [lsort -unique $inside]] vias and Metal5 pieces under it: it joined only the removed via"
+    foreach shape [lsort -unique $inside] {
+      odb::dbSBox_destroy $shape
+    }
+    odb::dbSBox_destroy $strap
+  }
+}
+
 # TopMetal2: each strap of the net to the reference's segments, dropping the
 # vias up to it that no segment covers then
 proc copy_topmetal2_straps {block net straps} {
@@ -169,7 +227,9 @@ proc copy_topmetal2_straps {block net straps} {
       }
       if {!$covered} {
         puts "supply: [$net getName] via to TopMetal2 at ([supply_microns [$sbox xMin]], [supply_microns [$sbox yMin]]) removed with the strap end"
+        set box [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
         odb::dbSBox_destroy $sbox
+        drop_idle_topmetal1 $net $box
       }
     }
     incr changed
