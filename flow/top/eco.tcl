@@ -121,7 +121,25 @@ if {[info exists remove_idle_clock_buffers]} {
 # Sign-off reads more slew on a few long routed nets than the flow's own
 # extraction does. Each listed driver takes the listed master in place:
 # fill comes out, every other cell is locked while the resized ones are
-# legalized, and the nets on their pins are routed again.
+# legalized, and the nets on their pins are routed again. A driver is
+# named as an instance, or as load:INSTANCE/PIN, the driver of the net on
+# that pin, since repair buffers are named anew by each layout.
+proc eco_driver {block name} {
+  if {![string match load:* $name]} {
+    return [$block findInst $name]
+  }
+  set load [$block findITerm [string range $name 5 end]]
+  if {$load eq "NULL" || [$load getNet] eq "NULL"} {
+    return NULL
+  }
+  foreach iterm [[$load getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
 if {[info exists eco_resize]} {
   remove_fillers
   set locked {}
@@ -133,7 +151,7 @@ if {[info exists eco_resize]} {
   }
   set resized {}
   foreach {name master_name} $eco_resize {
-    set inst [$block findInst $name]
+    set inst [eco_driver $block $name]
     set master [[ord::get_db] findMaster $master_name]
     if {$inst eq "NULL" || $master eq "NULL"} {
       error "eco: cannot resize $name to $master_name"

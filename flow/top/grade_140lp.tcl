@@ -38,9 +38,6 @@ set planned_trees {
 }
 
 # routing ECO
-# The nets that sign-off read over the slew limit on this top: scan
-# enable's 1.4 mm run to the first partition (1.45 ns), and two repair
-# buffers' nets in the scheduler (1.10 and 1.04 ns). The flow's own
-# extraction gave the first two 0.47 and 0.90 ns.
-set eco_resize {tree_scan_en_sre_strip_1_0 sg13g2_buf_16 load_slew18395 sg13g2_buf_8
-  load_slew18396 sg13g2_buf_8}
+# Scan enable's 1.4 mm run to the first partition, which sign-off read at
+# 1.45 ns of slew where the flow's own extraction gave 0.47 ns.
+set eco_resize {tree_scan_en_sre_strip_1_0 sg13g2_buf_16}
