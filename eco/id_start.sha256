@@ -1,3 +1,3 @@
-# sha256 of release 1.2's final DEFs from the release run of release 1.2 (fba1284), written by make id-start-sums
-c9d659ebc3f0f97b0f8e47c139d80b685dbf57292fd530db34165e2e933919b7  top
-7e6344d91d48cd75da0980d42dd9032b6c8a21987ca8fe1a9ebcf545d450ddf8  partition
+# sha256 of release 1.2's final DEFs from the layouts of commit 99242a0, with the SRAM gap, written by make id-start-sums
+0c99c6ec4979ad0596443d4afa4b7de1a01687c9e54c60cdec6d9e3231800264  top
+1980d5897bf2ba49f922a2cbfce5f3a0139b03e29e539459a63ae1b522c174d1  partition
