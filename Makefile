@@ -145,23 +145,23 @@ functional: $(addprefix functional-,$(LEVELS))
 # partition and top and the 1.1 ECO, whose routed pins every later top
 # takes, and the partitions of the grade and of release 1.4. Then, side by
 # side, release 1.3.2's top with its early checks, floorplan check, flow
-# gate, equivalence proof and reset fall check, and the checks of the 1.0
-# and 1.1 layouts and of both partitions. Every level that CI routes passes
-# the flow gate. The 1.2 and 1.3 layouts are left to the release run, which
-# builds and signs them off. Release 1.4's top is left out while 1.4 waits:
-# its routing ECO names cells of its layout from before the repairs, which
-# the repaired netlist no longer has.
+# gate, equivalence proof, reset fall check and DRC where its SRAMs meet,
+# and the checks of the 1.0 and 1.1 layouts and of both partitions, the
+# grade's with the DRC where its SRAMs meet. The functional lane also runs
+# that DRC's bad case. Every level that CI routes passes the flow gate.
+# The 1.2 and 1.3 layouts are left to the release run, which builds and
+# signs them off, and release 1.4's top to make signoff, while 1.4 waits.
 CI_FUNCTIONAL := functional-strip functional-top functional-top140repair repair-bench-old-rtl repair-bench-1v3-1-rtl \
-	g140-budget-bench g140-check-xcheck id-bench id-bench-old-rtl
+	g140-budget-bench g140-check-xcheck id-bench id-bench-old-rtl edge-drc-bad
 CI_BASE_LAYOUTS := strip top bgr
 CI_PARTITIONS := strip140 strip140lp
 CI_REPAIR := after-lane-2 after-lane-3 top140repair early-top140repair top140repair-check-floorplan \
-	gate-top140repair equivalence-top140repair repair-reset-fall repair-reset-fall-bad
+	gate-top140repair equivalence-top140repair repair-reset-fall repair-reset-fall-bad edge-drc-top140repair
 CI_BASE_CHECKS := after-lane-2 early-strip early-top strip-check-floorplan top-check-floorplan \
 	gate-strip gate-top equivalence-strip equivalence-top bgr-check-floorplan gate-bgr equivalence-bgr \
 	bgr-bench bgr-bench-old-rtl g140-trace-compare
 CI_PARTITION_CHECKS := after-lane-3 strip140-check-floorplan gate-strip140 early-strip140lp strip140lp-check-floorplan \
-	gate-strip140lp equivalence-strip140lp
+	gate-strip140lp equivalence-strip140lp edge-drc-strip140
 ci:
 	scripts/ci.sh $(CI_FUNCTIONAL) -- $(CI_BASE_LAYOUTS) -- $(CI_PARTITIONS) -- $(CI_REPAIR) \
 	  -- $(CI_BASE_CHECKS) -- $(CI_PARTITION_CHECKS)
@@ -172,17 +172,18 @@ FORCE:
 # checks read the partition's verdict), our own checks of all three, the
 # 1.1 hand-off package, the same for both levels of the 140 MHz grade
 # (signoff-1.2), for the 1.3 ECO of the grade's top (signoff-1.3), for
-# release 1.3.2's top (signoff-1.3.2) and for release 1.4. Run
-# it with -k, so that one miss does not hide the rest.
+# release 1.3.2's top (signoff-1.3.2) and for release 1.4, each with the
+# DRC where its blocks meet (scripts/edge_drc.mk). Run it with -k, so that
+# one miss does not hide the rest.
 # SIGNOFF_FLAGS takes --release and --record.
 SIGNOFF_CORES ?= 12
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-1.0 signoff-strip signoff-top signoff-bgr
 signoff: signoff-strip signoff-top signoff-bgr checks bgr-checks strip-check-floorplan top-check-floorplan \
 	equivalence-strip equivalence-top equivalence-bgr handoff handoff-check signoff-1.2 signoff-1.3 signoff-1.3.2 \
-	signoff-1.4
+	signoff-1.4 edge-drc-strip edge-drc-top edge-drc-bgr edge-drc-bad
 signoff-1.0: signoff-strip signoff-top checks strip-check-floorplan top-check-floorplan \
-	equivalence-strip equivalence-top
+	equivalence-strip equivalence-top edge-drc-strip edge-drc-top
 signoff-strip: strip strip-views $(BASE_1V0_SRC)/patched
 	signoff run signoff/sre_strip.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
 signoff-top: top $(BASE_1V0_SRC)/patched | signoff-strip
@@ -219,6 +220,7 @@ include tests/trace/trace.mk
 include tests/trace/lp.mk
 include scripts/clock_report.mk
 include scripts/masks.mk
+include scripts/edge_drc.mk
 
 # The CI gate on the other routed levels: the 1.1 ECO, the grade's
 # partition, release 1.3.2's top and both levels of release 1.4

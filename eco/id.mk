@@ -192,7 +192,7 @@ id-frozen: $(ID_TOP)/final.def top140id-synth id-src
 # with its checks, its abstract and its scan description against 1.2's
 .PHONY: signoff-1.3 signoff-top140id
 signoff-1.3: signoff-top140id id-checks equivalence-top140id equivalence-top140id-bad id-benches id-start-bad \
-	id-masks masks-bad id-handoff-check id-abstract-same id-scan-same
+	id-masks masks-bad id-handoff-check id-abstract-same id-scan-same edge-drc-top140id
 signoff-top140id: id top140id-synth | signoff-strip140
 	signoff run signoff/sre_top_140_id.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
 

@@ -144,7 +144,7 @@ g140-abstract-same-bad:
 .PHONY: signoff-1.2 signoff-strip140 signoff-top140
 signoff-1.2: signoff-strip140 signoff-top140 g140-checks equivalence-strip140 equivalence-top140 \
 	g140-budget-bench g140-trace-compare clock-report-strip140 clock-report-top140 g140-handoff-check \
-	g140-abstract-same
+	g140-abstract-same edge-drc-strip140 edge-drc-top140
 signoff-strip140: strip140 strip140-views
 	signoff run signoff/sre_strip_140.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
 signoff-top140: top140 | signoff-strip140

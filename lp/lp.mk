@@ -323,7 +323,8 @@ lp-trace-routed:
 
 signoff-1.4: signoff-strip140lp signoff-top140lp lp-checks equivalence-strip140lp equivalence-top140lp \
 	lp-budget-bench lp-trace-compare lp-trace-compare-bad lp-trace-routed lp-handoff-check lp-abstract-same \
-	lp-liberty-clock lp-liberty-clock-bad early-strip140lp early-top140lp tree-report-bad lp-spares-bad
+	lp-liberty-clock lp-liberty-clock-bad early-strip140lp early-top140lp tree-report-bad lp-spares-bad \
+	edge-drc-strip140lp edge-drc-top140lp
 signoff-strip140lp: strip140lp strip140lp-views
 	signoff run signoff/sre_strip_140lp.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
 signoff-top140lp: top140lp | signoff-strip140lp

@@ -231,6 +231,6 @@ repair-abstract-same: | top140 g140-handoff repair-handoff
 .PHONY: signoff-1.3.2 signoff-top140repair
 signoff-1.3.2: signoff-top140repair repair-checks equivalence-top140repair repair-bench-old-rtl repair-bench-1v3-1-rtl \
 	repair-clock-report \
-	repair-handoff-check repair-abstract-same
+	repair-handoff-check repair-abstract-same edge-drc-top140repair
 signoff-top140repair: top140repair $(REPAIR_SRC)/patched | signoff-strip140
 	signoff run signoff/sre_top_140_repair.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
