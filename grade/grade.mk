@@ -59,7 +59,7 @@ LEVEL_top140 := top
 STAGE_ENV_strip140 := $(G140_ENV)
 STAGE_ENV_top140 := $(G140_ENV) PARTITION_RESULTS=$(CURDIR)/build/strip140 FIXED_PINS=$(CURDIR)/build/bgr/final.def
 STAGE_INPUTS_strip140 := $(G140)/settings.sha256 flow/strip/grade_140.tcl
-STAGE_INPUTS_top140 := $(G140)/settings.sha256 flow/top/grade_140.tcl build/bgr/final.def
+STAGE_INPUTS_top140 := $(G140)/settings.sha256 flow/top/grade_140.tcl flow/common/trees.tcl build/bgr/final.def
 FINAL_AFTER_top140 := eco
 
 # The top reads the grade's partition by its views of each corner, each

@@ -54,7 +54,8 @@ $(REPAIR)/settings.sha256: FORCE
 LEVEL_top140repair := top
 NETLIST_top140repair := build/top140repair/synth/sre_top.v
 STAGE_ENV_top140repair := $(REPAIR_ENV) PARTITION_RESULTS=$(CURDIR)/build/strip140 FIXED_PINS=$(CURDIR)/build/bgr/final.def
-STAGE_INPUTS_top140repair := $(REPAIR)/settings.sha256 $(FLOW)/top/grade_140.tcl $(FLOW)/top/grade_140repair.tcl build/bgr/final.def
+STAGE_INPUTS_top140repair := $(REPAIR)/settings.sha256 $(FLOW)/top/grade_140.tcl $(FLOW)/top/grade_140repair.tcl \
+  $(FLOW)/common/trees.tcl build/bgr/final.def
 FINAL_AFTER_top140repair := eco
 $(eval $(call level_stages,top140repair,$(STRIP140_VIEWS) $(REPAIR)/settings.sha256 build/bgr/final.def))
 $(eval $(call layout_stage,top140repair,eco,build/top140repair/route.def))

@@ -45,9 +45,20 @@ set capture_macros {
 # The routing ECO that clears Metal1 beside the blocks rerouted 318 nets
 # after the routed repair. At the north-west corner some then went east
 # round the header stores, 1.8 mm of wire for 0.28 mm of distance, and a
-# repeater there saw 2.1 ns of slew. The bands go in before global routing
-# instead, so that the routed repair sees the routes that stay.
-set early_metal1_bands 1
+# repeater there saw 2.1 ns of slew. The bands went in before global
+# routing instead (early_metal1_bands, now set for every top).
 
 # routing ECO
 set remove_idle_clock_buffers 1
+
+# Trees of the core reset and the ring reset after their synchronizers and
+# of scan enable, planned from the placed loads, as release 1.4 has them
+# (flow/common/trees.tcl). Left to timing repair, each net became a string
+# of repair buffers, and with the SRAM gap the core reset's recovery into
+# the image fetcher missed by 0.905 ns through 35 of them.
+source $::env(FLOW_DIR)/common/trees.tcl
+set planned_trees {
+  {core_reset -synchronizer u_core_reset.released* -buffer sg13g2_buf_8 -leaf_buffer sg13g2_buf_4 -apart sre_strip}
+  {ring_reset -synchronizer u_ring_node.u_node_reset.released* -buffer sg13g2_buf_8 -leaf_buffer sg13g2_buf_4}
+  {scan_en scan_en -buffer sg13g2_buf_4 -leaf_buffer sg13g2_buf_2 -apart sre_strip}
+}

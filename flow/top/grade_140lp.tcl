@@ -5,9 +5,6 @@ source $::env(FLOW_DIR)/top/grade_140.tcl
 source $::env(FLOW_DIR)/common/spare_guard.tcl
 source $::env(FLOW_DIR)/common/trees.tcl
 
-# floorplan
-set channel_rows_abut 1
-
 # power grid
 set partition_strap_keep_out 1
 set partition_pin_clearance {3.0 1.0}

@@ -7,6 +7,9 @@ set link_macro RM_IHPSG13_1P_256x16_c2_bm_bist
 set staging_macro RM_IHPSG13_2P_512x32_c2_bm_bist
 set sram_macros [list $header_macro $bucket_macro $link_macro $staging_macro]
 set partition sre_strip
+# The platform's RC with the technology LEF's cut resistances (rc.tcl)
+set platform_rc_file $rc_file
+set rc_file $::env(FLOW_DIR)/top/rc.tcl
 set partition_results $::env(RESULTS)/../strip
 if {[info exists ::env(PARTITION_RESULTS)]} {
   set partition_results $::env(PARTITION_RESULTS)
@@ -51,6 +54,10 @@ set pin_layers {-hor_layers Metal3 -ver_layers {Metal2 Metal4}}
 # strip comes out one row taller since the SRAM gap moved the partition's
 # views, which the top's synthesis reads.
 set fixed_outline {1729.92 4010.58}
+# The channel rows between stacked partitions reach the side rows, with no
+# empty site between them, where a cell beside it broke pSD.b (the 1.0 top
+# of the SRAM gap, at x = 19.96 um; release 1.4 had set it first).
+set channel_rows_abut 1
 # The core stops one row short of the north edge, so that the last rail
 # and the ends of the straps keep clear of the pins there.
 set north_margin 3.78
@@ -104,6 +111,12 @@ set slew_margin 20
 # would crowd the corridor.
 set max_wire_length 400
 set antenna_margin 10
+# The Metal1 bands beside the blocks go in before global routing, so that
+# the routing ECO finds no net there to route again (eco.tcl). Left to the
+# ECO, the 1.0 top of the SRAM gap routed 306 nets again, and nets that it
+# moved on the way, such as scan_out[19], went round the header stores on
+# TopMetal1 and TopMetal2 (2.3 ns of slew, 361 fF), as the grade's had.
+set early_metal1_bands 1
 
 # detailed route
 # Sign-off extracts the slow corner with its maximum wire values, about 11%
