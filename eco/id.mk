@@ -76,7 +76,7 @@ $(ID_TOP)/eco.def: $(ID_TOP)/eco.sum
 	cp build/top140/scan_chains.csv $(ID_TOP)/scan_chains.csv
 
 $(ID_TOP)/final.sum: $(ID_TOP)/eco.def FORCE
-	$(call content_sum,$(ID_TOP)/eco.def constraints/sre_top.sdc $(COMMON_TCL) $(FLOW)/top/settings.tcl $(FLOW)/top/rc.tcl \
+	$(call content_sum,$(ID_TOP)/eco.def constraints/sre_top.sdc $(COMMON_TCL) $(FLOW)/top/settings.tcl \
 	  $(FLOW)/top/grade_140.tcl $(FLOW)/top/final.tcl $(LAYOUT_HOOKS))
 
 $(ID_TOP)/final.def: $(ID_TOP)/final.sum

@@ -23,12 +23,10 @@ COMMON_TCL := $(FLOW)/common/kit.tcl $(FLOW)/common/procs.tcl $(FLOW)/common/sca
 STAGE_INPUTS_strip_place := $(FLOW)/strip/capacity.tcl
 STAGE_INPUTS_strip_grt := $(FLOW)/strip/capacity.tcl
 STAGE_INPUTS_top_pdn := $(FLOW)/top/supply_pins.tcl
-STAGE_INPUTS_top_place := $(FLOW)/top/capacity.tcl $(FLOW)/common/capture.tcl $(FLOW)/top/rc.tcl
-STAGE_INPUTS_top_cts := $(FLOW)/common/early_clock.tcl $(FLOW)/top/rc.tcl
-STAGE_INPUTS_top_grt := $(FLOW)/top/capacity.tcl $(FLOW)/top/block_bands.tcl $(FLOW)/top/rc.tcl
-STAGE_INPUTS_top_route := $(FLOW)/top/rc.tcl
-STAGE_INPUTS_top_eco := $(FLOW)/top/block_bands.tcl $(FLOW)/top/rc.tcl
-STAGE_INPUTS_top_final := $(FLOW)/top/rc.tcl
+STAGE_INPUTS_top_place := $(FLOW)/top/capacity.tcl $(FLOW)/common/capture.tcl
+STAGE_INPUTS_top_cts := $(FLOW)/common/early_clock.tcl
+STAGE_INPUTS_top_grt := $(FLOW)/top/capacity.tcl $(FLOW)/top/block_bands.tcl
+STAGE_INPUTS_top_eco := $(FLOW)/top/block_bands.tcl
 
 # The SRAM kit's bit-cell placeholders have no layout of their own.
 GDS_ALLOW_EMPTY := RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)

@@ -6,8 +6,19 @@
 # a buffer of its own beside it, driven from the net on its branch whose
 # arrival, plus buffer_delay, comes nearest to that. Measured once placed,
 # a pin that missed by more than 0.1 ns moves one net up or down its branch
-# where that comes nearer.
-proc clock_sram_pins_early {offsets clock buffer_master buffer_delay} {
+# where that comes nearer. A tap never takes a net past the kit's fanout
+# limit: two taps on one leaf net of the 1.4 top had given it nine loads.
+proc tap_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+proc clock_sram_pins_early {offsets clock buffer_master buffer_delay {max_fanout 8}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   estimate_parasitics -placement
@@ -54,6 +65,9 @@ proc clock_sram_pins_early {offsets clock buffer_master buffer_delay} {
       set target [expr {$mean - $offset}]
       set choice 0
       for {set k 1} {$k < [llength $branch]} {incr k} {
+        if {[tap_loads [lindex $branch $k 0]] >= $max_fanout} {
+          continue
+        }
         if {abs([lindex $branch $k 1] + $buffer_delay - $target) < abs([lindex $branch $choice 1] + $buffer_delay - $target)} {
           set choice $k
         }
@@ -91,7 +105,8 @@ proc clock_sram_pins_early {offsets clock buffer_master buffer_delay} {
     set miss [expr {[slow_clock_arrival [get_pins $name/$pin] $clock] - ($mean - $offset)}]
     set step [expr {$miss > 0.1 ? 1 : ($miss < -0.1 ? -1 : 0)}]
     set next [expr {$choice + $step}]
-    if {$step != 0 && $next >= 0 && $next < [llength $branch]} {
+    if {$step != 0 && $next >= 0 && $next < [llength $branch]
+        && ($next == 0 || [tap_loads [lindex $branch $next 0]] < $max_fanout)} {
       set input [$buffer findITerm A]
       $input disconnect
       $input connect [lindex $branch $next 0]

@@ -10,3 +10,9 @@ source $::env(FLOW_DIR)/top/grade_140.tcl
 # and so delayed every register by 0.70 ns. The trunk is built from the
 # inverter that the 1.3 trunk used.
 set cts_tree_cell sg13g2_inv_16
+
+# Release 1.3.2 keeps its reset and scan enable nets as timing repair
+# leaves them, as released: with the grade's planned trees its layout with
+# the SRAM gap missed setup by 0.933 ns (a link SRAM's read capture to a
+# header store's address), and without them it met in two layouts.
+unset planned_trees

@@ -7,9 +7,6 @@ set link_macro RM_IHPSG13_1P_256x16_c2_bm_bist
 set staging_macro RM_IHPSG13_2P_512x32_c2_bm_bist
 set sram_macros [list $header_macro $bucket_macro $link_macro $staging_macro]
 set partition sre_strip
-# The platform's RC with the technology LEF's cut resistances (rc.tcl)
-set platform_rc_file $rc_file
-set rc_file $::env(FLOW_DIR)/top/rc.tcl
 set partition_results $::env(RESULTS)/../strip
 if {[info exists ::env(PARTITION_RESULTS)]} {
   set partition_results $::env(PARTITION_RESULTS)
