@@ -52,6 +52,15 @@ was one row (3.78 um) taller, at 1,729.92 x 4,014.36 um. The block uses all meta
 no chip wiring may cross it. It is handed over without metal fill (see
 Metal fill).
 
+Beside the north strip, SRAMs stand on the west edge (the four header
+stores) and on the east edge (the staging, bucket and link macros). The
+kit's SRAM layouts draw NWell, Metal1, Metal3 and Metal4 up to or within
+0.06 um of their outline, so the chip must keep its own shapes at least
+1.8 um (NW.b1) from those stretches of the block's edge. Inside the block
+the SRAMs stand at least 3.78 um apart; the GDS of releases 1.0 to 1.3.2
+placed them touching and breaks NW.b and M2.b there (run record SRAM gap:
+the kit's rules where two SRAMs touch).
+
 All signal pins are on the north edge. The floorplan script confines all
 pins to that edge and leaves the position of each pin, and its layer among
 the two vertical ones (Metal2 and Metal4), to the pin placer, which keeps

@@ -481,9 +481,20 @@ corridor's north end. The bus plan gives the wiring and its tracks.
 The SRAM strip is not at mid-height. Lanes 2 and 3 are the only logic that
 belongs south of it, about a quarter of the cell area, so the rows south of
 the strip take a quarter of the free row height and the rows north of it the
-rest. In the built partition the SRAM strip spans 109.62 to 383.56 um above
+rest. In the built partition the SRAM strip spans 109.62 to 387.34 um above
 the south edge. Between the SRAM rows the corridor is a routing channel, where a
 partial blockage holds cells to 20%.
+
+The two SRAM rows stand back to back, one row height (3.78 um) apart. The
+kit's SRAM layouts draw NWell, Metal3 and Metal4 up to their outline and
+Metal2 0.03 um inside it, so two SRAMs that touch break the kit's rules
+NW.b (NWell space) and M2.b (Metal2 space, 0.06 um against 0.21). The gap is
+more than the widest of the rules between such shapes, NW.b1 (1.8 um of
+PWell between wells of different nets), and keeps the upper row in the same
+track phase as before. The floorplan counts it in the keep-out; at the
+outline frozen with the RTL the starting utilization is then 62.3%.
+Releases 1.0 to 1.3.2 placed the rows touching (run record SRAM gap: the
+kit's rules where two SRAMs touch).
 
 This arrangement replaced the first one, in which the SRAM strip sat at
 mid-height with a 204 um corridor (run record Partition routing: the
@@ -501,9 +512,11 @@ Top
 
 The AXI, display, ring, clock and scan pins are on the north edge. The four
 header stores form a west column and the staging, bucket and link macros an
-east column. The macros stand in back-to-back pairs, and each pin edge faces
-a band of logic: a 60 um band under the north edge, a 60 um logic channel, or
-the strip's own rows below the columns. The corridor continues up the middle
+east column. The macros stand in back-to-back pairs, one row height
+(3.78 um) apart, and the bucket and link macros also side by side, eight
+sites (3.84 um) apart, for the reason given for the partition's SRAM rows.
+Each pin edge faces a band of logic: a 60 um band under the north edge, a
+60 um logic channel, or the strip's own rows below the columns. The corridor continues up the middle
 to the issue register and the display FIFO.
 
 The channels hold the partitions' clock drivers, the bus repeaters and the
@@ -580,7 +593,9 @@ and Trial synthesis and the lane count).
 
 The partition's width is two line buffers and the corridor (2 x 702.83 +
 264 um, on the site grid). Its height is (746,900 + 419,059) / 1,669.92 =
-698 um, rounded up to 185 rows, which gives 61.9% at the floorplan. Port
+698 um, rounded up to 185 rows, which gives 61.9% at the floorplan. With
+the SRAM gap in the keep-out (424,447 um2) the same sum asks for 186 rows;
+the partition keeps the 185 rows frozen with the RTL, at 62.3%. Port
 buffers, hold buffers and timing repair take the signed-off partition to
 530,538 um2 of cells (run record Whole sign-off runs of both levels,
 section Partition, signed off), which is 70.9% by the same measure.
@@ -589,7 +604,7 @@ The top's width is the partition and the two side channels (1,669.92 +
 2 x 30 um). The strip's height follows from its own cell area at 62% and
 its SRAMs with their halos, (cell area / 0.62 + 964,715) / 1,729.92, and
 the die height is then rounded up to whole rows. This comes out taller
-than the east SRAM column (930 um). The first top layout counted the
+than the east SRAM column (937 um with its two SRAM gaps). The first top layout counted the
 channels' area as room for the strip's logic, and the placer filled the
 side channels next to P0 until global routing failed at 613% of capacity
 (run record Top routing: channels, strip height and the partitions' clock).
@@ -606,7 +621,10 @@ limits hold that outline as a goal of at most 6,945,000 um2. A
 partition's core is its whole outline, because its supply comes from above
 and needs no ring. The floorplan scripts set each height from the
 synthesized cell area and report die area, aspect and utilization on every
-run.
+run, except where a level keeps a frozen outline: the partition keeps
+1,669.92 x 699.30 um and every top the released 4,010.58 um, since with the
+SRAM gap the 1.0 top's netlist, which reads the partition's timing views,
+came out large enough for one more row.
 
 Power
 -----

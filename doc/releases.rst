@@ -4,10 +4,12 @@ Semnan-SRE releases
 Semnan-SRE is handed to chip integration as releases of its two levels,
 the partition ``sre_strip`` and the top ``sre_top``. Release 1.0 is the
 design as first signed off. Every later release changes a released layout
-the way a block owner changes a design after hand-off: the stage scripts
-of a frozen release keep their content, so that every earlier release
-still rebuilds from this checkout, and the change stands in patches and
-stages of its own. Releases 1.3.1 and 1.3.2 mend faults in the base RTL itself, and
+the way a block owner changes a design after hand-off: the change stands
+in patches and stages of its own. The stage scripts of a frozen release
+kept their content up to commit 090d609, so that every earlier release
+rebuilt from the checkout. From commit 65e1072 on, every level is laid out
+with its SRAMs apart (section SRAM gap), and the released layouts rebuild
+only from their own commits. Releases 1.3.1 and 1.3.2 mend faults in the base RTL itself, and
 ``eco/base_1v0.patch`` takes ``rtl/``, ``model/`` and ``tb/`` back to the
 base from which 1.0 to 1.3 were built. Releases 1.0 to 1.3.2 were each
 signed off by a release run from a fresh clone of their commit.
@@ -25,10 +27,10 @@ over (run record Release 1.0 from a clean checkout).
    Routed top of release 1.0, from the release run of dd44064 (run record
    Release 1.0 from a clean checkout).
 
-1.0 still builds from this checkout: ``make strip top`` rebuilds its
-layouts byte for byte, ``make -k signoff-1.0 SIGNOFF_FLAGS=--release``
-signs them off as released, and ``make handoff HANDOFF_TOP=build/top``
-builds its package with the 1.1 views' method.
+Its commit rebuilds its layouts byte for byte. From commit 65e1072 on,
+``make strip top`` lays 1.0 out with the SRAM gap, ``make -k signoff-1.0``
+signs that layout off, and ``make handoff HANDOFF_TOP=build/top`` builds
+its package with the 1.1 views' method.
 
 RTL freeze
 ----------
@@ -697,6 +699,21 @@ survive the grade's bench still survive.
      - its sign-off run, own checks, reset fall check, equivalence proof, the bench on 1.3's and 1.3.1's RTL, clock report and hand-off
    * - ``make repair-bench-1v3-1-rtl``
      - the bench's ``core_reset`` run on 1.3.1's RTL, which must fail on a write answered BUSY and performed
+
+SRAM gap: the kit's rules where two SRAMs touch
+------------------------------------------------
+
+The GDS of every release, 1.0 to 1.4, breaks the kit's rules NW.b and M2.b
+where two SRAMs touch: the partition placed its line buffers back to back,
+and the top its SRAM pairs, with no space between them, and sign-off's
+DRC, which takes the SRAMs as black boxes, did not show it. From commit
+65e1072 on, back-to-back SRAMs stand 3.78 um apart and side-by-side SRAMs
+3.84 um apart in every level, with outlines and pins unchanged, and
+``make edge-drc`` runs the kit's decks where blocks meet. The tops take
+further changes that the new layouts needed (run record SRAM gap: the
+kit's rules where two SRAMs touch, and the README's section SRAM gap, with
+each level's sign-off verdict). No release number is given to these
+layouts; each release's own commit still builds its layout as released.
 
 Hand-off package
 ----------------

@@ -57,3 +57,19 @@ release_1v3_2,top140repair,cts,0.199,0.000,0.100,,,644130
 release_1v3_2,top140repair,final,0.259,0.000,0.067,,0,657542
 signoff_top140repair_record_1v3_2,top140repair,signoff,0.126,0.000,0.043,,0,657542
 release_1v3_2,top140repair,signoff,0.126,0.000,0.043,,0,657542
+sram_gap,strip,final,0.478,0.000,0.071,,0,529632
+sram_gap,top,final,0.272,0.000,0.075,,0,648361
+sram_gap,bgr,final,0.270,0.000,0.074,,0,649800
+sram_gap,strip140,final,0.333,0.000,0.062,,0,531692
+sram_gap,top140,final,0.347,0.000,0.086,,0,655283
+sram_gap,top140id,final,-0.079,-0.079,0.086,,0,655283
+sram_gap,top140repair,final,0.396,0.000,0.060,,0,650361
+sram_gap,strip140lp,final,0.326,0.000,0.074,,0,531639
+sram_gap,top140lp,final,0.265,0.000,0.083,,0,618857
+sram_gap_record,strip,signoff,0.288,0.000,0.070,,0,529632
+sram_gap_record,top,signoff,0.064,0.000,0.064,,0,648361
+sram_gap_record,strip140,signoff,0.219,0.000,0.045,,0,531692
+sram_gap_record,top140,signoff,0.261,0.000,0.055,,0,655283
+sram_gap_record,top140repair,signoff,0.114,0.000,0.038,,0,650361
+sram_gap_record,strip140lp,signoff,0.231,0.000,0.066,,0,531639
+sram_gap_record,top140id,signoff,-0.517,-0.517,,,0,

@@ -1,77 +1,77 @@
 name,figure,value
 sre_strip,bench_px_per_cycle,16
-sre_strip,cell_area_um2,530538
+sre_strip,cell_area_um2,529632
 sre_strip,core_area_um2,1.16778e+06
 sre_strip,die_area_um2,1.16778e+06
 sre_strip,excepted_endpoints,444
 sre_strip,exceptions,10
-sre_strip,hold_slack_ns,0.023255
+sre_strip,hold_slack_ns,0.070373
 sre_strip,max_delays_ns,4
 sre_strip,multicycles,7
 sre_strip,period_ns,8
-sre_strip,power_mw,29.995
-sre_strip,setup_slack_ns,0.154324
+sre_strip,power_mw,29.954
+sre_strip,setup_slack_ns,0.287961
 sre_strip,synth_cells,24436
 sre_strip,timed_endpoints,18319
-sre_strip,wire_length_um,1.75061e+06
+sre_strip,wire_length_um,1.70474e+06
 sre_strip_140,bench_px_per_cycle,16
-sre_strip_140,cell_area_um2,531420
+sre_strip_140,cell_area_um2,531692
 sre_strip_140,core_area_um2,1.16778e+06
 sre_strip_140,die_area_um2,1.16778e+06
 sre_strip_140,excepted_endpoints,444
 sre_strip_140,exceptions,10
-sre_strip_140,hold_slack_ns,0.081036
+sre_strip_140,hold_slack_ns,0.045273
 sre_strip_140,max_delays_ns,3.57
 sre_strip_140,multicycles,7
 sre_strip_140,period_ns,7.14
-sre_strip_140,power_mw,33.0871
-sre_strip_140,setup_slack_ns,0.248902
+sre_strip_140,power_mw,33.8418
+sre_strip_140,setup_slack_ns,0.219168
 sre_strip_140,synth_cells,24139
 sre_strip_140,timed_endpoints,18319
-sre_strip_140,wire_length_um,1.72868e+06
+sre_strip_140,wire_length_um,1.73593e+06
 sre_strip_140lp,bench_px_per_cycle,16
-sre_strip_140lp,cell_area_um2,529614
+sre_strip_140lp,cell_area_um2,531639
 sre_strip_140lp,core_area_um2,1.16778e+06
 sre_strip_140lp,die_area_um2,1.16778e+06
 sre_strip_140lp,excepted_endpoints,496
 sre_strip_140lp,exceptions,10
-sre_strip_140lp,hold_slack_ns,0.045648
+sre_strip_140lp,hold_slack_ns,0.065826
 sre_strip_140lp,max_delays_ns,3.57
 sre_strip_140lp,multicycles,7
 sre_strip_140lp,period_ns,7.14
-sre_strip_140lp,power_mw,27.6093
-sre_strip_140lp,setup_slack_ns,0.189976
+sre_strip_140lp,power_mw,27.6722
+sre_strip_140lp,setup_slack_ns,0.230736
 sre_strip_140lp,synth_cells,24079
 sre_strip_140lp,timed_endpoints,18369
-sre_strip_140lp,wire_length_um,1.75289e+06
+sre_strip_140lp,wire_length_um,1.63169e+06
 sre_top,bench_px_per_cycle,16
-sre_top,cell_area_um2,633739
+sre_top,cell_area_um2,648361
 sre_top,core_area_um2,6.93144e+06
 sre_top,die_area_um2,6.93798e+06
 sre_top,excepted_endpoints,2993
 sre_top,exceptions,13
-sre_top,hold_slack_ns,0.029882
+sre_top,hold_slack_ns,0.064283
 sre_top,max_delays_ns,12
 sre_top,period_ns,8
-sre_top,power_mw,157.651
-sre_top,setup_slack_ns,0.177704
-sre_top,synth_cells,30925
+sre_top,power_mw,157.215
+sre_top,setup_slack_ns,0.063942
+sre_top,synth_cells,30464
 sre_top,timed_endpoints,24897
-sre_top,wire_length_um,2.4839e+06
+sre_top,wire_length_um,2.70845e+06
 sre_top_140,bench_px_per_cycle,16
-sre_top_140,cell_area_um2,651132
+sre_top_140,cell_area_um2,655283
 sre_top_140,core_area_um2,6.93144e+06
 sre_top_140,die_area_um2,6.93798e+06
 sre_top_140,excepted_endpoints,3003
 sre_top_140,exceptions,13
-sre_top_140,hold_slack_ns,0.047138
+sre_top_140,hold_slack_ns,0.054991
 sre_top_140,max_delays_ns,10.71
 sre_top_140,period_ns,7.14
-sre_top_140,power_mw,174.512
-sre_top_140,setup_slack_ns,0.263378
-sre_top_140,synth_cells,30860
+sre_top_140,power_mw,177.475
+sre_top_140,setup_slack_ns,0.26069
+sre_top_140,synth_cells,31034
 sre_top_140,timed_endpoints,24947
-sre_top_140,wire_length_um,2.78147e+06
+sre_top_140,wire_length_um,2.7822e+06
 sre_top_140_id,bench_px_per_cycle,16
 sre_top_140_id,cell_area_um2,651132
 sre_top_140_id,core_area_um2,6.93144e+06
@@ -87,19 +87,19 @@ sre_top_140_id,synth_cells,31684
 sre_top_140_id,timed_endpoints,24947
 sre_top_140_id,wire_length_um,2.78447e+06
 sre_top_140_repair,bench_px_per_cycle,16
-sre_top_140_repair,cell_area_um2,657542
+sre_top_140_repair,cell_area_um2,650361
 sre_top_140_repair,core_area_um2,6.93144e+06
 sre_top_140_repair,die_area_um2,6.93798e+06
-sre_top_140_repair,excepted_endpoints,2881
+sre_top_140_repair,excepted_endpoints,2885
 sre_top_140_repair,exceptions,13
-sre_top_140_repair,hold_slack_ns,0.042597
+sre_top_140_repair,hold_slack_ns,0.038414
 sre_top_140_repair,max_delays_ns,10.71
 sre_top_140_repair,period_ns,7.14
-sre_top_140_repair,power_mw,176.078
-sre_top_140_repair,setup_slack_ns,0.12552
-sre_top_140_repair,synth_cells,31754
-sre_top_140_repair,timed_endpoints,24983
-sre_top_140_repair,wire_length_um,2.63212e+06
+sre_top_140_repair,power_mw,179.115
+sre_top_140_repair,setup_slack_ns,0.113785
+sre_top_140_repair,synth_cells,30850
+sre_top_140_repair,timed_endpoints,24985
+sre_top_140_repair,wire_length_um,2.74119e+06
 sre_top_140lp,bench_px_per_cycle,16
 sre_top_140lp,cell_area_um2,625391
 sre_top_140lp,core_area_um2,6.93144e+06
