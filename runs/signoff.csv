@@ -115,16 +115,16 @@ sre_top_140lp,synth_cells,26326
 sre_top_140lp,timed_endpoints,25163
 sre_top_140lp,wire_length_um,2.5655e+06
 sre_top_bgr,bench_px_per_cycle,16
-sre_top_bgr,cell_area_um2,635221
+sre_top_bgr,cell_area_um2,649800
 sre_top_bgr,core_area_um2,6.93144e+06
 sre_top_bgr,die_area_um2,6.93798e+06
-sre_top_bgr,excepted_endpoints,3001
+sre_top_bgr,excepted_endpoints,2999
 sre_top_bgr,exceptions,13
-sre_top_bgr,hold_slack_ns,0.030158
+sre_top_bgr,hold_slack_ns,0.063644
 sre_top_bgr,max_delays_ns,12
 sre_top_bgr,period_ns,8
-sre_top_bgr,power_mw,157.685
-sre_top_bgr,setup_slack_ns,0.177687
-sre_top_bgr,synth_cells,31124
-sre_top_bgr,timed_endpoints,24909
-sre_top_bgr,wire_length_um,2.50221e+06
+sre_top_bgr,power_mw,157.259
+sre_top_bgr,setup_slack_ns,0.063045
+sre_top_bgr,synth_cells,30872
+sre_top_bgr,timed_endpoints,24907
+sre_top_bgr,wire_length_um,2.72639e+06

@@ -241,7 +241,7 @@ by side (figures in ``runs/signoff.csv``):
    * - 1.1 ECO ``bgr``
      - 0a406e6d
      - +0.270, +0.074
-     - SIGNOFF FAIL on ``electrical`` (the 1.0 top's pin, 1.176 ns), ``clocks`` (clock slew at the typical corner up to 158.55 ps against 150 ps at the ECO's flop ``u_disp_out.frame_bgr`` and 7 more pins) and ``equiv`` (``u_disp_out.frame_bgr``: next state and reset differ from the synthesized netlist); slack passes
+     - SIGNOFF FAIL on ``electrical`` (the 1.0 top's pin, 1.176 ns), ``clocks`` (clock slew at the typical corner up to 158.55 ps against 150 ps at the ECO's flop ``u_disp_out.frame_bgr`` and 7 more pins), ``equiv`` and ``rtl`` (``u_disp_out.frame_bgr``: next state and reset differ from the synthesized netlist and from the RTL); setup +0.063, hold +0.064 ns, drc passes
    * - grade partition ``strip140``
      - 1980d589
      - +0.333, +0.062
@@ -265,7 +265,7 @@ by side (figures in ``runs/signoff.csv``):
    * - 1.4 top ``top140lp``
      - d9eff977
      - +0.265, +0.083
-     - not finished when this record was written
+     - ``electrical`` fails on one pin, ``load_slew17031/A`` at 1.036 ns; slack passes; the run had not ended when this record was written
 
 Both failing slews lie at the end of a net along the logic channel between
 the two header pairs at the west edge, the kind of net on which the
@@ -280,8 +280,9 @@ from its path than on the released 1.2 top (flow -0.079 ns, sign-off
 
 The floorplan check passed on every level (``block_space`` 3.78 um). The
 DRC where blocks meet passed on the three partitions (two groups each,
-3.78 um apart, no marker); on the tops of these layouts it had not finished
-when this record was written. On an earlier layout of the 1.0 top (with the
+3.78 um apart, no marker) and on the 1.3.2 top (four groups, 3.78 um
+apart, no marker, and 5,120 markers of the 1P SRAMs' own); on the other
+tops of these layouts it had not finished when this record was written. On an earlier layout of the 1.0 top (with the
 same SRAM placement) it passed on all four groups, with the 1P SRAMs'
 ``metal1_pin_Offgrid`` markers listed as the kit's own.
 

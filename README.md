@@ -112,7 +112,7 @@ Closed:
   of neighbouring blocks, taken out of each level's GDS whole and as
   placed; markers that a block's cell shows alone are listed as the kit's
   own. It passes on the partitions of 1.0, the grade and 1.4 (two SRAM
-  pairs each, 3.78 um apart); the tops' results are in the run record. Its
+  pairs each, 3.78 um apart) and on the 1.3.2 top (four groups). Its
   bad case, `make edge-drc-bad` (two SRAMs back to
   back and two side by side, touching), fails on both groups as it must
   (M2.b, NW.b, M1.b); the check also failed on the partition GDS of
@@ -141,13 +141,15 @@ Open:
   531,420 um2 (0.04% over); every other check passes.
 - The ECO stages of 1.1 and 1.3, written for the layouts as released, fail
   on the new ones: the 1.1 ECO's flop `u_disp_out.frame_bgr` differs from
-  the patched RTL's netlist at sign-off (`equiv`), and its clock slew is
+  the patched RTL's netlist and RTL at sign-off (`equiv`, `rtl`), and its clock slew is
   158.55 ps against 150 at the typical corner; the 1.3 ECO misses setup by
   0.517 ns on the engine ID's read path and four spare pins' slew (up to
   1.171 ns). The 1.1 ECO also keeps the 1.0 top's slew pin.
-- The 1.4 top's sign-off run, and the DRC where blocks meet on the tops,
-  had not finished when this section was written (run record, section
-  Layouts and sign-off).
+- The 1.4 top: `electrical` fails on one pin (`load_slew17031/A`,
+  1.036 ns) and slack passes; its run, and the DRC where blocks meet on
+  the tops other than 1.3.2's (which passed, four groups), had not ended
+  when this section was written (run record, section Layouts and
+  sign-off).
 - `make -k signoff` was not run as a whole on these layouts: the sign-off
   runs were started one by one, the floorplan checks of every level ran and
   passed, and the other own checks (scan shift, flat timing, equivalence,
