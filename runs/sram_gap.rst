@@ -271,10 +271,18 @@ Both failing slews lie at the end of a net along the logic channel between
 the two header pairs at the west edge, the kind of net on which the
 platform's cut resistances leave the flow's reading far under sign-off's.
 The ECO stages of 1.1 and 1.3 were written for the layouts as released,
-and replayed on the new ones they fail. The 1.1 ECO's flop
-``u_disp_out.frame_bgr`` no longer computes what the patched RTL's netlist
-does, so the ECO as scripted is wrong on the new 1.0 top; this was not
-looked into further. The 1.3 ECO's spares for the engine ID lie further
+and replayed on the new ones they fail. The 1.1 ECO gives its new flop
+``u_disp_out.frame_bgr`` the clock, reset and scan enable of the nearest
+scan flop on the same clock with room on those nets
+(``chain_neighbour`` in ``eco/procs.tcl``), which checks the clock but not
+the reset. On the new 1.0 top that flop is
+``u_loader.g_bank[0].u_bucket_head.rdata[6]``, which has no reset, so
+``frame_bgr`` takes its tied-off reset pin in place of the core reset. The
+equivalence checker names it (``make equivalence-bgr``: NOT-EQUIVALENT,
+"u_disp_out.frame_bgr ... net at its clear, should be the complement of
+the golden's core_rst_n"), and CI's step ``equivalence-bgr`` fails on it.
+A mend of the ECO would change the 1.1 top's DEF, which every grade top
+reads for its pins, and so every grade top's layout; it was not made. The 1.3 ECO's spares for the engine ID lie further
 from its path than on the released 1.2 top (flow -0.079 ns, sign-off
 -0.517 ns).
 

@@ -140,8 +140,10 @@ Open:
 - The 1.4 partition misses its cell area goal: 531,640 um2 against
   531,420 um2 (0.04% over); every other check passes.
 - The ECO stages of 1.1 and 1.3, written for the layouts as released, fail
-  on the new ones: the 1.1 ECO's flop `u_disp_out.frame_bgr` differs from
-  the patched RTL's netlist and RTL at sign-off (`equiv`, `rtl`), and its clock slew is
+  on the new ones: the 1.1 ECO's flop `u_disp_out.frame_bgr` took its
+  reset from a neighbour flop that has none, so it differs from the patched
+  RTL at sign-off (`equiv`, `rtl`) and in `make equivalence-bgr`, which CI
+  runs and which therefore fails; its clock slew is
   158.55 ps against 150 at the typical corner; the 1.3 ECO misses setup by
   0.517 ns on the engine ID's read path and four spare pins' slew (up to
   1.171 ns). The 1.1 ECO also keeps the 1.0 top's slew pin.
@@ -271,7 +273,8 @@ Pictures of the layouts with the SRAM gap: `doc/figures/sre_strip140lp.png`,
   shift, flat timing, clock reports, mask comparison, the port traces,
   hand-off and the other levels' DRC where blocks meet, which `make -k
   signoff` runs. CI was not run on the layouts with the SRAM gap before
-  this submission.
+  this submission; its step `equivalence-bgr` fails on them (section SRAM
+  gap).
 - Four mutants survive the grade's bench, and so the 1.3 bench, which
   changes only the expected `ID` (run record Release 1.3 ECO: the grade's
   engine ID, section Weaknesses). The 1.3.1 and 1.3.2 benches add only the checks
