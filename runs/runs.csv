@@ -72,5 +72,6 @@ sram_gap_record,strip140,signoff,0.219,0.000,0.045,,0,531692
 sram_gap_record,top140,signoff,0.261,0.000,0.055,,0,655283
 sram_gap_record,top140repair,signoff,0.114,0.000,0.038,,0,650361
 sram_gap_record,strip140lp,signoff,0.231,0.000,0.066,,0,531639
-sram_gap_record,top140id,signoff,-0.517,-0.517,,,0,
+sram_gap_record,top140id,signoff,-0.517,-0.517,0.055,,0,655283
 sram_gap_record,bgr,signoff,0.063,0.000,0.064,,0,649800
+sram_gap_record,top140lp,signoff,0.119,0.000,0.060,,0,618857

@@ -73,19 +73,19 @@ sre_top_140,synth_cells,31034
 sre_top_140,timed_endpoints,24947
 sre_top_140,wire_length_um,2.7822e+06
 sre_top_140_id,bench_px_per_cycle,16
-sre_top_140_id,cell_area_um2,651132
+sre_top_140_id,cell_area_um2,655283
 sre_top_140_id,core_area_um2,6.93144e+06
 sre_top_140_id,die_area_um2,6.93798e+06
 sre_top_140_id,excepted_endpoints,3003
 sre_top_140_id,exceptions,13
-sre_top_140_id,hold_slack_ns,0.047138
+sre_top_140_id,hold_slack_ns,0.054991
 sre_top_140_id,max_delays_ns,10.71
 sre_top_140_id,period_ns,7.14
-sre_top_140_id,power_mw,174.514
-sre_top_140_id,setup_slack_ns,0.263378
-sre_top_140_id,synth_cells,31684
+sre_top_140_id,power_mw,177.482
+sre_top_140_id,setup_slack_ns,-0.517486
+sre_top_140_id,synth_cells,31142
 sre_top_140_id,timed_endpoints,24947
-sre_top_140_id,wire_length_um,2.78447e+06
+sre_top_140_id,wire_length_um,2.78588e+06
 sre_top_140_repair,bench_px_per_cycle,16
 sre_top_140_repair,cell_area_um2,650361
 sre_top_140_repair,core_area_um2,6.93144e+06
@@ -101,19 +101,19 @@ sre_top_140_repair,synth_cells,30850
 sre_top_140_repair,timed_endpoints,24985
 sre_top_140_repair,wire_length_um,2.74119e+06
 sre_top_140lp,bench_px_per_cycle,16
-sre_top_140lp,cell_area_um2,625391
+sre_top_140lp,cell_area_um2,618857
 sre_top_140lp,core_area_um2,6.93144e+06
 sre_top_140lp,die_area_um2,6.93798e+06
-sre_top_140lp,excepted_endpoints,3215
+sre_top_140lp,excepted_endpoints,3093
 sre_top_140lp,exceptions,13
-sre_top_140lp,hold_slack_ns,0.042748
+sre_top_140lp,hold_slack_ns,0.060383
 sre_top_140lp,max_delays_ns,10.71
 sre_top_140lp,period_ns,7.14
-sre_top_140lp,power_mw,117.125
-sre_top_140lp,setup_slack_ns,0.208126
-sre_top_140lp,synth_cells,26326
-sre_top_140lp,timed_endpoints,25163
-sre_top_140lp,wire_length_um,2.5655e+06
+sre_top_140lp,power_mw,117.513
+sre_top_140lp,setup_slack_ns,0.119194
+sre_top_140lp,synth_cells,26287
+sre_top_140lp,timed_endpoints,25199
+sre_top_140lp,wire_length_um,2.57361e+06
 sre_top_bgr,bench_px_per_cycle,16
 sre_top_bgr,cell_area_um2,649800
 sre_top_bgr,core_area_um2,6.93144e+06

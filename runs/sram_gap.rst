@@ -253,7 +253,7 @@ by side (figures in ``runs/signoff.csv``):
    * - 1.3 ECO ``top140id``
      - 52c03c63
      - -0.079, +0.086
-     - SIGNOFF FAIL on ``slack`` (setup -0.517 ns, ``u_ring_node.held_addr[7]`` to ``u_regs.access_rdata[0]``, one endpoint) and ``electrical`` (four pins, up to 1.171 ns at the spare ``spare_34_6/A1``)
+     - SIGNOFF FAIL on ``slack`` (setup -0.517 ns, ``u_ring_node.held_addr[7]`` to ``u_regs.access_rdata[0]``, one endpoint) and ``electrical`` (four pins, up to 1.171 ns at the spare ``spare_34_6/A1``) alone; the other 29 checks pass, drc among them
    * - 1.3.2 top ``top140repair``
      - 374124dd
      - +0.396, +0.060
@@ -265,7 +265,7 @@ by side (figures in ``runs/signoff.csv``):
    * - 1.4 top ``top140lp``
      - d9eff977
      - +0.265, +0.083
-     - ``electrical`` fails on one pin, ``load_slew17031/A`` at 1.036 ns; slack passes; the run had not ended when this record was written
+     - SIGNOFF FAIL on ``electrical`` (one pin, ``load_slew17031/A`` at 1.036 ns) and ``levels`` (its partition's verdict is FAIL, on the cell area goal) alone; setup +0.119, hold +0.060 ns, 618,857 um2, 117.5 mW, goals and drc pass
 
 Both failing slews lie at the end of a net along the logic channel between
 the two header pairs at the west edge, the kind of net on which the

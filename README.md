@@ -147,11 +147,11 @@ Open:
   158.55 ps against 150 at the typical corner; the 1.3 ECO misses setup by
   0.517 ns on the engine ID's read path and four spare pins' slew (up to
   1.171 ns). The 1.1 ECO also keeps the 1.0 top's slew pin.
-- The 1.4 top: `electrical` fails on one pin (`load_slew17031/A`,
-  1.036 ns) and slack passes; its run, and the DRC where blocks meet on
-  the tops other than 1.3.2's (which passed, four groups), had not ended
-  when this section was written (run record, section Layouts and
-  sign-off).
+- The 1.4 top fails sign-off on `electrical` (one pin, `load_slew17031/A`,
+  1.036 ns) and `levels` (the partition's goal above); setup +0.119 ns,
+  hold +0.060 ns, 117.5 mW. The DRC where blocks meet on the tops other
+  than 1.3.2's (which passed, four groups) had not ended when this section
+  was written.
 - `make -k signoff` was not run as a whole on these layouts: the sign-off
   runs were started one by one, the floorplan checks of every level ran and
   passed, and the other own checks (scan shift, flat timing, equivalence,
