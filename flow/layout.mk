@@ -16,7 +16,7 @@ netlist = $(or $(NETLIST_$(1)),build/$(1)/synth/sre_$(1).v)
 # and the 140 MHz grade adds its own builds of both levels, with the grade's
 # period and settings in STAGE_ENV and STAGE_INPUTS.
 level = $(or $(LEVEL_$(1)),$(1))
-COMMON_TCL := $(FLOW)/common/kit.tcl $(FLOW)/common/procs.tcl $(FLOW)/common/scan.tcl $(FLOW)/common/spares.tcl
+COMMON_TCL := $(FLOW)/common/kit.tcl $(FLOW)/common/rc.tcl $(FLOW)/common/procs.tcl $(FLOW)/common/scan.tcl $(FLOW)/common/spares.tcl
 
 # Inputs of a stage beyond its script, the level's settings and the stage
 # before it

@@ -12,7 +12,7 @@ set cell_lib(typ) $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 set cell_gds $platform_dir/gds/sg13g2_stdcell.gds
 set layer_map $platform_dir/sg13g2.map
 set extraction_rules $platform_dir/rcx_patterns.rules
-set rc_file $platform_dir/setRC.tcl
+set rc_file [file join [file dirname [file normalize [info script]]] rc.tcl]
 
 proc kit_view {folder file} {
   foreach dir [list $::platform_dir $::kit_dir/sg13g2_sram] {
