@@ -208,12 +208,48 @@ proc nearest_groups {insts size} {
   return $groups
 }
 
-# The nearest scan flop on the same clock whose clock leaf, reset net and
-# scan enable each drive fewer than the fanout limit, and whose output goes
-# straight to the next flop's scan input
+# The cell or port at the head of a net's buffer chain
+proc buffered_source {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set iterm [$driver findITerm A]
+  }
+  return ""
+}
+
+# The nearest scan flop on the same clock and the same reset whose clock
+# leaf, reset net and scan enable each drive fewer than the fanout limit,
+# and whose output goes straight to the next flop's scan input. A flop
+# without a reset has its RESET_B on a tie cell, which no reset tree
+# shares.
 proc chain_neighbour {register limit} {
   lassign $::target([$register getName]) x y
   set clock [clock_root [$::clock_reference($register) findITerm CLK]]
+  set reset [buffered_source [$::clock_reference($register) findITerm RESET_B]]
+  if {$reset eq ""} {
+    error "eco: no reset source for [$register getName]"
+  }
   set best ""
   set best_distance 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -236,6 +272,9 @@ proc chain_neighbour {register limit} {
       }
     }
     if {$full || [clock_root [$inst findITerm CLK]] ne $clock} {
+      continue
+    }
+    if {[buffered_source [$inst findITerm RESET_B]] ne $reset} {
       continue
     }
     set successor ""
