@@ -78,9 +78,11 @@ set slew_margin 20
 set antenna_margin 10
 
 # detailed route
-# Sign-off extracts the slow corner with its maximum wire values, about 11%
-# above those of the flow, so routed repair keeps a margin for that.
-set routed_setup_margin 0.15
+# Sign-off extracts the slow corner with its wire capacitance 12% above the
+# flow's, so routed repair keeps a margin for that. Once the flow's
+# extraction counted the cuts, sign-off read a 7.5 ns path of the span
+# decoder 0.33 ns slower than the flow did.
+set routed_setup_margin 0.3
 set routed_hold_margin 0.05
 set route_bottom_layer Metal1
 set route_top_layer Metal5
