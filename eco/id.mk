@@ -66,7 +66,7 @@ ID_STAGE_SCRIPTS := eco/id_edit.tcl eco/spare_query.tcl eco/procs.tcl eco/splice
 
 $(ID_TOP)/eco.sum: build/top140/final.def build/strip140/final.def $(STRIP140_VIEWS) FORCE
 	$(call content_sum,build/top140/final.def build/strip140/final.def $(STRIP140_VIEWS) $(ID_START_SUMS) \
-	  $(COMMON_TCL) $(FLOW)/top/settings.tcl $(FLOW)/top/grade_140.tcl $(ID_STAGE_SCRIPTS))
+	  $(COMMON_TCL) $(FLOW)/top/settings.tcl $(FLOW)/common/trees.tcl $(FLOW)/top/grade_140.tcl $(ID_STAGE_SCRIPTS))
 
 $(ID_TOP)/eco.def: $(ID_TOP)/eco.sum
 	cd $(CURDIR) && $(ID_ENV) $(PNR) eco/id_edit.tcl > $(ID_TOP)/edit.log 2>&1 || { tail -20 $(ID_TOP)/edit.log; exit 1; }
@@ -77,7 +77,7 @@ $(ID_TOP)/eco.def: $(ID_TOP)/eco.sum
 
 $(ID_TOP)/final.sum: $(ID_TOP)/eco.def FORCE
 	$(call content_sum,$(ID_TOP)/eco.def constraints/sre_top.sdc $(COMMON_TCL) $(FLOW)/top/settings.tcl \
-	  $(FLOW)/top/grade_140.tcl $(FLOW)/top/final.tcl $(LAYOUT_HOOKS))
+	  $(FLOW)/common/trees.tcl $(FLOW)/top/grade_140.tcl $(FLOW)/top/final.tcl $(LAYOUT_HOOKS))
 
 $(ID_TOP)/final.def: $(ID_TOP)/final.sum
 	cd $(CURDIR) && $(ID_ENV) $(PNR) $(FLOW)/top/final.tcl > $(ID_TOP)/final.log 2>&1 || { tail -20 $(ID_TOP)/final.log; exit 1; }

@@ -22,6 +22,8 @@ COMMON_TCL := $(FLOW)/common/kit.tcl $(FLOW)/common/rc.tcl $(FLOW)/common/procs.
 # before it
 STAGE_INPUTS_strip_place := $(FLOW)/strip/capacity.tcl
 STAGE_INPUTS_strip_grt := $(FLOW)/strip/capacity.tcl
+# The top's settings plan the reset and scan enable trees at every stage.
+STAGE_INPUTS_top := $(FLOW)/common/trees.tcl
 STAGE_INPUTS_top_pdn := $(FLOW)/top/supply_pins.tcl
 STAGE_INPUTS_top_place := $(FLOW)/top/capacity.tcl $(FLOW)/common/capture.tcl
 STAGE_INPUTS_top_cts := $(FLOW)/common/early_clock.tcl

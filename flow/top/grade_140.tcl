@@ -50,15 +50,3 @@ set capture_macros {
 
 # routing ECO
 set remove_idle_clock_buffers 1
-
-# Trees of the core reset and the ring reset after their synchronizers and
-# of scan enable, planned from the placed loads, as release 1.4 has them
-# (flow/common/trees.tcl). Left to timing repair, each net became a string
-# of repair buffers, and with the SRAM gap the core reset's recovery into
-# the image fetcher missed by 0.905 ns through 35 of them.
-source $::env(FLOW_DIR)/common/trees.tcl
-set planned_trees {
-  {core_reset -synchronizer u_core_reset.released* -buffer sg13g2_buf_8 -leaf_buffer sg13g2_buf_4 -apart sre_strip}
-  {ring_reset -synchronizer u_ring_node.u_node_reset.released* -buffer sg13g2_buf_8 -leaf_buffer sg13g2_buf_4}
-  {scan_en scan_en -buffer sg13g2_buf_4 -leaf_buffer sg13g2_buf_2 -apart sre_strip}
-}

@@ -84,6 +84,20 @@ set test_ports {scan_en test_mode}
 set signal_layers Metal2-TopMetal2
 set clock_layers Metal2-TopMetal2
 set place_density 0.70
+# Trees of the core reset and the ring reset after their synchronizers and
+# of scan enable, planned from the placed loads (flow/common/trees.tcl).
+# Left to timing repair, each net became a string of repair buffers. On the
+# 1.0 top the core reset reached the scheduler through 45 of them, and
+# sign-off read its recovery 0.16 ns below the flow (-0.040 ns), since the
+# routed repair does not take up recovery paths. In the grade, with the SRAM
+# gap, the core reset's recovery into the image fetcher missed by 0.905 ns
+# through 35 of them.
+source $::env(FLOW_DIR)/common/trees.tcl
+set planned_trees {
+  {core_reset -synchronizer u_core_reset.released* -buffer sg13g2_buf_8 -leaf_buffer sg13g2_buf_4 -apart sre_strip}
+  {ring_reset -synchronizer u_ring_node.u_node_reset.released* -buffer sg13g2_buf_8 -leaf_buffer sg13g2_buf_4}
+  {scan_en scan_en -buffer sg13g2_buf_4 -leaf_buffer sg13g2_buf_2 -apart sre_strip}
+}
 
 # clock tree
 set cts_cluster_size 8
