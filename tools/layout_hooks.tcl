@@ -19,7 +19,12 @@ proc build_clock_tree {cluster_size max_skew {tree_cell ""}} {
 }
 
 # Repair on extracted parasitics
-proc repair_routed {setup_margin hold_margin extraction_rules slew_margin bottom_layer top_layer} {
+# An area price, where a level gives one, lets the repair spend more cell
+# area on each step of slack than the router's own weighing does.
+proc repair_routed {setup_margin hold_margin extraction_rules slew_margin bottom_layer top_layer {area_per_period ""}} {
+  if {$area_per_period ne ""} {
+    set_opt_config -area_per_period $area_per_period
+  }
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $extraction_rules] -design_args [list -slew_margin $slew_margin] \
     -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
