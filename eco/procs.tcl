@@ -137,21 +137,39 @@ proc driven_by_partition {net} {
   return 0
 }
 
+# A planned tree's nets are held against repair (dont_touch in the
+# database), which also refuses new pins, so the hold is lifted for the
+# change and put back.
+proc join_net {iterm net} {
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $held
+}
+
+proc leave_net {iterm} {
+  set net [$iterm getNet]
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm disconnect
+  $net setDoNotTouch $held
+}
+
 proc connect {inst args} {
   foreach {pin net} $args {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} {
       error "eco: [$inst getName] has no pin $pin"
     }
-    $iterm connect $net
+    join_net $iterm $net
   }
 }
 
 proc move_pin {inst pin net} {
   set iterm [$inst findITerm $pin]
   lappend ::moved_nets [$iterm getNet]
-  $iterm disconnect
-  $iterm connect $net
+  leave_net $iterm
+  join_net $iterm $net
 }
 
 # Net on a new cell's output, made on first use

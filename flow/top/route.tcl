@@ -35,7 +35,7 @@ if {$antennas > 0} {
 # Long wires come out slower once routed than their estimates, so timing
 # and slew are repaired once more, with the routes of the touched nets redone.
 repair_routed $routed_setup_margin $routed_hold_margin $extraction_rules $slew_margin \
-  $route_bottom_layer $route_top_layer
+  $route_bottom_layer $route_top_layer $routed_area_per_period
 
 # Test control trees on extracted wires
 # The routed repair leaves nets under case analysis alone, so the scan

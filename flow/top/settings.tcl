@@ -91,12 +91,15 @@ set place_density 0.70
 # sign-off read its recovery 0.16 ns below the flow (-0.040 ns), since the
 # routed repair does not take up recovery paths. In the grade, with the SRAM
 # gap, the core reset's recovery into the image fetcher missed by 0.905 ns
-# through 35 of them.
+# through 35 of them. The inner levels of scan enable take sg13g2_buf_8, as
+# those of the resets do: with sg13g2_buf_4 one net of the 1.0 top, from the
+# north-west corner along the header stores, reached 1.007 ns of slew at
+# sign-off, and repair leaves a planned tree alone.
 source $::env(FLOW_DIR)/common/trees.tcl
 set planned_trees {
   {core_reset -synchronizer u_core_reset.released* -buffer sg13g2_buf_8 -leaf_buffer sg13g2_buf_4 -apart sre_strip}
   {ring_reset -synchronizer u_ring_node.u_node_reset.released* -buffer sg13g2_buf_8 -leaf_buffer sg13g2_buf_4}
-  {scan_en scan_en -buffer sg13g2_buf_4 -leaf_buffer sg13g2_buf_2 -apart sre_strip}
+  {scan_en scan_en -buffer sg13g2_buf_8 -leaf_buffer sg13g2_buf_2 -apart sre_strip}
 }
 
 # clock tree
@@ -136,6 +139,12 @@ set early_metal1_bands 1
 # sign-off read them up to 0.42 ns slower than the flow.
 set routed_setup_margin 0.4
 set routed_hold_margin 0.05
+# The routed repair weighs slack against cell area, and on the 1.0 top it
+# stopped at +0.341 ns of the 0.4 ns that it aimed at, taking 1% of the
+# period to be worth 2.7% of area. Sign-off read that path, from the
+# scheduler to a header store's address, 0.34 ns lower. The top has room
+# (77% of its core is free), so its repair may pay up to ten times more.
+set routed_area_per_period 10
 set route_bottom_layer Metal1
 set route_top_layer TopMetal2
 
