@@ -15,6 +15,14 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_guides $::env(RESULTS)/grt.guide
 
+# Slew on extracted wires
+# Sign-off extracts the slow corner with 12% more wire capacitance than the
+# flow, so the routed stage holds slews to the limit over that factor. A
+# detoured net along the west channel that the flow read at 0.909 ns came
+# out at 1.011 ns at sign-off, and the routed repair only takes up slews
+# over the limit that it is given.
+set_max_transition $routed_max_transition [current_design]
+
 set reports $::env(RESULTS)/reports
 file mkdir $reports
 detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
@@ -42,6 +50,7 @@ repair_routed $routed_setup_margin $routed_hold_margin $extraction_rules $slew_m
 # enable and test mode trees get a round of their own.
 extract_for_timing $extraction_rules
 global_route -start_incremental
+set_max_transition $routed_max_transition [current_design]
 repair_design_switching $::env(SDC_FILE) $test_ports -slew_margin $slew_margin
 detailed_placement
 global_route -end_incremental

@@ -145,6 +145,8 @@ set routed_hold_margin 0.05
 # scheduler to a header store's address, 0.34 ns lower. The top has room
 # (77% of its core is free), so its repair may pay up to ten times more.
 set routed_area_per_period 10
+# 1.0 ns over the 1.12 of sign-off's slow wire capacitance
+set routed_max_transition 0.89
 set route_bottom_layer Metal1
 set route_top_layer TopMetal2
 
