@@ -48,5 +48,14 @@ set capture_macros {
 # repeater there saw 2.1 ns of slew. The bands went in before global
 # routing instead (early_metal1_bands, now set for every top).
 
+# detailed route
+# At 7.14 ns the routed repair weighed 1% of the period at 7.3% of area and
+# stopped at +0.213 ns of the 0.4 ns that it aims at; sign-off read the
+# top at +0.0007 ns, and the 1.3 ECO's rerouting took an image fetcher path
+# on to -0.019 ns. The grade's top pays up to thirty times, the most that
+# the router suggests where cell area counts for little (the top's core is
+# three quarters free).
+set routed_area_per_period 30
+
 # routing ECO
 set remove_idle_clock_buffers 1
