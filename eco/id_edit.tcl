@@ -52,13 +52,15 @@ set read_next(1) [pin_net $read_data(1) D]
 # held_addr[7:2]. id_read_n is not sel. The multiplexer of bit 0 takes its
 # own select as the other data input, so it is an AND with the D net, and
 # that of bit 1 takes no_index, which is high whenever the select is low,
-# so it is an OR. The nearest free multiplexer to access_rdata[1] lies some
-# 500 um from the decode, and a spare buffer carries each of its two
-# inputs there: from the decode's own gates their slew was 1.6 ns.
+# so it is an OR. The free multiplexers lie some 300 to 500 um from the
+# decode and from the D nets, and weak gates there reached 1.1 to 1.6 ns of
+# slew at sign-off, so spare buffers carry the long nets: no_index to the
+# select and to the multiplexer of bit 1, the select to that multiplexer,
+# and the D net of bit 0 to its multiplexer.
 # Each gate is {name master pins}, and a pin takes a register's Q, another
 # gate's output, or a D net of access_rdata.
 set gates {
-  {id_bit0 sg13g2_mux2_1 {A0 gate:id_read_n A1 next:0 S gate:id_read_n}}
+  {id_bit0 sg13g2_mux2_1 {A0 gate:id_read_n A1 gate:next0_far S gate:id_read_n}}
   {id_bit1 sg13g2_mux2_1 {A0 gate:no_index_far A1 next:1 S gate:id_read_far}}
   {idle sg13g2_nor2_1 {A reg:request_low B reg:acknowledge}}
   {perform_n sg13g2_nand2_1 {A gate:idle B reg:armed}}
@@ -70,9 +72,10 @@ set gates {
   {bit6_n sg13g2_inv_2 {A reg:held_addr6}}
   {any_middle sg13g2_nand2_1 {A gate:bit5_n B gate:bit6_n}}
   {no_index sg13g2_nor2_1 {A gate:any_low B gate:any_middle}}
-  {id_read_n sg13g2_nand2_1 {A gate:read_high B gate:no_index}}
+  {id_read_n sg13g2_nand2_1 {A gate:read_high B gate:no_index_far}}
   {no_index_far sg13g2_buf_4 {A gate:no_index}}
   {id_read_far sg13g2_buf_2 {A gate:id_read_n}}
+  {next0_far sg13g2_buf_2 {A next:0}}
 }
 set drives {id_bit0 0 id_bit1 1}
 
