@@ -64,4 +64,7 @@ for info in list(layout.layer_infos()):
             moved += shapes.size()
 print(f"gds: {top.name}, {len(list(top.each_child_cell()))} cell kinds, {moved} pin shapes copied to datatype 20")
 
-layout.write(out)
+# No time stamp, so that the same DEF always gives the same file
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out, save)
