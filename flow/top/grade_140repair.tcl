@@ -11,8 +11,8 @@ source $::env(FLOW_DIR)/top/grade_140.tcl
 # inverter that the 1.3 trunk used.
 set cts_tree_cell sg13g2_inv_16
 
-# Release 1.3.2 keeps its reset and scan enable nets as timing repair
-# leaves them, as released: with the grade's planned trees its layout with
-# the SRAM gap missed setup by 0.933 ns (a link SRAM's read capture to a
-# header store's address), and without them it met in two layouts.
-unset planned_trees
+# Release 1.3.2 takes the planned reset and scan enable trees of every top.
+# Without them, once the flow's extraction counted the cuts, the core
+# reset's recovery missed by 0.972 ns in the flow, through a string of
+# repair buffers, and sign-off read the link stores' read capture to a
+# header store's address 1.109 ns short (301 endpoints).
