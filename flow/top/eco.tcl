@@ -200,6 +200,82 @@ if {[info exists eco_resize]} {
   }
 }
 
+# Port buffers put back on the routed layout
+# Sign-off wants a buffer between every input port that switches and the
+# logic, and timing repair at placement can take the port's buffer out
+# when it rebuffers the net (rst_n on the 1.4 top). Each listed port whose
+# net meets other cells than one buffer gets a buffer beside its pin, with
+# every other cell locked, and both nets are routed again.
+proc port_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+if {[info exists eco_port_buffers]} {
+  set changed {}
+  foreach port $eco_port_buffers {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      error "eco: no input port $port"
+    }
+    set net [$bterm getNet]
+    set loads [port_loads $net]
+    if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] getMaster] eq [[ord::get_db] findMaster $port_buffer_cell]} {
+      continue
+    }
+    lappend changed [list $port $net $loads [$bterm getBBox]]
+  }
+  puts "eco: [llength $changed] input ports meet logic unbuffered: [lmap entry $changed {lindex $entry 0}]"
+
+  if {[llength $changed]} {
+    remove_fillers
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    global_route -start_incremental
+    set nets {}
+    foreach entry $changed {
+      lassign $entry port net loads box
+      set pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+      set location [list [microns [$box xCenter]] [microns [$box yCenter]]]
+      insert_buffer -buffer_cell $port_buffer_cell -load_pins $pins -location $location \
+        -buffer_name port_buffer_$port -net_name ${port}_buffered
+      lappend nets $net [$block findNet ${port}_buffered]
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental -congestion_iterations $congestion_iterations
+    filler_placement $fill_cells
+    set reports $::env(RESULTS)/reports
+    file mkdir $reports
+    detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+      -output_drc $reports/eco_drc.rpt -verbose 1
+    set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
+    if {$antennas > 0} {
+      repair_antennas $antenna_cell -ratio_margin $antenna_margin
+      detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+        -output_drc $reports/eco_drc.rpt -verbose 1
+      check_antennas -report_file $reports/eco_antenna.rpt
+    }
+  }
+}
+
 # Spare tie nets, routed last inside the islands
 if {[info exists spare_shut_margin]} {
   set reports $::env(RESULTS)/reports

@@ -35,6 +35,10 @@ set planned_trees {
 }
 
 # routing ECO
+# Timing repair at placement took rst_n's port buffer out, and sign-off
+# wants one (electrical, port_buffers).
+set eco_port_buffers {rst_n}
+set port_buffer_cell sg13g2_buf_4
 # Scan enable's 1.4 mm run to the first partition, which sign-off read at
 # 1.45 ns of slew where the flow's own extraction gave 0.47 ns.
 set eco_resize {tree_scan_en_sre_strip_1_0 sg13g2_buf_16}
