@@ -247,9 +247,10 @@ if {[info exists eco_port_buffers]} {
       lassign $entry port net loads box
       set pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
       set location [list [microns [$box xCenter]] [microns [$box yCenter]]]
-      insert_buffer -buffer_cell $port_buffer_cell -load_pins $pins -location $location \
-        -buffer_name port_buffer_$port -net_name ${port}_buffered
-      lappend nets $net [$block findNet ${port}_buffered]
+      set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $port_buffer_cell -load_pins $pins \
+                                         -location $location -buffer_name port_buffer_$port \
+                                         -net_name ${port}_buffered]]
+      lappend nets $net [[$buffer findITerm X] getNet]
     }
     detailed_placement
     foreach inst $locked {
