@@ -1,3 +1,3 @@
-# sha256 of release 1.2's final DEFs from the layouts of commit 05cbe1f, with the SRAM gap, written by make id-start-sums
-c5e7413145e832801e775dfb4068268c32b3fbec398f78d9b28661df0d993254  top
-1980d5897bf2ba49f922a2cbfce5f3a0139b03e29e539459a63ae1b522c174d1  partition
+# sha256 of release 1.2's final DEFs from the layouts of commit 80bca6e (the same DEFs as laid out at 62fdf4b), with the SRAM gap and the cut resistances, written by make id-start-sums
+285b382a44f2cc28979970ba5fe022cd6a28fcd8b52c868a29fcdf5cacbbbed3  top
+e8172fc762223940fd94ccedb4c28b5894c7bc5bd274ecbb4ad1e81b5a362ca8  partition
