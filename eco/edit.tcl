@@ -154,15 +154,15 @@ foreach inst [concat $muxes [list $first_beat]] {
 }
 
 # Clock, reset and scan of the new registers
-# Each joins the clock leaf, reset net and scan enable of a nearby 1.0 scan
-# flop whose nets have room under the fanout limit, and goes into its chain
-# just after it.
+# Each joins the nearest clock leaf, reset net and scan enable net of its
+# reference flop's trees that has room under the fanout limit, and goes
+# into the chain just after the nearest scan flop on its clock.
 foreach register [list $bgr $frame] {
+  foreach pin {CLK RESET_B SCE} {
+    connect $register $pin [joined_net $register $pin 8]
+  }
   set link [chain_neighbour $register 8]
   lassign $link neighbour successor
-  foreach pin {CLK RESET_B SCE} {
-    connect $register $pin [pin_net $neighbour $pin]
-  }
   connect $register SCD [pin_net $neighbour Q]
   move_pin $successor SCD [pin_net $register Q]
   puts "eco: [$register getName] in the chain after [$neighbour getName], before [$successor getName]"

@@ -256,18 +256,12 @@ proc buffered_source {iterm} {
   return ""
 }
 
-# The nearest scan flop on the same clock and the same reset whose clock
-# leaf, reset net and scan enable each drive fewer than the fanout limit,
-# and whose output goes straight to the next flop's scan input. A flop
-# without a reset has its RESET_B on a tie cell, which no reset tree
-# shares.
+# The nearest scan flop on the same clock whose output goes straight to
+# the next flop's scan input and has room under the fanout limit. The new
+# register goes into the chain just after it.
 proc chain_neighbour {register limit} {
   lassign $::target([$register getName]) x y
   set clock [clock_root [$::clock_reference($register) findITerm CLK]]
-  set reset [buffered_source [$::clock_reference($register) findITerm RESET_B]]
-  if {$reset eq ""} {
-    error "eco: no reset source for [$register getName]"
-  }
   set best ""
   set best_distance 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -282,21 +276,15 @@ proc chain_neighbour {register limit} {
     if {$best ne "" && $distance >= $best_distance} {
       continue
     }
-    set full 0
-    foreach pin {CLK RESET_B SCE} {
-      set net [[$inst findITerm $pin] getNet]
-      if {$net eq "NULL" || [sinks $net] >= $limit} {
-        set full 1
-      }
-    }
-    if {$full || [clock_root [$inst findITerm CLK]] ne $clock} {
+    set output [[$inst findITerm Q] getNet]
+    if {$output eq "NULL" || [sinks $output] >= $limit} {
       continue
     }
-    if {[buffered_source [$inst findITerm RESET_B]] ne $reset} {
+    if {[clock_root [$inst findITerm CLK]] ne $clock} {
       continue
     }
     set successor ""
-    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    foreach iterm [$output getITerms] {
       if {[[$iterm getMTerm] getName] eq "SCD"} {
         set successor [$iterm getInst]
       }
@@ -309,6 +297,67 @@ proc chain_neighbour {register limit} {
   }
   if {$best eq ""} {
     error "eco: no scan flop to join for [$register getName]"
+  }
+  return $best
+}
+
+# The net that a new register's pin joins: of the nets on that pin of the
+# scan flops, one with the reference flop's source (the clock port for CLK,
+# the head of the buffer tree for RESET_B and SCE) and fewer loads than the
+# fanout limit, whose driver stands nearest the register. A flop without
+# reset has its RESET_B on a tie cell, which no reset tree shares. The
+# planned reset and scan enable trees give most leaves eight loads, so the
+# net is chosen apart from the chain neighbour.
+proc pin_source {iterm pin} {
+  if {$pin eq "CLK"} {
+    return [clock_root $iterm]
+  }
+  return [buffered_source $iterm]
+}
+
+proc joined_net {register pin limit} {
+  lassign $::target([$register getName]) x y
+  set source [pin_source [$::clock_reference($register) findITerm $pin] $pin]
+  if {$source eq ""} {
+    error "eco: no source of $pin for [$register getName]"
+  }
+  set seen [dict create]
+  set best ""
+  set best_distance 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch -exact $::new_cells $inst] >= 0 || ![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    if {[sinks $net] >= $limit} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set box [$driver getBBox]
+    set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+    if {$best ne "" && $distance >= $best_distance} {
+      continue
+    }
+    if {[pin_source [$inst findITerm $pin] $pin] ne $source} {
+      continue
+    }
+    set best $net
+    set best_distance $distance
+  }
+  if {$best eq ""} {
+    error "eco: no $pin net with room for [$register getName]"
   }
   return $best
 }
