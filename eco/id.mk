@@ -161,7 +161,7 @@ id-handoff:
 	$(MAKE) --no-print-directory handoff $(ID_HANDOFF_VARIABLES)
 
 id-handoff-check: | id-handoff
-	$(MAKE) --no-print-directory handoff-check $(ID_HANDOFF_VARIABLES)
+	$(MAKE) --no-print-directory handoff-checks $(ID_HANDOFF_VARIABLES)
 
 # The drop-in: outline, pins, pin order and supply shapes of the 1.3 top's
 # abstract against release 1.2's, and so against release 1.1's

@@ -115,7 +115,7 @@ g140-handoff:
 	$(MAKE) --no-print-directory handoff $(G140_HANDOFF_VARIABLES)
 
 g140-handoff-check: | g140-handoff
-	$(MAKE) --no-print-directory handoff-check $(G140_HANDOFF_VARIABLES)
+	$(MAKE) --no-print-directory handoff-checks $(G140_HANDOFF_VARIABLES)
 
 # The drop-in: the grade's top abstract against release 1.1's in outline,
 # pins and pin order

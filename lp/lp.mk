@@ -289,7 +289,7 @@ lp-handoff:
 	$(MAKE) --no-print-directory handoff $(LP_HANDOFF_VARIABLES)
 
 lp-handoff-check: | lp-handoff
-	$(MAKE) --no-print-directory handoff-check $(LP_HANDOFF_VARIABLES)
+	$(MAKE) --no-print-directory handoff-checks $(LP_HANDOFF_VARIABLES)
 
 lp-abstract-same: | g140-handoff lp-handoff
 	$(call require,build/handoff140/sre_top.lef $(LP_HANDOFF)/sre_top.lef,abstract comparison)

@@ -216,7 +216,7 @@ repair-handoff:
 	$(MAKE) --no-print-directory handoff $(REPAIR_HANDOFF_VARIABLES)
 
 repair-handoff-check: | repair-handoff
-	$(MAKE) --no-print-directory handoff-check $(REPAIR_HANDOFF_VARIABLES)
+	$(MAKE) --no-print-directory handoff-checks $(REPAIR_HANDOFF_VARIABLES)
 
 # The drop-in: outline, pins, pin order and supply shapes against release
 # 1.2's abstract, and so against 1.1's and 1.3's. 1.2's package needs the

@@ -183,8 +183,12 @@ $(call handoff_judge,$(4),constraints)
 endef
 
 HANDOFF_CHECKS := abstract gds arcs sdc listing
-.PHONY: handoff-check $(addprefix handoff-check-,$(HANDOFF_CHECKS)) $(addsuffix -bad,$(addprefix handoff-check-,$(HANDOFF_CHECKS) scan))
-handoff-check: $(addprefix handoff-check-,$(HANDOFF_CHECKS))
+.PHONY: handoff-check handoff-checks $(addprefix handoff-check-,$(HANDOFF_CHECKS)) $(addsuffix -bad,$(addprefix handoff-check-,$(HANDOFF_CHECKS) scan))
+# The checks read the package, so under make -j they start once it is
+# written. The releases' packages call handoff-checks after their own.
+handoff-check: | handoff
+	$(MAKE) --no-print-directory handoff-checks
+handoff-checks: $(addprefix handoff-check-,$(HANDOFF_CHECKS))
 
 # Outline, pin names, directions, layers and shapes of each LEF against the DEF
 handoff-check-abstract:
