@@ -75,3 +75,21 @@ sram_gap_record,strip140lp,signoff,0.231,0.000,0.066,,0,531639
 sram_gap_record,top140id,signoff,-0.517,-0.517,0.055,,0,655283
 sram_gap_record,bgr,signoff,0.063,0.000,0.064,,0,649800
 sram_gap_record,top140lp,signoff,0.119,0.000,0.060,,0,618857
+sram_gap_signoff,strip,final,0.309,0.000,0.081,,0,530462
+sram_gap_signoff,top,final,0.325,0.000,0.061,,0,642216
+sram_gap_signoff,bgr,final,0.326,0.000,0.067,,0,643539
+sram_gap_signoff,strip140,final,0.329,0.000,0.051,,0,533524
+sram_gap_signoff,top140,final,0.208,0.000,0.076,,0,649348
+sram_gap_signoff,top140id,final,0.094,0.000,0.076,,0,649348
+sram_gap_signoff,top140repair,final,0.333,0.000,0.064,,0,659253
+sram_gap_signoff,strip140lp,final,0.315,0.000,0.066,,0,530699
+sram_gap_signoff,top140lp,final,0.300,0.000,0.086,,1,621131
+sram_gap_signoff_record,strip,signoff,0.090,0.000,0.075,,0,530462
+sram_gap_signoff_record,top,signoff,0.179,0.000,0.024,,0,642216
+sram_gap_signoff_record,bgr,signoff,0.179,0.000,0.029,,0,643539
+sram_gap_signoff_record,strip140,signoff,0.184,0.000,0.030,,0,533524
+sram_gap_signoff_record,top140,signoff,0.019,0.000,0.059,,0,649348
+sram_gap_signoff_record,top140id,signoff,-0.016,-0.016,0.059,,0,649348
+sram_gap_signoff_record,top140repair,signoff,0.251,0.000,0.039,,0,659253
+sram_gap_signoff_record,strip140lp,signoff,0.228,0.000,0.034,,0,530699
+sram_gap_signoff_record,top140lp,signoff,0.182,0.000,0.060,,0,621131
