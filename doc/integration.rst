@@ -697,6 +697,12 @@ fails unless the top was laid out against them as they are. The views must
 come from layouts that ended in SIGNOFF PASS, and the README names the
 commits that they were built from.
 
+The parasitics count each via at the technology LEF's resistance (20 ohm a
+cut on Via1 to Via4, 4 ohm on TopVia1, 2.2 ohm on TopVia2), as sign-off's
+extraction does. The views of the releases up to commit 090d609 came from
+an extraction that read the platform's estimate figures in kilohm as ohm
+and so left the vias out (run record Sign-off of the SRAM gap layouts).
+
 .. list-table::
    :header-rows: 1
    :widths: 34 66

@@ -715,6 +715,15 @@ kit's rules where two SRAMs touch, and the README's section SRAM gap, with
 each level's sign-off verdict). No release number is given to these
 layouts; each release's own commit still builds its layout as released.
 
+The layouts at commit 58ad402 also count the vias in the flow's
+extraction, plan the reset and scan enable trees of every top (1.0 and
+1.3.2 included), let the tops' routed repair spend more area and hold
+slews to 0.89 ns, and mend the 1.1 and 1.3 ECOs for the new layouts (run
+record Sign-off of the SRAM gap layouts). Every partition and the 1.0,
+1.1, 1.2 and 1.3.2 tops reach SIGNOFF PASS there; the 1.3 ECO and the 1.4
+top fail on one check each, and the misses of the own checks stand in
+``signoff/pending``.
+
 Hand-off package
 ----------------
 

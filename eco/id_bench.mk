@@ -75,7 +75,7 @@ id-locked-bench-netlist: $(G140_SRC)/patched
 
 # Each judge on the other kind of run: must fail
 .PHONY: id-bench-judges-bad id-judge-fail-on-passing id-judge-pass-on-failing
-id-bench-judges-bad:
+id-bench-judges-bad: | id-bench id-bench-old-rtl
 	$(call require,$(ID_BENCH)/new_rtl/shapes/sim.log $(ID_BENCH)/old_rtl/shapes/sim.log,bench judges)
 	! $(MAKE) --no-print-directory id-judge-fail-on-passing
 	! $(MAKE) --no-print-directory id-judge-pass-on-failing

@@ -111,52 +111,84 @@ Closed:
 - `make edge-drc` runs the kit's main deck and extra rules on every group
   of neighbouring blocks, taken out of each level's GDS whole and as
   placed; markers that a block's cell shows alone are listed as the kit's
-  own. It passes on the partitions of 1.0, the grade and 1.4 (two SRAM
-  pairs each, 3.78 um apart) and on the 1.3.2 top (four groups). Its
-  bad case, `make edge-drc-bad` (two SRAMs back to
+  own. On the layouts at commit 58ad402 it passes on the three partitions
+  (two SRAM pairs each, 3.78 um apart) and on the tops named under Open
+  below. Its bad case, `make edge-drc-bad` (two SRAMs back to
   back and two side by side, touching), fails on both groups as it must
   (M2.b, NW.b, M1.b); the check also failed on the partition GDS of
   090d609 (4 NW.b and 21 M2.b markers on each pair).
 - The 1.4 top builds again: its routing ECO names the scan enable tree
   buffer, whose name every layout keeps, and can name a driver by a load
   pin.
-- Every level laid out again (commit 00a1496; routed DEFs in the run
-  record) and run through the sign-off command with `--record`, each on its
-  own with `signoff run`: SIGNOFF PASS for the 1.0 partition (29 checks:
-  setup +0.288 ns, hold +0.070 ns), the grade's partition (29: +0.219,
-  +0.045 ns) and the 1.2 top (31: +0.261, +0.055 ns). The drc check, with
-  the kit's extra rules, passed on every level that it reached.
-  Pictures of every level with the gap: `doc/figures/sre_*.png`, written
-  by `make figures` from these layouts.
+- A first round of layouts with the gap (commit 00a1496, run record SRAM
+  gap) passed sign-off on three levels only. The causes and fixes that
+  followed are in the run record Sign-off of the SRAM gap layouts: the
+  flow's extraction left the vias out (the platform's RC script writes its
+  estimate figures into the database in kilohm, which extraction reads as
+  ohm), the routed repair stopped short of its margin for the price of
+  area and took up slews only over the limit, the 1.0 and 1.3.2 tops left
+  their core reset to a string of repair buffers, the 1.1 ECO took its new
+  flop's reset from a flop without one, and the GDS carried a time stamp.
+  Every top now plans its reset and scan enable trees, and the flow's
+  extraction counts each via at the technology LEF's resistance.
+- Every level laid out again at commit 58ad402 and run through the sign-off
+  command with `--record`, each on its own with `signoff run` (figures in
+  `runs/signoff.csv`):
+
+| level | DEF sha256 | sign-off | setup, hold (ns) |
+|---|---|---|---|
+| 1.0 partition | f5c6c67b | SIGNOFF PASS, 29 checks | +0.090, +0.075 |
+| 1.0 top | 23c89ee4 | SIGNOFF PASS, 30 checks | +0.179, +0.024 |
+| 1.1 ECO | 7e673f00 | SIGNOFF PASS, 31 checks | +0.179, +0.029 |
+| grade partition (1.2, 1.3, 1.3.2) | e8172fc7 | SIGNOFF PASS, 29 checks | +0.184, +0.030 |
+| 1.2 top | 285b382a | SIGNOFF PASS, 31 checks | +0.019, +0.059 |
+| 1.3 ECO | 92b423fa | SIGNOFF FAIL on `slack` alone (30 checks pass) | -0.016, +0.059 |
+| 1.3.2 top | 64d13029 | SIGNOFF PASS, 31 checks | +0.251, +0.039 |
+| 1.4 partition | 6c5945f6 | SIGNOFF PASS, 30 checks (cell area 530,699 um2, goal 531,420) | +0.228, +0.034 |
+| 1.4 top | 66025dbe | SIGNOFF FAIL on `antenna` alone (30 checks pass) | +0.182, +0.060 |
 
 Open:
-- Sign-off fails on one pin's slew at the 1.0 top (`rebuffer6198/A`,
-  1.176 ns against 1.0) and the 1.3.2 top (`load_slew17531/A`, 1.05 ns),
-  both at the end of a long net along the logic channel between the header
-  pairs at the west edge; every other check passes there (1.0 top: setup
-  +0.064 ns, hold +0.064 ns; 1.3.2 top: +0.114, +0.038 ns). The flow's RC
-  takes a tenth of the vias' resistance, so the flow read these nets well
-  under the limit; the two ways tried to mend it are in the run record.
-- The 1.4 partition misses its cell area goal: 531,640 um2 against
-  531,420 um2 (0.04% over); every other check passes.
-- The ECO stages of 1.1 and 1.3, written for the layouts as released, fail
-  on the new ones: the 1.1 ECO's flop `u_disp_out.frame_bgr` took its
-  reset from a neighbour flop that has none, so it differs from the patched
-  RTL at sign-off (`equiv`, `rtl`) and in `make equivalence-bgr`, which CI
-  runs and which therefore fails; its clock slew is
-  158.55 ps against 150 at the typical corner; the 1.3 ECO misses setup by
-  0.517 ns on the engine ID's read path and four spare pins' slew (up to
-  1.171 ns). The 1.1 ECO also keeps the 1.0 top's slew pin.
-- The 1.4 top fails sign-off on `electrical` (one pin, `load_slew17031/A`,
-  1.036 ns) and `levels` (the partition's goal above); setup +0.119 ns,
-  hold +0.060 ns, 117.5 mW. The DRC where blocks meet on the tops other
-  than 1.3.2's (which passed, four groups) had not ended when this section
-  was written.
-- `make -k signoff` was not run as a whole on these layouts: the sign-off
-  runs were started one by one, the floorplan checks of every level ran and
-  passed, and the other own checks (scan shift, flat timing, equivalence,
-  clock reports, hand-off and abstracts, masks, port traces) were not run
-  again. Release runs and CI from a fresh clone were not run.
+- The 1.3 ECO fails sign-off on `slack` alone: setup -0.016 ns on one
+  image fetcher path that the change does not touch, where release 1.2's
+  top under it meets by +0.019 ns. The 1.4 top fails on `antenna` alone:
+  one net into a header store's address pin at a ratio of 279.57 on Metal5
+  (at most 200), which the flow's antenna repair reported and could not
+  mend. Both stand in `signoff/pending`.
+- Flat timing of the grade (`make g140-check-flat-timing`) reads -0.061 ns
+  at the slow corner on the scheduler's paths into the active list, where
+  sign-off of the top alone reads +0.019 ns; the 1.3 ECO's flat timing
+  fails the same way. The routed repair of the grade's top stopped at
+  +0.208 ns in the flow, weighing 1% of the period at 22% of cell area.
+- Release 1.4's port traces against 1.3's RTL differ: 12 of the 14 bench
+  runs (`make lp-trace-compare`) and the budget run on the routed netlist
+  (`make lp-trace-routed`, first at cycle 344,324 of 355,963), each first
+  on the ring's read-back, while the bench passes on both. 1.4's sources
+  carry the repairs of 1.3.1 and 1.3.2, which change what the ring reads
+  back, and the reference of these checks is still 1.3's RTL; this was not
+  checked further. The 1.4 top's flow reports one router spacing violation
+  on Metal4 at a partition's edge, which sign-off's routing and drc checks
+  pass.
+- The own checks of `make signoff` ran as one `make -k -j2` on these
+  layouts, beside the sign-off runs (not `make -k signoff` as a whole,
+  which would have run every sign-off again). They passed: scan shift
+  (6 partition chains, 33 top chains on every top), the four-state check,
+  flat timing of 1.0 (+0.022 ns), 1.1 (+0.022), 1.3.2 (+0.096) and 1.4
+  (+0.114), the floorplan checks, equivalence of all nine routed levels
+  and its bad case, the clock reports, the benches and their bad cases,
+  the grade's budget run and port traces, the mask comparison of 1.3
+  against 1.2, the spare and tree reports, and every hand-off package
+  with its checks and abstract comparison. The hand-off checks and the 1.3
+  bench judges first failed under `-j2`, since they ran before the files
+  that they read were written; the make rules now order them (commit
+  f6a7b81), and they passed when run again. Failing, and listed in
+  `signoff/pending`: flat timing of 1.2 (-0.061 ns) and 1.3 (-0.098 ns),
+  1.4's port traces against 1.3's RTL, and 1.4's clock at the port
+  registers (0.336 ns later than 1.3's at the slow corner, at most 0.1).
+- The DRC where blocks meet (`make edge-drc`) passed on these layouts on
+  the three partitions and on the 1.0 top, the 1.1 ECO and the 1.2 top
+  (four groups each, 3.78 um apart, no marker beyond the 1P SRAMs' own
+  `metal1_pin_Offgrid`). On the 1.3 ECO, the 1.3.2 top and the 1.4 top it
+  had not ended when this was written.
 
 ## Release 1.3.2
 
@@ -239,11 +271,13 @@ Pictures of the layouts with the SRAM gap: `doc/figures/sre_strip140lp.png`,
   in each RM_IHPSG13_1P_256x16 and 1P_512x16, 1,024 in each 1P_256x64).
   The chip's DRC will see them; the DRC where blocks meet lists them as the
   kit's own.
-- The flow's RC for the top (the platform's script) takes a tenth of the
-  technology LEF's cut resistances, so its slews and delays of long jogged
-  nets are optimistic against sign-off's (1,191 against 2,423 ohm on one
-  net). Taking the LEF's values broke the grade's setup, and a slew guard
-  in the routing ECO broke other nets by rerouting; neither is kept.
+- The flow's routed repair aims at slack on nominal wire capacitance, and
+  sign-off reads the slow corner at 1.12 times it. The levels keep margins
+  for that (0.3 ns in the partitions, 0.4 ns at the tops, slews held to
+  0.89 ns at the tops), but the grade's top reached only +0.208 ns in the
+  flow, where its repair weighed 1% of 7.14 ns at 22% of cell area, and
+  sign-off read +0.019 ns. The grade's scheduler paths and the link stores'
+  reads into the header stores' addresses are at the reach of repair.
 - Sign-off cannot see antenna faults across a partition edge. The kit's
   antenna deck made stricter stands in. It found none in the tops' GDS and
   failed on a planted fault.
@@ -261,20 +295,17 @@ Pictures of the layouts with the SRAM gap: `doc/figures/sre_strip140lp.png`,
   Mutants), and two partition mutants are caught only by `+test=ring_reset`.
   One hand mutant of the 1.1 logic survives, and it cannot change the stream.
 - The Liberty views hold functional mode only. No chip-level tool has read them.
-- In the grade, the reset and scan enable nets are strings of repair buffers
-  (`scan_en` reaches its 5,110 loads through 918 buffers, up to 34 deep).
-  They met timing but moved by a whole nanosecond on a small upstream change.
 - CI routes the 1.0 partition and top, the 1.1 ECO, the grade's partition,
   the 1.3.2 top and the 1.4 partition, and runs the flow gate on each, with
-  their early checks and equivalence proofs (41 steps in 1,745 s from a
-  fresh clone of 3045484 with an empty HOME), and the DRC where blocks meet
-  on the grade's partition and the 1.3.2 top, with its bad case. It leaves
+  their early checks and equivalence proofs, and the DRC where blocks meet
+  on the grade's partition and the 1.3.2 top, with its bad case: 44 of 44
+  steps in 3,801 s from a fresh clone of commit 58ad402 with an empty HOME,
+  beside the sign-off runs (commit 80bca6e also passed 44 of 44). It leaves
   out the 1.2 and 1.3 tops, the 1.4 top, every whole sign-off run, scan
   shift, flat timing, clock reports, mask comparison, the port traces,
   hand-off and the other levels' DRC where blocks meet, which `make -k
-  signoff` runs. CI was not run on the layouts with the SRAM gap before
-  this submission; its step `equivalence-bgr` fails on them (section SRAM
-  gap).
+  signoff` runs. The commits after 58ad402 change documents and the order
+  of the hand-off checks and bench judges in the make files.
 - Four mutants survive the grade's bench, and so the 1.3 bench, which
   changes only the expected `ID` (run record Release 1.3 ECO: the grade's
   engine ID, section Weaknesses). The 1.3.1 and 1.3.2 benches add only the checks
