@@ -246,7 +246,7 @@ The own checks of ``make signoff`` ran as one ``make -k -j2`` beside the
 sign-off runs, not ``make -k signoff`` as a whole. The hand-off checks of
 1.1 and the 1.3 bench judges failed at first because, under ``-j2``, they
 started before the files that they read were written; the make rules now
-order them (commit f6a7b81), and they passed when run again. The grade's
+order them (commits f6a7b81 and 27894d1), and they passed when run again. The grade's
 hand-off packages first stopped on GDS older than their DEFs, after a
 check that the grade's tops come out the same on the new 1.1 DEF; with the
 GDS merged again (the same files, since the merge writes no time stamp)

@@ -179,8 +179,8 @@ Open:
   against 1.2, the spare and tree reports, and every hand-off package
   with its checks and abstract comparison. The hand-off checks and the 1.3
   bench judges first failed under `-j2`, since they ran before the files
-  that they read were written; the make rules now order them (commit
-  f6a7b81), and they passed when run again. Failing, and listed in
+  that they read were written; the make rules now order them (commits
+  f6a7b81 and 27894d1), and they passed when run again. Failing, and listed in
   `signoff/pending`: flat timing of 1.2 (-0.061 ns) and 1.3 (-0.098 ns),
   1.4's port traces against 1.3's RTL, and 1.4's clock at the port
   registers (0.336 ns later than 1.3's at the slow corner, at most 0.1).
