@@ -456,6 +456,20 @@ of address hold with a sharp clock, 1.02 ns with a 0.19 ns clock slew, and
 and its wire give. In the partition, hold repair added 258 buffers after the
 clock tree and 270 more at global route, with a 0.1 ns margin (same record).
 
+Layout margins
+--------------
+
+Sign-off extracts the slow corner with 1.12 times the wire capacitance of
+a nominal extraction and the fast corner with 0.88 times, while the flow
+times both corners on the nominal one, with each via at the technology
+LEF's resistance. The routed repair therefore aims above zero. It keeps
+0.3 ns of setup in the partition, where sign-off read a 7.5 ns path of
+the span decoder 0.33 ns below the flow, and 0.4 ns at the top, whose
+paths to the header stores are mostly wire and read up to 0.42 ns lower.
+Hold keeps 0.05 ns. At the top the routed stage also holds slews to 1.0 ns
+over 1.12, that is 0.89 ns: a net that the flow read at 0.909 ns came out
+at 1.011 ns at sign-off (run record Sign-off of the SRAM gap layouts).
+
 Floorplan
 ---------
 
