@@ -279,6 +279,12 @@ they passed. The other results:
 
 The misses stand in ``signoff/pending``.
 
+The DRC where blocks meet (``make edge-drc``, with two processes of two
+jobs each) passed on all nine levels: two groups in each partition and
+four in each top, every one 3.78 um apart, with no marker beyond the 1P
+SRAMs' own ``metal1_pin_Offgrid`` (at each top 1,024 in the group of
+buckets and links and 2,048 in each pair of header stores).
+
 CI
 --
 

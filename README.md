@@ -111,9 +111,10 @@ Closed:
 - `make edge-drc` runs the kit's main deck and extra rules on every group
   of neighbouring blocks, taken out of each level's GDS whole and as
   placed; markers that a block's cell shows alone are listed as the kit's
-  own. On the layouts at commit 58ad402 it passes on the three partitions
-  (two SRAM pairs each, 3.78 um apart) and on the tops named under Open
-  below. Its bad case, `make edge-drc-bad` (two SRAMs back to
+  own. On the layouts at commit 58ad402 it passes on all nine levels: the
+  three partitions (two SRAM pairs each) and the six tops (four groups
+  each), every group 3.78 um apart, with no marker beyond the 1P SRAMs'
+  own `metal1_pin_Offgrid`. Its bad case, `make edge-drc-bad` (two SRAMs back to
   back and two side by side, touching), fails on both groups as it must
   (M2.b, NW.b, M1.b); the check also failed on the partition GDS of
   090d609 (4 NW.b and 21 M2.b markers on each pair).
@@ -184,11 +185,6 @@ Open:
   `signoff/pending`: flat timing of 1.2 (-0.061 ns) and 1.3 (-0.098 ns),
   1.4's port traces against 1.3's RTL, and 1.4's clock at the port
   registers (0.336 ns later than 1.3's at the slow corner, at most 0.1).
-- The DRC where blocks meet (`make edge-drc`) passed on these layouts on
-  the three partitions and on the 1.0 top, the 1.1 ECO and the 1.2 top
-  (four groups each, 3.78 um apart, no marker beyond the 1P SRAMs' own
-  `metal1_pin_Offgrid`). On the 1.3 ECO, the 1.3.2 top and the 1.4 top it
-  had not ended when this was written.
 
 ## Release 1.3.2
 
