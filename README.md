@@ -301,7 +301,9 @@ Pictures of the layouts with the SRAM gap: `doc/figures/sre_strip140lp.png`,
   shift, flat timing, clock reports, mask comparison, the port traces,
   hand-off and the other levels' DRC where blocks meet, which `make -k
   signoff` runs. The commits after 58ad402 change documents and the order
-  of the hand-off checks and bench judges in the make files.
+  of the hand-off checks and bench judges in the make files; CI from a fresh
+  clone of commit 7bbdec6 passed the 42 steps that ended, and was stopped
+  at the session's end during its two steps of the DRC where blocks meet.
 - Four mutants survive the grade's bench, and so the 1.3 bench, which
   changes only the expected `ID` (run record Release 1.3 ECO: the grade's
   engine ID, section Weaknesses). The 1.3.1 and 1.3.2 benches add only the checks
