@@ -15,6 +15,31 @@ What is seen at the ports is defined in the specification (Semnan-SRE
 interface). These notes give what the chip needs around the block, and
 what it can expect of the views in the hand-off package.
 
+Layouts of releases 1.0 to 1.3.2
+--------------------------------
+
+An integrator who holds the package of a release from 1.0 to 1.3.2
+should know two faults of it:
+
+* The GDS breaks the kit's DRC rules NW.b (NWell space) and M2.b (Metal2
+  space) wherever two SRAMs touch: between the two rows of line buffers
+  in each partition copy, and at the top between the header stores of
+  each pair, the staging pair, and the bucket and link macros, which also
+  stand side by side. Two touching SRAMs leave 0.06 um of Metal2 space
+  against 0.21 um. The chip's DRC of the block will show these markers
+  (run record SRAM gap: the kit's rules where two SRAMs touch).
+* The SPEF files, and the Liberty views written from them, leave out the
+  vias' resistance: the extraction read each cut layer at 0.002 ohm,
+  where the technology LEF gives 20 ohm on Via1 to Via4, 4 ohm on TopVia1
+  and 2.2 ohm on TopVia2. Timing of the chip with those views reads wires
+  that change layer as faster than they are (run record Sign-off of the
+  SRAM gap layouts).
+
+The layouts that the current checkout builds keep back-to-back SRAMs
+3.78 um apart and side-by-side SRAMs 3.84 um apart, with the released
+outline, and their parasitics count each via. No release has been made
+of them yet; the README gives their sign-off state.
+
 Release 1.1
 -----------
 
@@ -57,9 +82,9 @@ stores) and on the east edge (the staging, bucket and link macros). The
 kit's SRAM layouts draw NWell, Metal1, Metal3 and Metal4 up to or within
 0.06 um of their outline, so the chip must keep its own shapes at least
 1.8 um (NW.b1) from those stretches of the block's edge. Inside the block
-the SRAMs stand at least 3.78 um apart; the GDS of releases 1.0 to 1.3.2
-placed them touching and breaks NW.b and M2.b there (run record SRAM gap:
-the kit's rules where two SRAMs touch).
+the layouts that the current checkout builds keep the SRAMs at least
+3.78 um apart; the released ones do not (section Layouts of releases 1.0
+to 1.3.2).
 
 All signal pins are on the north edge. The floorplan script confines all
 pins to that edge and leaves the position of each pin, and its layer among
@@ -697,11 +722,10 @@ fails unless the top was laid out against them as they are. The views must
 come from layouts that ended in SIGNOFF PASS, and the README names the
 commits that they were built from.
 
-The parasitics count each via at the technology LEF's resistance (20 ohm a
-cut on Via1 to Via4, 4 ohm on TopVia1, 2.2 ohm on TopVia2), as sign-off's
-extraction does. The views of the releases up to commit 090d609 came from
-an extraction that read the platform's estimate figures in kilohm as ohm
-and so left the vias out (run record Sign-off of the SRAM gap layouts).
+In the layouts that the current checkout builds, the parasitics count
+each via at the technology LEF's resistance, as sign-off's extraction
+does; those of releases 1.0 to 1.3.2 do not (section Layouts of releases
+1.0 to 1.3.2).
 
 .. list-table::
    :header-rows: 1

@@ -507,8 +507,6 @@ more than the widest of the rules between such shapes, NW.b1 (1.8 um of
 PWell between wells of different nets), and keeps the upper row in the same
 track phase as before. The floorplan counts it in the keep-out; at the
 outline frozen with the RTL the starting utilization is then 62.3%.
-Releases 1.0 to 1.3.2 placed the rows touching (run record SRAM gap: the
-kit's rules where two SRAMs touch).
 
 This arrangement replaced the first one, in which the SRAM strip sat at
 mid-height with a 204 um corridor (run record Partition routing: the

@@ -5,14 +5,18 @@ Semnan-SRE is handed to chip integration as releases of its two levels,
 the partition ``sre_strip`` and the top ``sre_top``. Release 1.0 is the
 design as first signed off. Every later release changes a released layout
 the way a block owner changes a design after hand-off: the change stands
-in patches and stages of its own. The stage scripts of a frozen release
-kept their content up to commit 090d609, so that every earlier release
-rebuilt from the checkout. From commit 65e1072 on, every level is laid out
-with its SRAMs apart (section SRAM gap), and the released layouts rebuild
-only from their own commits. Releases 1.3.1 and 1.3.2 mend faults in the base RTL itself, and
-``eco/base_1v0.patch`` takes ``rtl/``, ``model/`` and ``tb/`` back to the
-base from which 1.0 to 1.3 were built. Releases 1.0 to 1.3.2 were each
-signed off by a release run from a fresh clone of their commit.
+in patches and stages of its own. Each release's commit rebuilds its
+layout as released, and releases 1.0 to 1.3.2 were each signed off by a
+release run from a fresh clone of their commit. Releases 1.3.1 and 1.3.2
+mend faults in the base RTL itself, and ``eco/base_1v0.patch`` takes
+``rtl/``, ``model/`` and ``tb/`` back to the base from which 1.0 to 1.3
+were built.
+
+The released layouts of 1.0 to 1.3.2 break two of the kit's DRC rules
+where their SRAMs touch, and their hand-off parasitics leave out the vias
+(section Layouts of releases 1.0 to 1.3.2). The current checkout builds
+the RTL, ECOs and settings of releases 1.0, 1.1, 1.2, 1.3 and 1.3.2
+without those faults; no release has been made of those layouts yet.
 
 Release 1.0
 -----------
@@ -27,8 +31,8 @@ over (run record Release 1.0 from a clean checkout).
    Routed top of release 1.0, from the release run of dd44064 (run record
    Release 1.0 from a clean checkout).
 
-Its commit rebuilds its layouts byte for byte. From commit 65e1072 on,
-``make strip top`` lays 1.0 out with the SRAM gap, ``make -k signoff-1.0``
+Its commit rebuilds its layouts byte for byte. In the current checkout,
+``make strip top`` lays 1.0 out with its SRAMs apart, ``make -k signoff-1.0``
 signs that layout off, and ``make handoff HANDOFF_TOP=build/top`` builds
 its package with the 1.1 views' method.
 
@@ -590,9 +594,8 @@ frame has been issued, the bus latency assertions at the end of
 ``sre_top`` no longer fire on a core reset shorter than two cycles, and the
 ring node synchronizes the fall of the core reset as well as its release
 (run record Release 1.3.1: repairs of the base RTL). ``eco/base_1v0.patch``
-takes the base back for releases 1.0 to 1.3, which keep building from this
-checkout as they were released, and release 1.4's copy takes the repaired
-base under its own patches.
+takes the base back for releases 1.0 to 1.3, and release 1.4's copy takes
+the repaired base under its own patches.
 
 The top is laid out again from the RTL (``make top140repair``) with the
 grade's settings and partition, 1.1's pins and supply pin shapes, and a
@@ -614,7 +617,7 @@ on 1.3's RTL, the clock report and the hand-off checks. The top failed only
 Its release run, repeated once e57a452 had committed the rows, gave SIGNOFF
 PASS with 31 checks, and ``repair-abstract-same`` passed once 6b449c7 built
 the 1.2 top that it compares against. The routed DEFs of the clone were
-those of the working checkout (1.3.1 top 1322529e, 1.2 top c9d659eb, grade
+those of the working checkout at that commit (1.3.1 top 1322529e, 1.2 top c9d659eb, grade
 partition 7e6344d9). CI from a fresh clone of f118946 with an empty HOME
 passed 40 of 40 steps in 1,569 s.
 
@@ -654,7 +657,15 @@ builds at commit 103665f; ``repair/rtl_1v3_1.patch`` takes the mend back
 for ``make repair-bench-1v3-1-rtl``, which must fail (run record Release
 1.3.2: BUSY answers after a short core reset).
 
-Release 1.3.2 is commit 593f61e; later commits change documents only.
+.. figure:: figures/sre_top140repair_1v3_2_small.png
+   :width: 210px
+   :alt: routed top of release 1.3.2 as released: shared logic and its ten SRAMs in the north strip, four partitions below
+
+   Routed top of release 1.3.2 as released (DEF sha256 14c229f6, commit
+   593f61e), with its SRAMs touching (section Layouts of releases 1.0 to
+   1.3.2). Full size: ``figures/sre_top140repair_1v3_2.png``.
+
+Release 1.3.2 is commit 593f61e.
 ``make -k signoff-1.3.2 SIGNOFF_FLAGS=--release`` from a fresh clone of
 593f61e, with an empty ``build/`` and HOME, rebuilt the 1.0 partition and
 top, the grade's partition, the 1.2 top and the 1.3.2 top, and passed in
@@ -663,7 +674,7 @@ scan shift, the four-state check, flat timing in its four sessions, the
 floorplan check, the reset fall check and its bad case, the equivalence
 proof, the bench on 1.3's and on 1.3.1's RTL, the clock report, the
 hand-off checks and the abstract against 1.2's. The clone's routed DEFs
-were those of the working checkout (1.3.2 top 14c229f6, grade partition
+were those of the working checkout at that commit (1.3.2 top 14c229f6, grade partition
 7e6344d9, 1.2 top c9d659eb, 1.0 top d86e257f, 1.0 partition cbf04fcb).
 CI from a fresh clone of 3045484 with an empty HOME passed 41 of 41 steps
 in 1,745 s.
@@ -700,29 +711,32 @@ survive the grade's bench still survive.
    * - ``make repair-bench-1v3-1-rtl``
      - the bench's ``core_reset`` run on 1.3.1's RTL, which must fail on a write answered BUSY and performed
 
-SRAM gap: the kit's rules where two SRAMs touch
-------------------------------------------------
+Layouts of releases 1.0 to 1.3.2
+--------------------------------
 
-The GDS of every release, 1.0 to 1.4, breaks the kit's rules NW.b and M2.b
-where two SRAMs touch: the partition placed its line buffers back to back,
-and the top its SRAM pairs, with no space between them, and sign-off's
-DRC, which takes the SRAMs as black boxes, did not show it. From commit
-65e1072 on, back-to-back SRAMs stand 3.78 um apart and side-by-side SRAMs
-3.84 um apart in every level, with outlines and pins unchanged, and
-``make edge-drc`` runs the kit's decks where blocks meet. The tops take
-further changes that the new layouts needed (run record SRAM gap: the
-kit's rules where two SRAMs touch, and the README's section SRAM gap, with
-each level's sign-off verdict). No release number is given to these
-layouts; each release's own commit still builds its layout as released.
+The GDS of every release, 1.0 to 1.3.2, breaks the kit's DRC rules NW.b
+(NWell space) and M2.b (Metal2 space) where two SRAMs touch. The partition
+places its two rows of line buffers back to back, and the top its header,
+staging and bucket/link pairs, with the buckets and the links also side
+by side, all with no space between them. The kit's SRAM layouts draw
+NWell up to their outline and Metal2 0.03 um inside it, so two touching
+SRAMs leave 0.06 um of Metal2 space against 0.21 um. Sign-off's DRC takes
+the SRAMs as black boxes and does not show it (run record SRAM gap: the
+kit's rules where two SRAMs touch).
 
-The layouts at commit 58ad402 also count the vias in the flow's
-extraction, plan the reset and scan enable trees of every top (1.0 and
-1.3.2 included), let the tops' routed repair spend more area and hold
-slews to 0.89 ns, and mend the 1.1 and 1.3 ECOs for the new layouts (run
-record Sign-off of the SRAM gap layouts). Every partition and the 1.0,
-1.1, 1.2 and 1.3.2 tops reach SIGNOFF PASS there; the 1.3 ECO and the 1.4
-top fail on one check each, and the misses of the own checks stand in
-``signoff/pending``.
+The hand-off parasitics of these releases, and the timing views written
+from them, leave out the vias' resistance: the flow's extraction read each
+cut layer at 0.002 ohm, where the technology LEF gives 20 ohm on Via1 to
+Via4, 4 ohm on TopVia1 and 2.2 ohm on TopVia2 (run record Sign-off of the
+SRAM gap layouts). Sign-off extracts each level with the vias, but a top's
+sign-off reads its partition through the partition's views.
+
+The layouts that the current checkout builds keep back-to-back SRAMs
+3.78 um apart and side-by-side SRAMs 3.84 um apart in every level, with
+the released outlines, and their parasitics count each via at the
+technology LEF's resistance. ``make edge-drc`` runs the kit's decks where
+blocks meet. Their sign-off state is in the README, section Sign-off
+state; no release number is given to them.
 
 Hand-off package
 ----------------

@@ -290,7 +290,11 @@ CI
 
 ``.ci/run`` from a fresh clone with an empty HOME passed 44 of 44 steps on
 commit 80bca6e (4,040 s) and on commit 58ad402 (3,801 s), each beside
-sign-off runs that took most of the machine.
+sign-off runs that took most of the machine. On commit 7bbdec6, whose
+changes after 58ad402 are documents and the make ordering of the hand-off
+checks and the 1.3 bench judges, 42 steps passed and the run was stopped
+at the end of the session during its two steps of the DRC where blocks
+meet.
 
 Not run
 -------
