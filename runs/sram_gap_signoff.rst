@@ -294,7 +294,14 @@ sign-off runs that took most of the machine. On commit 7bbdec6, whose
 changes after 58ad402 are documents and the make ordering of the hand-off
 checks and the 1.3 bench judges, 42 steps passed and the run was stopped
 at the end of the session during its two steps of the DRC where blocks
-meet.
+meet. On commit 2bfbaa8, which changes documents alone after 58ad402, it
+passed 44 of 44 steps in 1,837 s with the machine otherwise idle. The
+clone's routed DEFs were those of the table above: 1.0 partition
+f5c6c67b, 1.0 top 23c89ee4, 1.1 ECO 7e673f00, grade partition e8172fc7,
+1.3.2 top 64d13029, 1.4 partition 6c5945f6. Its reset fall check on that
+1.3.2 top passed: of the 150 registers on ``ring_clk``, ``rst_n`` clears
+2, and its fall reaches 2 first synchronizer stages and no other; the bad
+case failed on the 1.0 top with 70 flops.
 
 Not run
 -------

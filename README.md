@@ -37,7 +37,7 @@ release run has been made of this layout (section Releases).
 | line budget | lines costed at `LINE_BUDGET` render within it, paced as the panel paces the display | largest `LINE_BUDGET` 4,437 (the RTL's, unchanged since release 1.3.2); budget run not recorded for this layout | Budget run of the 140 MHz grade |
 | `STATUS[0]` | 1 until the last line of the last frame has been issued (specification, Register ring) | the bench's checks pass | sign-off `bench` |
 | short core reset | any length; a request answered BUSY changes no register | the bench's `core_reset` run passes | sign-off `bench` |
-| ring node reset fall | no ring flop takes the fall of `rst_n` through logic | the check and its bad case pass in CI (commit 58ad402); figures not recorded | `make repair-reset-fall repair-reset-fall-bad` |
+| ring node reset fall | no ring flop takes the fall of `rst_n` through logic | 2 first synchronizer stages, no other ring flop reached; the bad case fails on the 1.0 top (70 flops) | `make repair-reset-fall repair-reset-fall-bad`, in CI on commit 2bfbaa8 |
 | clock at the top's registers | (no limit) the chip balances its clock to 1.3's | report written; figures not recorded | `make repair-clock-report` |
 | outline | at most 7 mm2, about 1:2.5 (goal at most 6,945,000 um2) | 1,729.92 x 4,010.58 um (6,937,983 um2), 1:2.32, as release 1.1's | sign-off `frozen`, `runs/signoff.csv` |
 | partition | 62% starting utilization (goal at most 1,168,000 um2) | 1,669.92 x 699.30 um, 62.3% at the start with the SRAM gap in the keep-out; utilization at placement not recorded | `make repair-check-floorplan`, `runs/signoff.csv` |
@@ -190,8 +190,9 @@ no release run.
   grade's partition, the 1.3.2 top and the 1.4 partition, runs the flow
   gate, early checks and equivalence proofs on each, and the DRC where
   blocks meet on the grade's partition and the 1.3.2 top with its bad
-  case; it passed 44 of 44 steps in 3,801 s from a fresh clone of commit
-  58ad402 with an empty HOME. It leaves out the 1.2, 1.3 and 1.4 tops,
+  case. From a fresh clone of commit 2bfbaa8 with an empty HOME it passed
+  44 of 44 steps in 1,837 s, and its six routed DEFs were those in the
+  tables above. It leaves out the 1.2, 1.3 and 1.4 tops,
   every whole sign-off run, scan shift, flat timing, clock reports, mask
   comparison, port traces, hand-off and the other levels' DRC where blocks
   meet, which `make -k signoff` runs.
